@@ -1,0 +1,229 @@
+===========================
+Clone engine: design review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before any design work, and
+again after the first fixes had changed the architecture. Each review worked
+concrete cases through the plan and kept only faults that it could show with a
+failing case. The results are listed below with the fix, or the reason for
+none, and the test or run that covers each. Runs are those of the testbench
+in *Clone engine: test plan*, and models are the Murphi models of *Clone
+engine: protocol models*.
+
+2 First review
+==============
+
+The findings of the first review are listed below, numbered as they were
+reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Three lines of one set miss in one bank within a fill round trip
+       (physical blocks 320, 8512 and 16704 are lines 40, 1064 and 2088 of
+       bank 0, all in set 5). Two take both ways in FILL, the third waits in
+       B1 for a way, and the held updates of the first fill can never
+       re-enter past it. Ten clones of one 1 MiB image right after reset fill
+       the hold queue while B1 waits for a slot, with the same hang. The
+       bank's credits stop, and with them every request.
+     - Serious
+     - An update leaves the input FIFO only when the hold queue has a slot
+       for it and for every update in B0 and B1. B1 never waits. A line in
+       FILL or WB, a line with held updates, a full set and a full table all
+       send the update to the hold queue, from which it re-enters ahead of
+       new input in per-line order.
+     - Bank pipeline model with both cases. Runs ``set_conflict`` and
+       ``repeat_clone``.
+   * - 2
+     - An 8 GiB clone whose chunks alternate between fragmented and shared
+       gives 4,096 copy descriptors. The 12-bit count in the completion wraps
+       to 0, and because copy descriptors carry no sequence number, software
+       credits them to later requests.
+     - Serious
+     - Each time a request's count reaches 4,095, a completion with status
+       MORE and the same sequence number is sent and the count restarts.
+     - Run ``more``, checked against the reference model.
+   * - 3
+     - A request completes while its eight lines are still dirty in the
+       banks. A later write-back of one of them gets SLVERR, and the line is
+       lost without a record. Only a core reset cleared the error, and it
+       drops the other seven lines, so a later free takes counters to 0
+       while the clone still maps the blocks.
+     - Serious
+     - A failed write-back keeps its address and data readable, CLEAR_ERROR
+       clears the error, and a flush works in the error state. The
+       specification states that completed increments stay in the bank
+       caches until they are evicted or flushed.
+     - Run ``errors``. A write-back gets an error response, the error is
+       cleared and the banks are flushed, and the memory image is checked
+       against the reference model.
+   * - 4
+     - With a fully synchronous reset synchronizer, ``clone_req_ready`` and
+       the AXI4 valids stay high for two or three cycles after
+       ``rst_core_n`` falls. Requests taken then are lost, and AXI4 valids
+       are high while ARESETn is low.
+     - Serious
+     - Every port valid and ready is gated by the synchronized reset, and
+       the synchronizer asserts at once. Finding 13 later changed the gating
+       of every port outside the AXI4 link.
+     - Runs ``reset_core``, ``reset_reg`` and ``reset_both``, each reset in
+       mid-traffic and at its minimum length. They check that no port
+       completes a handshake while its domain is in reset.
+   * - 5
+     - With 16 outstanding reads and no stated fabric latency, a cold
+       sequential walk cannot keep one chunk every four cycles. The all-miss
+       figure of one extent per 8 cycles left out the nine write beats that
+       each all-miss extent needs.
+     - Minor
+     - The plan assumes 64 cycles of fabric latency, keeps 32 reads and 32
+       writes outstanding, prefetches descriptors in 4-beat bursts four
+       bursts ahead, writes records in bursts, and states the all-miss rate
+       that follows.
+     - Run ``workload`` with the memory model at 64 cycles of latency. It
+       prints ``extent_cycles`` for a pass whose lines and descriptors are
+       cached and ``miss_extent_cycles`` for a pass in which neither is. A
+       cold walk over resident lines is not measured on its own.
+   * - 6
+     - The storage that the plan itself specifies needs at least 21,000
+       flip-flops against the 17,300 implied. The block lands near 61,000
+       cells rather than 52,000, and the outline, channels and band were
+       drawn for the wrong size.
+     - Serious
+     - The estimate is rebuilt from each unit's flip-flops (about 61,000
+       cells with 8 banks, 51,000 with 6), the address map for 6 and 7
+       banks is defined, and the outline follows. ``NUM_BANKS`` is set at the
+       first synthesis to come nearest 50,000.
+     - First synthesis run record, with the cells of each unit and the
+       choice of ``NUM_BANKS``.
+   * - 7
+     - Every SRAM input needs 50 ps of hold, more than a scan flip-flop's
+       clock-to-output of 36 to 50 ps at the fast corner. With SRAMs and
+       their driving flip-flops clocked together, each of about 2,200 SRAM
+       inputs needs a hold buffer.
+     - Serious
+     - SRAM clock pins hang one tree level above their driving flip-flops
+       and arrive about 30 ps early at the fast corner. The hold buffers that
+       remain are budgeted in the channels.
+     - Clock tree run record, with SRAM clock arrival against the driving
+       flip-flops at the fast corner and the hold buffer count before and
+       after.
+   * - 8
+     - The locked limit of 100,000 cells lets a netlist of far more than the
+       planned 50,000 instances pass the size check.
+     - Serious
+     - No change. The locked figure is a ceiling at twice the estimate,
+       because synthesis settings alone move the count by about half. The
+       size target is held by the rule for ``NUM_BANKS`` and the project's
+       own cell count.
+     - First and every later synthesis run record, which report the logic
+       cells against 50,000.
+   * - 9
+     - The logic budget per cycle was quoted as about 1,000 ps. A period of
+       1,176 ps less 35 ps of uncertainty, 145 ps of scan flip-flop overhead
+       and about 60 ps of derate leaves about 930 ps, and 895 ps at 880 MHz.
+     - Minor
+     - The plan quotes 930 and 895 ps.
+     - Placed timing run at the slow corner, with scan flip-flops, clock
+       gates, derates and uncertainty in.
+   * - 10
+     - The credit round trip of four cycles equals a 4-entry bank FIFO. One
+       more register on either path drops back-to-back updates of one line
+       to 0.8 a cycle.
+     - Minor
+     - The bank input FIFO has 6 entries.
+     - Run ``workload``, whose ``line_update_cycles`` the limits hold to
+       1.0.
+
+3 Second review
+===============
+
+The second review took the plan with the fixes above. Its findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 11
+     - Both write-back buffers of a bank are full because the AXI4 write
+       channel is stalled, and a second line is evicted. Its tag is replaced
+       and its fill issued at once, and the fill data can reach the way
+       before the victim has been read for write-back. The victim's
+       increments are overwritten.
+     - Serious
+     - A line's fill is issued only after its victim is in a write-back
+       buffer.
+     - Bank message model. Run ``writeback_stall``.
+   * - 12
+     - A descriptor read is in flight when software writes INVALIDATE after
+       changing a map. The read returns afterwards and installs the old
+       descriptor, and later chunks of the walk increment the counters of
+       blocks that the source no longer maps.
+     - Serious
+     - Reads outstanding at an invalidate never install (an epoch bit per
+       read), and the walker fetches the descriptor again.
+     - Run ``invalidate``.
+   * - 13
+     - When ``rst_core_n`` falls, ``clone_req_ready``, ``clone_cpl_valid``
+       and ``copy_valid`` fall between clock edges, while the command
+       processor and the copy DMA keep running and sample them. A neighbour
+       can see a transfer that the engine did not make, or capture a
+       changing level.
+     - Serious
+     - Both edges of each reset pass two flip-flops, and the port gates use
+       that level, so they change only on a clock edge. The AXI4 gates keep
+       the immediate assertion, because the fabric resets on the same pin.
+     - Runs ``reset_core``, ``reset_reg`` and ``reset_both``, which check
+       that port outputs change only after a clock edge.
+   * - 14
+     - In a stream of hits to different lines, a B2 read that falls in the
+       cycle of an older update's B5 write loses the single SRAM port and
+       holds B0 to B2. The hit reaches its SRAM write eight cycles after B0,
+       above the limit of seven to which the in-flight table is sized.
+     - Serious
+     - Updates reserve their SRAM read and write cycles before they enter
+       B0, and fills and victim reads reserve theirs too. The B2 stall
+       becomes an entry rule. The hit latency is fixed at five cycles.
+     - Bank pipeline model. Bank assertions on the fixed latency and on the
+       data SRAM reservations.
+
+4 Other findings
+================
+
+The finding below arose in writing the specification, outside the two
+reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - With 6 banks the set is line bits [6:0]. Since 6 is even, every line
+       of bank ``b`` has ``line[0]`` equal to ``b mod 2``, so a bank uses only
+       the 64 sets whose low bit matches, half of its capacity. With 7 or 8
+       banks every set is used.
+     - None with 7 or 8 banks. With 6, more misses and no loss of function.
+     - Open, settled with ``NUM_BANKS`` at the first synthesis. With 6 banks,
+       a set taken from line bits [7:1] would use every set.
+     - First synthesis run record. A run that fills every set of a bank is
+       added if 6 banks are chosen.
