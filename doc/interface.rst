@@ -330,7 +330,7 @@ Address      Register              Access Reset        Fields
 0x03         STATUS                RO     0x4          [0] ERROR, [1] FLUSH_BUSY,
                                                        [2] IDLE, [3] WB_ERROR,
                                                        [4] RING_FULL
-0x04         MAP_BASE_LO           RW     0            [31:3] map base [31:3]
+0x04         MAP_BASE_LO           RW     0            [31:6] map base [31:6]
 0x05         MAP_BASE_HI           RW     0            [15:0] map base [47:32]
 0x06         MAP_SHIFT             RW     16           [4:0], 16 to 28
 0x07         REFCOUNT_BASE_LO      RW     0            [31:4] refcount base [31:4]
@@ -351,7 +351,8 @@ Address      Register              Access Reset        Fields
 ============ ===================== ====== ============ ========================
 
 A write to MAP_SHIFT or RING_SIZE outside its range stores the nearest value in
-range. Low address bits that are not stored read as 0.
+range. Low address bits that are not stored read as 0, so the map and ring bases
+are 64-byte aligned and the refcount base 16-byte aligned.
 
 The COMMAND bits act once for each write that sets them, in the order
 INVALIDATE, CLEAR_ERROR, FLUSH. STATUS bits:

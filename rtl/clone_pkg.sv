@@ -95,6 +95,7 @@ package clone_pkg;
 
   // Walker to commit unit, once per request ahead of its pieces
   typedef struct packed {
+    logic                  error;         // started while the engine was in error: no effects, status BUS
     logic [SEQ_BITS-1:0]   seq;
     request_kind_t         kind;
     logic [1:0]            head_length;
