@@ -209,7 +209,8 @@ before a core reset to keep completed increments. The sequence number restarts
 at 0.
 
 A register port reset alone returns the port to idle: an access in progress is
-abandoned and gets no ``reg_ack``. If its request had already reached the core
+abandoned and gets no ``reg_ack``. An access requested while the port is still
+in reset starts once the port leaves reset. If its request had already reached the core
 domain, the access still takes place there. A core reset alone leaves the
 register port waiting; an access that it interrupts takes place once the core
 leaves reset and then completes, against the registers' reset values. Either
@@ -350,9 +351,10 @@ Address      Register              Access Reset        Fields
                                                        [127:96] at 0x13
 ============ ===================== ====== ============ ========================
 
-A write to MAP_SHIFT or RING_SIZE outside its range stores the nearest value in
-range. Low address bits that are not stored read as 0, so the map and ring bases
-are 64-byte aligned and the refcount base 16-byte aligned.
+A write to MAP_SHIFT or RING_SIZE whose field lies outside its range stores the
+nearest value in range. Bits above a field are ignored. Low address bits that
+are not stored read as 0, so the map and ring bases are 64-byte aligned and
+the refcount base 16-byte aligned.
 
 The COMMAND bits act once for each write that sets them, in the order
 INVALIDATE, CLEAR_ERROR, FLUSH. STATUS bits:
@@ -379,7 +381,8 @@ high.
 A request is taken into a queue of 32, numbered, and split when it leaves the
 queue:
 
-- A request of length 0 completes with status OK and no effects.
+- A request of length 0 completes with status OK and no effects, whatever its
+  LBAs.
 - A request whose source or destination range reaches past its volume, that
   is ``lba + length > 2 ** (map_shift + 8)``, completes with status ADDRESS and
   no effects.
