@@ -5,7 +5,7 @@
 module clone_engine
   import clone_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 6
 ) (
   // Clocks and resets
   input  logic          clk_core,
