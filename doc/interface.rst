@@ -485,8 +485,9 @@ no effects. The request being walked is finished, and every request that
 completes while ERROR is high has status BUS; its effects may be partial.
 MORE completions keep their status. The kinds of failure act as follows:
 
-- A failed descriptor read installs nothing. A chunk whose descriptor it was
-  to bring is copied (handled as fragmented).
+- A failed descriptor read installs nothing. The chunk that waited for it is
+  copied (handled as fragmented), and later chunks of the same group are read
+  again.
 - A failed line fill installs nothing. Each update held for the line returns
   with all its counters saturated, so its blocks are copied.
 - A failed write-back captures the line's address and data in WB_ERROR_ADDR
