@@ -333,12 +333,13 @@ updates of its line.
 A held update without a link was held by row 6, 8 or 9 of section 6.2, or its
 line's write-back ended while it was held. Its wake bit is cleared when it is
 held. A wake event is a table entry leaving FILL or being freed, or a hold
-queue slot being freed. It is registered, and sets every wake bit in the next
-cycle, so an event in the cycle of a hold sets the bit one cycle later. When
-a set and a clear meet in one cycle the set wins. A miss held by row 8 because
-an update in B2 to B5 writes one of its ways is set awake at once, since those
-updates leave within four cycles and cause no wake event. The unlinking at the
-end of a write-back sets the wake bit in the same cycle.
+queue slot being freed. A wake event sets every wake bit at the end of the
+following cycle, so an event in the cycle of a hold sets the bit one cycle
+later. When a set and a clear meet in one cycle the set wins. A miss held by
+row 8 because an update in B2 to B5 writes one of its ways has its wake bit
+set at once, since those updates leave within four cycles and cause no wake
+event. The unlinking at the end of a write-back sets the wake bit in the same
+cycle.
 
 7.2 Eligibility
 ---------------
@@ -353,10 +354,11 @@ A held update is eligible to re-enter when all of the following hold:
   it is linked to such an entry.
 
 The entry condition is kept per slot in a register one cycle behind the table.
-It is never set too early, because a linked entry stays WRITTEN or FAILED
-until its last held update has passed B1. Held updates of one line therefore
-re-enter in arrival order, and after a fill they re-enter one per cycle. A line in WB keeps its held updates until the
-write response, after which they are unlinked and woken. The oldest then
+It is never out of date when set, because a linked entry stays WRITTEN or
+FAILED until its last held update has passed B1. Held updates of one line
+therefore re-enter in arrival order, and after a fill they re-enter one per
+cycle. A line in WB keeps its held updates until the write response, after
+which they are unlinked and woken. The oldest then
 misses and fetches the line again, so a fill never overtakes the write-back of
 its line.
 

@@ -7,7 +7,7 @@ Clone engine: commit, copy queue, AXI4 and registers
 
 The commit unit (``commit_unit``) turns the pieces of each request into
 destination records and copy descriptors, in request order, and completes
-every request. Request headers enter a queue of 8. Pieces enter 32 entries
+every request. Request headers enter a queue of 4. Pieces enter 32 entries
 that are allocated in a circle, and the number of the entry that the next
 piece will take is offered on ``piece_entry``. The line returns of the banks
 mark the entries complete, up to ``NUM_BANKS`` in one cycle. The oldest
@@ -26,13 +26,14 @@ offset         22     First block, counted from the start of the body
 physical       40     Physical block of the first block
 blocks         7      Blocks in the piece, 1 to 64
 flags          3      Last piece, copy, empty
-pending        9      Lines whose return is still missing
+pending        4      Lines whose return is still missing
 base bank      3      Bank that returned line 0
 saturation     8      Per bank, the saturation mask of the line it returned
 ============== ====== ======================================================
 
-A piece is complete when its pending bits are clear. Copy and empty pieces
-are complete when they arrive. The saturation masks are held per bank and
+The pending count starts at the piece's line count and drops by the number of
+returns for the entry in each cycle, because every line returns exactly once.
+A piece is complete when the count is 0. Copy and empty pieces start at 0. The saturation masks are held per bank and
 entry, so each bank writes its own slots and no slot has more than one write
 port. With 8 banks line 8 lies in the bank of line 0 and shares its slot,
 because its counters lie below ``physical[2:0]`` and those of line 0 at or
@@ -111,7 +112,10 @@ burst address is ``ring_base + 16 * (start mod 2 ** RING_SIZE)`` and its
 length is 1 to 4 beats.
 
 Write data is offered for closed bursts only, with ``w_last`` on the last
-record. Up to 16 bursts wait for their write responses in order.
+record. Up to 32 bursts wait for their write responses in order. At one
+record per cycle a 4-beat burst closes every 4 cycles and waits about 72
+cycles for its response at a write latency of 64 cycles, so about 18 bursts
+are open at once.
 RING_PRODUCE advances past a burst when its response arrives, whether it
 succeeded or failed.
 
@@ -122,8 +126,24 @@ The walk takes one cycle per run, so a piece with one run, as from an
 aligned 1 MiB extent, takes one cycle, and a request adds one cycle each for
 its start, its tail and its completion. A record holds its buffer entry from
 the walk until its write beat leaves, about seven cycles for the first record
-of a burst. With 8 entries a stream of one-run pieces gives one record per
-cycle when the AXI4 port takes every transfer at once.
+of a burst. With 8 entries and 32 burst slots, a stream of one-run pieces
+gives one record per cycle when the AXI4 port takes every transfer at once.
+The address of each burst reaches the port while the beats of the previous
+burst are still being sent, so the beats of consecutive bursts leave without a
+gap.
+
+The rate was measured on the commit unit and the AXI4 master together, with
+2,000 one-block pieces of one line each, the AXI4 ready signals always high
+and a write response 64 cycles after the last beat. The table below gives the
+record beats per cycle over the middle three quarters of the stream.
+
+========== ====================
+Banks      Records per cycle
+========== ====================
+6          1.00
+7          1.00
+8          1.00
+========== ====================
 
 2 Copy queue
 ============

@@ -58,10 +58,10 @@ module commit_unit
   output logic                          idle
 );
 
-  localparam int  REQUESTS   = 8;
+  localparam int  REQUESTS   = 4;
   localparam int  TOKENS     = 8;
   localparam int  RECORDS    = 8;
-  localparam int  BURSTS     = 16;
+  localparam int  BURSTS     = 32;
   localparam int  LINES      = 9;
   localparam bit  HIGH_SLOTS = NUM_BANKS < 8;
 
@@ -90,8 +90,9 @@ module commit_unit
   typedef struct packed {
     item_kind_t            kind;
     logic                  body;
+    logic                  whole;
     logic [23:0]           addend;
-    logic [23:0]           length;
+    logic [1:0]            length;
     logic [6:0]            run_start;
     logic [6:0]            run_end;
     logic [PHYS_BITS-1:0]  physical;
@@ -118,9 +119,9 @@ module commit_unit
   // Request queue
   // ===========================================================================
   logic [$bits(request_header_t)-1:0]  request_store [REQUESTS];
-  logic [2:0]                      request_write;
-  logic [2:0]                      request_read;
-  logic [3:0]                      request_count;
+  logic [1:0]                      request_write;
+  logic [1:0]                      request_read;
+  logic [2:0]                      request_count;
   logic                            request_push;
   logic                            request_pop;
   request_header_t                 current;
@@ -170,19 +171,18 @@ module commit_unit
   logic [ENTRY_BITS-1:0]                        entry_head;
   logic [ENTRY_BITS:0]                          entry_count;
   logic                                         piece_push;
-  logic [LINES-1:0]                             piece_lines;
+  logic [3:0]                                   piece_lines;
   entry_t                                       piece_fields;
-  logic [LINES-1:0]                             pending [ENTRIES];
+  logic [3:0]                                   pending [ENTRIES];
   logic [ENTRIES-1:0]                           entry_done;
   logic [2:0]                                   base_bank [ENTRIES];
   logic [7:0]                                   saturated_low [NUM_BANKS][ENTRIES];
   logic [7:0]                                   saturated_high [NUM_BANKS][ENTRIES];
   logic [ENTRIES-1:0]                           entry_hit [NUM_BANKS];
-  logic [LINES-1:0]                             index_hit [NUM_BANKS];
   logic [NUM_BANKS-1:0]                         low_slot;
   logic [NUM_BANKS-1:0]                         base_hit;
   logic [NUM_BANKS-1:0][7:0]                    return_mask;
-  logic [LINES-1:0]                             line_returned [ENTRIES];
+  logic [3:0]                                   line_returned [ENTRIES];
   logic [ENTRIES-1:0]                           entry_allocate;
   logic                                         head_complete;
   logic                                         head_take;
@@ -198,12 +198,8 @@ module commit_unit
   assign piece_fields.physical   = piece.physical;
   assign piece_fields.blocks     = piece.blocks;
 
-  // Lines still to return, as a thermometer
-  always_comb begin
-    for (int i = 0; i < LINES; i++) begin
-      piece_lines[i] = (i < piece.lines) & ~piece.copy & ~piece.empty;
-    end
-  end
+  // Lines still to return
+  assign piece_lines = (piece.copy | piece.empty) ? 4'd0 : piece.lines;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic    entry_clk;
@@ -234,14 +230,14 @@ module commit_unit
     assign low_slot[b]        = ~HIGH_SLOTS | (bank_return.index < NUM_BANKS);
     assign base_hit[b]        = bank_return.index == '0;
     assign entry_hit[b]       = ret_valid[b] ? (ENTRIES'(1) << bank_return.entry) : '0;
-    assign index_hit[b]       = LINES'(1) << bank_return.index;
   end
 
+  // Each line returns once, so a count of returns per entry is enough
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       line_returned[e] = '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
-        line_returned[e] = line_returned[e] | (index_hit[b] & {LINES{entry_hit[b][e]}});
+        line_returned[e] = line_returned[e] + 4'(entry_hit[b][e]);
       end
       entry_done[e] = pending[e] == '0;
     end
@@ -259,7 +255,7 @@ module commit_unit
         if (entry_allocate[e]) begin
           pending[e] <= piece_lines;
         end else begin
-          pending[e] <= pending[e] & ~line_returned[e];
+          pending[e] <= pending[e] - line_returned[e];
         end
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (entry_hit[b][e] & base_hit[b]) begin
@@ -483,12 +479,12 @@ module commit_unit
           if ((current.kind == KIND_SPLIT) & (current.head_length != '0) & ~start_suppress) begin
             item_push        = 1'b1;
             copy_emit        = 1'b1;
-            item_next.length = 24'(current.head_length);
+            item_next.length = current.head_length;
           end
           if ((current.kind == KIND_COPY_ALL) & ~start_suppress) begin
             item_push        = 1'b1;
             copy_emit        = 1'b1;
-            item_next.length = current.request.length;
+            item_next.whole  = 1'b1;
           end
         end
       end
@@ -547,7 +543,7 @@ module commit_unit
           walk_state_next  = WALK_END;
           item_next.kind   = ITEM_COPY;
           item_next.addend = tail_addend;
-          item_next.length = 24'(current.tail_length);
+          item_next.length = current.tail_length;
           if ((current.kind == KIND_SPLIT) & (current.tail_length != '0) & ~walk_suppress) begin
             item_push = 1'b1;
             copy_emit = 1'b1;
@@ -623,16 +619,45 @@ module commit_unit
   end
 
   // Piece registers
+  logic  piece_clk;
+  logic  bounds_load;
+  logic  bounds_clk;
+
+  assign bounds_load = walk_load | walk_step;
+
+  clock_gate u_piece_gate (
+    .clk          (clk),
+    .enable       (walk_load),
+    .test_enable  (test_enable),
+    .gated_clk    (piece_clk)
+  );
+
+  clock_gate u_bounds_gate (
+    .clk          (clk),
+    .enable       (bounds_load),
+    .test_enable  (test_enable),
+    .gated_clk    (bounds_clk)
+  );
+
+  always_ff @(posedge piece_clk) begin
+    walk_piece <= load_entry;
+  end
+
+  always_ff @(posedge bounds_clk) begin
+    if (walk_load) begin
+      walk_bounds <= load_bounds;
+    end else begin
+      walk_bounds <= walk_bounds & ~(64'd1 << bound_index);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (walk_load) begin
-      walk_piece     <= load_entry;
-      walk_bounds    <= load_bounds;
       walk_position  <= '0;
       walk_saturated <= block_saturated[0];
     end else if (walk_step) begin
-      walk_bounds[bound_index] <= 1'b0;
-      walk_position            <= {1'b0, bound_index};
-      walk_saturated           <= ~walk_saturated;
+      walk_position  <= {1'b0, bound_index};
+      walk_saturated <= ~walk_saturated;
     end
   end
 
@@ -650,6 +675,7 @@ module commit_unit
   logic [LBA_BITS-1:0]  item_dst_lba;
   record_t              item_record;
   clone_request_t       item_copy;
+  logic [23:0]          copy_length;
   logic                 record_push;
   logic                 copy_push;
   logic                 token_push;
@@ -690,10 +716,20 @@ module commit_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (item_free & item_push) begin
-      item <= item_next;
-    end
+  logic  item_load;
+  logic  item_clk;
+
+  assign item_load = item_free & item_push;
+
+  clock_gate u_item_gate (
+    .clk          (clk),
+    .enable       (item_load),
+    .test_enable  (test_enable),
+    .gated_clk    (item_clk)
+  );
+
+  always_ff @(posedge item_clk) begin
+    item <= item_next;
   end
 
   // Record and descriptor fields
@@ -708,7 +744,18 @@ module commit_unit
   assign item_record.dst_lba    = item_dst_lba;
   assign item_record.dst_volume = current.request.dst_volume;
 
-  assign item_copy.length     = item.body ? {15'd0, item_blocks, 2'b00} : item.length;
+  always_comb begin
+    if (item.body) begin
+      copy_length = {15'd0, item_blocks, 2'b00};
+    end else if (item.whole) begin
+      copy_length = current.request.length;
+    end else begin
+      copy_length = 24'(item.length);
+    end
+  end
+
+  assign item_copy.length     = copy_length;
+
   assign item_copy.dst_lba    = item_dst_lba;
   assign item_copy.src_lba    = item_src_lba;
   assign item_copy.dst_volume = current.request.dst_volume;
@@ -756,9 +803,9 @@ module commit_unit
   logic [15:0]               ring_mask;
   logic [BURSTS-1:0][1:0]    burst_length;
   logic [BURSTS-1:0][3:0]    burst_tag;
-  logic [3:0]                burst_write;
-  logic [3:0]                burst_read;
-  logic [4:0]                burst_count;
+  logic [4:0]                burst_write;
+  logic [4:0]                burst_read;
+  logic [5:0]                burst_count;
   logic [15:0]               burst_error;
 
   // Bursts end at a 64-byte boundary, so never at the ring end or 4 KiB
@@ -821,10 +868,20 @@ module commit_unit
     if (record_push) begin
       open_last <= record_write;
     end
-    if (close_now) begin
-      aw_addr <= {cfg_ring_base, 6'd0} + {28'd0, open_slot, 4'd0};
-      aw_len  <= 2'(open_count - 4'd1);
-    end
+  end
+
+  logic  aw_clk;
+
+  clock_gate u_aw_gate (
+    .clk          (clk),
+    .enable       (close_now),
+    .test_enable  (test_enable),
+    .gated_clk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_addr <= {cfg_ring_base, 6'd0} + {28'd0, open_slot, 4'd0};
+    aw_len  <= 2'(open_count - 4'd1);
   end
 
   // Record store, with the last flag set when its burst closes
@@ -896,7 +953,7 @@ module commit_unit
   // ===========================================================================
   // Completions
   // ===========================================================================
-  token_t [TOKENS-1:0]  token_store;
+  token_t               token_store [TOKENS];
   token_t               token_item;
   token_t               token_head;
   logic [2:0]           token_write;
@@ -938,10 +995,25 @@ module commit_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (token_push) begin
-      token_store[token_write] <= token_item;
+  for (genvar t = 0; t < TOKENS; t++) begin : g_token
+    logic    token_load;
+    logic    token_clk;
+    token_t  token_slot;
+
+    assign token_load = token_push & (token_write == t);
+
+    clock_gate u_token_gate (
+      .clk          (clk),
+      .enable       (token_load),
+      .test_enable  (test_enable),
+      .gated_clk    (token_clk)
+    );
+
+    always_ff @(posedge token_clk) begin
+      token_slot <= token_item;
     end
+
+    assign token_store[t] = token_slot;
   end
 
   skid_buffer #(.WIDTH(32)) u_cpl_buffer (

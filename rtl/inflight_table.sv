@@ -20,7 +20,6 @@ module inflight_table #(
   output logic [3:0]                 free_first,
   output logic [3:0]                 free_second,
   output logic                       empty,
-  output logic                       event_pulse,
 
   // B1 commands
   input  logic                       held_inc_valid,
@@ -59,6 +58,7 @@ module inflight_table #(
   input  logic [3:0]                 wb_done_index,
 
   // Way of a failed fill, one cycle after its entry is freed
+  output logic [15:0]                invalidate_entry,
   output logic                       invalidate_valid,
   output logic [6:0]                 invalidate_set,
   output logic                       invalidate_way
@@ -89,10 +89,8 @@ module inflight_table #(
   logic [15:0][1:0]  state_next;
   logic [15:0][2:0]  step_next;
   logic [15:0][3:0]  held_next;
-  logic [15:0]       left;
-  logic              release_valid;
-  logic [6:0]        release_set;
-  logic              release_way;
+  logic [15:0]       release_next;
+  logic [15:0]       released;
 
   // ---------------------------------------------------------------------------
   // Entry flags
@@ -159,9 +157,6 @@ module inflight_table #(
   // Next state
   // ---------------------------------------------------------------------------
   always_comb begin
-    release_valid = 1'b0;
-    release_set = '0;
-    release_way = 1'b0;
     for (int e = 0; e < 16; e++) begin
       state_next[e] = state[e];
       step_next[e] = step[e];
@@ -196,11 +191,9 @@ module inflight_table #(
       if (state[e] == FILL && step_next[e] == WRITTEN && held_next[e] == 4'd0) begin
         state_next[e] = FREE;
       end
-      if (state[e] == FILL && step_next[e] == FAILED && held_next[e] == 4'd0) begin
+      release_next[e] = state[e] == FILL && step_next[e] == FAILED && held_next[e] == 4'd0;
+      if (release_next[e]) begin
         state_next[e] = FREE;
-        release_valid = 1'b1;
-        release_set = entry_key[e][6:0];
-        release_way = entry_way[e];
       end
       if (wb_done_valid && wb_done_index == 4'(e)) begin
         state_next[e] = FREE;
@@ -219,12 +212,9 @@ module inflight_table #(
       if (state_next[e] == FREE) begin
         held_next[e] = 4'd0;
       end
-
-      left[e] = (state[e] != FREE && state_next[e] == FREE) || (state[e] == FILL && state_next[e] != FILL);
     end
   end
 
-  assign event_pulse = |left;
   assign empty = entry_used == 16'd0;
 
   // ---------------------------------------------------------------------------
@@ -237,7 +227,7 @@ module inflight_table #(
       held <= '0;
       victim_head <= '0;
       victim_count <= '0;
-      invalidate_valid <= 1'b0;
+      released <= '0;
     end else begin
       state <= state_next;
       step <= step_next;
@@ -246,13 +236,27 @@ module inflight_table #(
         victim_head <= victim_head + 3'd1;
       end
       victim_count <= victim_count + 4'(victim_alloc_valid) - 4'(victim_book_valid);
-      invalidate_valid <= release_valid;
+      released <= release_next;
     end
     if (victim_alloc_valid) begin
       victim_order[3'(victim_head + victim_count[2:0])] <= victim_alloc_index;
     end
-    invalidate_set <= release_set;
-    invalidate_way <= release_way;
+  end
+
+  // Way of a failed fill, read in the cycle after its entry is freed. The
+  // entry can be taken again only at the end of that cycle, so its key and
+  // way still hold, and at most one entry is freed this way per cycle.
+  always_comb begin
+    invalidate_entry = released;
+    invalidate_valid = |released;
+    invalidate_set = '0;
+    invalidate_way = 1'b0;
+    for (int e = 0; e < 16; e++) begin
+      if (released[e]) begin
+        invalidate_set = invalidate_set | entry_key[e][6:0];
+        invalidate_way = invalidate_way | entry_way[e];
+      end
+    end
   end
 
   // Line, way and partner of a new entry, one clock gate per entry
@@ -299,6 +303,7 @@ module inflight_table #(
           assert (held[e] != 4'd0) else $error("inflight_table: held count of entry %0d below 0", e);
         end
       end
+      assert ((released & (released - 16'd1)) == 16'd0) else $error("inflight_table: two failed fills freed in one cycle");
       if (victim_alloc_valid) begin
         assert (victim_count != 4'd8 || victim_book_valid) else $error("inflight_table: victim order list overflow");
       end

@@ -230,7 +230,7 @@ module refcount_bank
   logic [3:0]             table_free_first;
   logic [3:0]             table_free_second;
   logic                   table_empty;
-  logic                   table_event;
+  logic [15:0]            invalidate_entry;
   logic                   invalidate_valid;
   logic [6:0]             invalidate_set;
   logic                   invalidate_way;
@@ -533,7 +533,11 @@ module refcount_bank
   logic [3:0]             prev_fill_index;
   logic                   prev_hold_new;
   logic [2:0]             prev_hold_slot;
-  logic [4:0]             room_count;
+  logic [4:1]             room_free;
+  logic [1:0]             room_taken;
+  logic [15:0]            used_last;
+  logic [15:0]            fill_last;
+  logic                   slot_freed_last;
 
   logic [6:0]             b1_set;
   logic [TAG_BITS-1:0]    b1_tag;
@@ -590,7 +594,8 @@ module refcount_bank
 
   always_comb begin
     b1_valid_ways = pre_valid;
-    if (invalidate_valid && invalidate_set == b1_set) begin
+    // The set of a failed fill freed in the B0 cycle comes from the B0 set match.
+    if (|(invalidate_entry & pre_set_match)) begin
       b1_valid_ways[invalidate_way] = 1'b0;
     end
     b1_lru = b2_hit_same_set ? !b2.way : pre_lru;
@@ -656,7 +661,6 @@ module refcount_bank
   logic [2:0]             hold_new_slot;
   logic                   hold_free_found;
   logic                   slot_freed;
-  logic                   wake_event;
   logic                   wake;
   logic                   wb_done_valid;
   logic [3:0]             wb_done_index;
@@ -688,7 +692,9 @@ module refcount_bank
     end
   end
 
-  assign table_room = room_count >= (victim_valid ? 5'd2 : 5'd1);
+  // Table room is the free count at the start of the B0 cycle, less the
+  // entries taken in that cycle, found among four registered thresholds.
+  assign table_room = room_free[3'(room_taken) + (victim_valid ? 3'd2 : 3'd1)];
   assign miss_allocate = b1.valid && !hold_for_order && row_miss && victim_found && table_room;
 
   assign b1_hit = b1.valid && !hold_for_order && (row_written || row_tag_hit);
@@ -738,19 +744,29 @@ module refcount_bank
   end
 
   assign slot_freed = b1.valid && b1.held && !b1_hold;
-  assign wake_event = table_event || slot_freed;
+  // Wake event of the previous cycle: an entry freed or leaving FILL, or a
+  // hold queue slot freed
+  assign wake = (|(used_last & ~table_used)) || (|(fill_last & ~table_fill)) || slot_freed_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prev_miss <= 1'b0;
       prev_hold_new <= 1'b0;
-      wake <= 1'b0;
-      room_count <= '0;
+      used_last <= '0;
+      fill_last <= '0;
+      slot_freed_last <= 1'b0;
+      room_free <= '0;
+      room_taken <= '0;
     end else begin
       prev_miss <= miss_allocate;
       prev_hold_new <= hold_new;
-      wake <= wake_event;
-      room_count <= table_free_count - 5'(miss_allocate) - 5'(miss_allocate && victim_valid);
+      used_last <= table_used;
+      fill_last <= table_fill;
+      slot_freed_last <= slot_freed;
+      for (int k = 1; k <= 4; k++) begin
+        room_free[k] <= table_free_count >= 5'(k);
+      end
+      room_taken <= 2'(miss_allocate) + 2'(miss_allocate && victim_valid);
     end
     prev_fill_index <= table_free_first;
     prev_hold_slot <= hold_new_slot;
@@ -784,7 +800,6 @@ module refcount_bank
     .free_first          (table_free_first),
     .free_second         (table_free_second),
     .empty               (table_empty),
-    .event_pulse         (table_event),
     .held_inc_valid      (held_inc),
     .held_inc_index      (b1_link_index),
     .held_dec_valid      ((row_written || row_failed) && (b1_hit || b1_noop) && slot_linked[b1.slot]),
@@ -813,6 +828,7 @@ module refcount_bank
     .fill_written_index  (maint_tentry[3]),
     .wb_done_valid       (wb_done_valid),
     .wb_done_index       (wb_done_index),
+    .invalidate_entry    (invalidate_entry),
     .invalidate_valid    (invalidate_valid),
     .invalidate_set      (invalidate_set),
     .invalidate_way      (invalidate_way)
