@@ -1,0 +1,44 @@
+# ==============================================================================
+# Makefile    Build, test and sign-off targets of the clone engine
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+CONFIG       := signoff/clone_engine.toml
+SIGNOFF      := signoff
+CORES        ?= 8
+
+.PHONY: help lint bench mutants coverage ci-function
+
+help:
+	@echo "make bench       testbench on the RTL (sign-off groups lock, design, bench)"
+	@echo "make mutants     bench, then mutants"
+	@echo "make model       Murphi models of the refcount bank (outside CI)"
+	@echo "make synth       synthesis and the cell count per unit"
+	@echo "make place       flow through detailed placement"
+	@echo "make ci          everything that CI runs"
+	@echo "make signoff     every level to GDS, then the full sign-off run"
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module clone_engine -Irtl $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage --out build/signoff/coverage
+
+# The function part of CI
+ci-function: bench
+
+include model/model.mk
+include flow/flow.mk

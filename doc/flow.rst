@@ -1,0 +1,291 @@
+====================================
+Clone engine: implementation flow
+====================================
+
+1 Design flow
+=============
+
+``clone_engine`` is implemented flat on ASAP7 with OpenROAD-flow-scripts (ORFS,
+installed under ``$FLOW_HOME``). The project's own Tcl files in ``flow/`` set
+the outline, place the macros and pins, build the power grid, replace the flops
+by scan flops and stitch the chains. ``flow/config.mk`` hands them to ORFS by
+its hook variables, and ``flow/flow.mk`` drives the stages from the top
+``Makefile``. Results are written to ``build/flow/results/asap7/clone_engine/base/``,
+with one database after each step.
+
+The stages and their make targets are listed below.
+
+============== ======================== ==============================================
+Target         ORFS steps               Project files
+============== ======================== ==============================================
+``synth``      ``1_1``, ``1_2``, then   The RTL of ``design.json``, ``flow.sdc``,
+               ``1_synth``              then ``scripts/cell_count.py``
+``floorplan``  ``2_1`` to ``2_4``       ``outline.tcl``, ``scan.tcl``,
+                                        ``floorplan.tcl``, ``pdn.tcl``,
+                                        ``reserve.tcl``
+``place``      ``3_1`` to ``3_5``       ``place.tcl``, ``pins.tcl``
+``cts``        ``4_1``                  ``clock.tcl``, ``repair.tcl``
+``route``      ``5_1`` to ``5_3``
+``final``      ``6_1`` to ``6_report``
+============== ======================== ==============================================
+
+A stage reruns when the content of its inputs changes, never because of a file
+date. Each stage leaves a stamp in ``build/flow/stamps/`` named by a hash of its
+scripts, of its own section of ``config.mk`` and of the stamp of the stage
+before it, so a change reruns the changed stage and every stage after it. The
+constraints have a stamp of their own between Yosys and the floorplan, because
+ORFS reads the SDC once after synthesis and writes it out whole: a change of
+``constraints/func.sdc`` reruns that short step, not Yosys.
+ORFS runs pinned to ``FLOW_CPUS`` (``0`` to ``NUM_CORES - 1`` unless set), with
+``NUM_CORES`` threads, 8 at most.
+
+2 Constraints
+=============
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two modes in
+picoseconds and femtofarads. The clocks of each mode are listed below.
+
+========== ============ ============ =============================================
+Clock      ``func``     ``shift``    Source
+========== ============ ============ =============================================
+clk_core   1,176 ps     10,000 ps    ``clk_core`` port
+clk_reg    5,000 ps     10,000 ps    ``clk_reg`` port, no phase relation to
+                                     clk_core
+========== ============ ============ =============================================
+
+Both modes have 35 ps of setup and 8 ps of hold uncertainty, 5% early and late
+derates on cells and nets, and 10% on the SRAM macros, whose views are typical
+only. Every input is driven by ``BUFx4_ASAP7_75t_R``. Outputs carry 10 fF on
+``axi_*`` and 5 fF elsewhere. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift``.
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``), with a minimum of 0. Their
+maxima are listed below.
+
+======================================== ============= =============
+Ports                                    ``func``      ``shift``
+======================================== ============= =============
+``clone_req_*``, ``clone_cpl_*``         470.4 ps      5,000 ps
+``axi_*``                                588 ps        5,000 ps
+``copy_*``                               529.2 ps      5,000 ps
+``reg_*`` (clk_reg)                      2,250 ps      5,000 ps
+``scan_en``, ``scan_in[14:0]``,          588 ps        5,000 ps
+``scan_out[14:0]``
+``scan_in[15]``, ``scan_out[15]``        2,500 ps      5,000 ps
+(clk_reg)
+======================================== ============= =============
+
+Every path between the two clocks is bounded to 1,176 ps by ``set_max_delay
+-ignore_clock_latency`` and has no hold check. The only crossing is the
+register port handshake, whose request and acknowledge pass two-flop
+synchronizers while address and data are held stable. ``scan_en`` is timed
+against clk_core, so in the flow its paths to clk_reg flops fall under the same
+bound.
+
+``rst_core_n`` and ``rst_reg_n`` carry an input delay of half a period of their
+own clock, and each is bounded to one period of that clock from the pin
+(1,176 ps and 5,000 ps in ``func``, 10,000 ps in ``shift``), with no hold
+check. Without the input delay, OpenSTA times the bound but ``check_setup``
+still lists the first stage of each reset synchronizer as an unconstrained
+endpoint.
+
+The flow reads ``flow/flow.sdc``, which is ``func.sdc`` with the case analysis
+on ``scan_en`` removed, so that repair also sees the shift paths and their hold
+times. There ``scan_en`` itself gets one shift period (``set_max_delay 10000``),
+since it changes only between shift and capture. After the clock tree the flow reads it again with ``clock_tree_built``
+set, so that the port delays take the reference pin nearest the mean arrival.
+
+3 Synthesis
+===========
+
+Yosys reads the RTL through ``read_slang`` and maps to three Vt flavours, LVT,
+RVT and SLVT, at the slow corner (``CORNER = WC``). LVT comes first and so
+gives the flops and clock buffers. The stock adder map is left out
+(``ADDER_MAP_FILE`` empty), ABC maps once at the end (``SYNTH_ARGS = -noabc``)
+with the speed script at 1,176 ps, and ``DFFHQx4`` is barred
+(``DONT_USE_CELLS`` on ORFS's command line, since the platform sets the
+variable itself) so that every flop maps to a DFFHQN with a scan twin. Clock
+gates are the RTL's ``clock_gate`` instances (``ICGx1_ASAP7_75t_R``). From the
+floorplan on, timing and repair use the slow and fast corners
+(``CORNERS = slow fast``), with the SRAMs' typical views in both.
+
+``scripts/cell_count.py`` synthesizes the canonicalized RTL of the last run
+again with its hierarchy kept and writes the cells and flops of each unit, the
+totals at 6, 7 and 8 banks and the Vt mix of the flow's netlist to
+``build/flow/reports/asap7/clone_engine/base/cell_count.txt``.
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+``flow/outline.tcl`` sets the die before ORFS initializes the floorplan. The
+core holds the synthesized cells, each flop counted at the area of its SDFH
+twin, and the macros at 52% utilization, as a rectangle of about 1.5:1. Its
+width is made of whole bank columns and channels,
+
+  W = n x 16.74 um + ceil(n / 2) x C,
+
+where n is the number of banks and C the channel width rounded to whole sites,
+and its height is rounded to 2.16 um, where rows and M4 tracks line up. The
+core stands 2.16 um inside the die on every side. The outline, channel width
+and utilization are printed in the floorplan log.
+
+4.2 Macros
+----------
+
+``flow/floorplan.tcl`` finds every macro by its master and instance name and
+places it with ``place_macro -exact``. The placement is listed below.
+
+=================================== ========= ============================================
+Macros                              Orient.   Place
+=================================== ========= ============================================
+Bank data, ``fakeram_256x128``      MY, R0    South core edge, column ``2p`` MY and
+                                              ``2p + 1`` R0 for channel ``p``
+Bank tag, ``fakeram7_128x64``       as data   2.016 um above its data SRAM
+Walker, ``fakeram_256x64`` (3)      MY        North core edge from 34.56 um, 12.96 um of
+                                              logic east of each
+Intake queue, ``fakeregfile_64x64`` MY        10.8 um from the west core edge, middle of
+                                              the north band
+Copy queue, ``fakeregfile_64x64``   R0        10.8 um from the east core edge, middle of
+                                              the north band
+=================================== ========= ============================================
+
+The SRAMs have all their pins on one short edge, so each pair of bank columns
+faces one channel, which holds both banks' logic. Back-to-back columns stand
+0.02 um apart, which leaves no row between them. Rows are cut 2 um around every
+macro (``MACRO_ROWS_HALO_X`` and ``_Y``), which keeps cells off the pin edges.
+
+4.3 Pins
+--------
+
+``flow/pins.tcl`` constrains the pins to the north band's part of each edge,
+4.32 um clear of the band's ends, and ORFS's pin placer orders them within
+those spans after global placement. ``clk_core`` sits at the middle of the west
+span. Horizontal pins are on M4 and vertical ones on M5.
+
+========= ======================================================================
+Edge      Ports
+========= ======================================================================
+West      ``clone_req_*``, ``clone_cpl_*``, ``reg_*``, ``clk_core``, ``clk_reg``,
+          ``rst_core_n``, ``rst_reg_n``, ``scan_en``, ``scan_in[15:0]``
+North     ``axi_*``, centred, 0.192 um a pin
+East      ``copy_*``, ``scan_out[15:0]``
+========= ======================================================================
+
+4.4 Reserved M7 tracks
+----------------------
+
+Signals route on M2 to M7. The top routes flash-channel buses across the block
+on every third M7 track, starting with the first track of the grid (x = 0.016
+um, pitch 0.064 um). ``flow/reserve.tcl`` puts a routing blockage of one wire's
+width (0.032 um) over the full die height on each of those tracks, and no shape
+of the block, power included, is placed on them. It runs after the power grid,
+because pdngen keeps a wide margin from any blockage and drops every M7 strap
+when the blockages exist first.
+
+5 Power grid
+============
+
+``flow/pdn.tcl`` builds one grid for VDD and VSS, listed below from the rails
+up. The block's supply pins are its M9 straps.
+
+====== ============ ========= ========== ==========================================
+Layer  Width        Pitch     VDD to VSS Use
+====== ============ ========= ========== ==========================================
+M1, M2 0.018 um     0.54 um   0.27 um    Row rails
+M5     0.12 um      5.4 um    0.072 um   Straps over the core and every SRAM, joined
+                                         to the SRAMs' M4 supply pins
+M6     0.288 um     5.4 um    0.096 um   Straps
+M7     0.032 um     3.84 um   1.92 um    One wire on a free track, snapped to
+                                         the track grid
+M8     1.6 um       10 um     5 um       Top mesh
+M9     1.6 um       10 um     5 um       Top mesh and supply pins
+====== ============ ========= ========== ==========================================
+
+The M8 and M9 straps repeat every 10 um for each net, with VSS 5 um after
+VDD. Bumps of one rail on a 50 um grid, and those of the other rail 25 um away,
+then each land on a strap of their own net. Vias above M6 take cut pitches of
+0.08 um (V6, V7) and 0.114 um (V8), which the cut spacing rules need.
+
+6 Scan
+======
+
+``flow/scan.tcl`` runs at the end of the ORFS floorplan step. It replaces each
+DFFHQN by the SDFH of the same drive and Vt, under the same instance name, with
+SE on ``scan_en`` and SI on the D net. Only the two DFFASRHQNx1 flops of
+``reset_sync`` keep no scan. SDFH has only QN, so the chains invert at every
+stage.
+
+``flow/place.tcl`` stitches the chains after the first global placement. Each
+flop is assigned to its clock by tracing its clock pin back through clock
+gates and buffers to a port. The clk_core flops are cut into 15 bands of equal
+count from south to north, and the clk_reg flops form one chain. Each chain runs
+from west to east in columns 2.16 um wide, up and down alternately, from
+``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge, with
+``k = 15`` for clk_reg. A chain that would end on the first stage of a
+synchronizer (``meta`` in ``sync_2ff``) swaps its last two flops.
+
+7 Placement and clock tree
+==========================
+
+Global placement runs at a target density of 0.60, timing and routability
+driven, before and after the pins are placed. Detailed placement follows
+repair of slew, capacitance and fanout. ``flow/connect.tcl`` runs
+``global_connect`` after each of these steps, because ORFS leaves the supply
+pins of added buffers open until its final report. The stock metrics reports
+are skipped (``SKIP_REPORT_METRICS``), since they took ten minutes a step on
+the first netlist.
+
+Before the clock tree ``flow/clock.tcl`` takes the SRAM clock pins off their
+nets, so that the tree builder balances only flops and clock gates. After it
+``flow/repair.tcl`` hangs each SRAM clock pin on the input net of the leaf
+buffer that clocks the nearest flop of the same logical clock, one tree level
+above the flops, reads ``flow.sdc`` again against the built tree and repairs
+setup and hold at both corners (``SKIP_CTS_REPAIR_TIMING = 1``). Clock wires
+are estimated at M5's resistance (``set_wire_rc -clock -layer M5``), and the
+tree is built of ``BUFx12_ASAP7_75t_L``.
+
+8 Checks
+========
+
+The project's checks run in the flow's environment (ORFS's ``run`` target) on
+the database after global placement, or on ``CHECK_ODB``. They are listed
+below.
+
+====================== ==========================================================
+Target                 Fails on
+====================== ==========================================================
+``check-placed``       An SDC query that matches nothing, an unconstrained
+                       endpoint, unclocked register or loop (``check_setup``), in
+                       each mode; a macro that is not fixed, lies outside the
+                       core, is off the manufacturing grid or overlaps another; a
+                       supply pin off its net, or a grid that fails
+                       ``check_power_grid``
+``check-floorplan``    Utilization outside 51% to 58% or an aspect other than
+                       1.5; a bank column turned away from its channel, off the
+                       south edge, or with its tag SRAM not 2 um above; columns
+                       that neither abut nor keep a channel of 30 um; walker and
+                       queue SRAMs away from their places; a row or cell inside a
+                       keep-out; a port off its edge or beside the bank columns,
+                       or above M7; AXI4 pins off centre; a flop without scan or
+                       SE; a broken, looping, unbalanced or uncovered chain, or
+                       one ending on a synchronizer's first stage; a reserved M7
+                       track without its blockage or with a block shape on it;
+                       ``MAX_ROUTING_LAYER`` other than M7
+``check-cases``        Any bad input in ``tests/cases/`` that its check passes,
+                       or that fails without the message of its ``Expect:`` line
+====================== ==========================================================
+
+Cells are held to the macros only once they stand on the rows, that is after
+detailed placement. ``scripts/layout_picture.tcl`` writes the outline, macros,
+cells and signal pins of a database as rectangles, and
+``scripts/layout_picture.py`` (``$PYTHON_EXE``, which has KLayout) draws them
+as a PNG, 800 pixels wide.
+
+Continuous integration calls ``make ci-place`` (the flow through global
+placement, then ``check-placed``), ``make ci-early`` (``signoff run --early`` on
+the globally placed database, into ``build/signoff/early``) and ``make
+ci-floorplan`` (``check-floorplan``, then ``check-cases``).

@@ -1,0 +1,96 @@
+# ==============================================================================
+# config.mk    ORFS settings of the clone engine
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+export PROJECT_DIR
+
+export DESIGN_NAME      = clone_engine
+export DESIGN_NICKNAME  = clone_engine
+export PLATFORM         = asap7
+export FLOW_VARIANT     = base
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+                              'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                              $(PROJECT_DIR)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/flow.sdc
+
+# NUM_BANKS on the command line overrides the RTL's default, for the cell count.
+ifneq ($(NUM_BANKS),)
+export VERILOG_TOP_PARAMS = NUM_BANKS $(NUM_BANKS)
+endif
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# The first Vt gives the flops and the clock buffers.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export CORNER             = WC
+export CORNERS            = slow fast
+
+export SRAM_MACROS        = fakeram_256x128 fakeram7_128x64 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS    = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS    = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The register file macros have no layout.
+export GDS_ALLOW_EMPTY    = fake.*
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
+
+# The stock metrics take ten minutes a step at this size. Timing is read with
+# the project's own reports instead.
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/reserve.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_RESIZE_TCL      = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/repair.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15

@@ -1,0 +1,171 @@
+# ==============================================================================
+# flow.mk    Physical design targets of the clone engine
+# ==============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+FLOW_CPUS     ?= 0-$(shell expr $(NUM_CORES) - 1)
+
+FLOW_WORK     := $(CURDIR)/build/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/clone_engine/base
+FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/clone_engine/base
+FLOW_STAMPS   := $(FLOW_WORK)/stamps
+PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+       $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
+
+.PHONY: synth floorplan place cts route final cell-count flow-clean \
+        ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never for a date. Its
+# stamp is named by the hash of its scripts, of its section of config.mk and
+# of the stamp before it.
+flow_hash      = $(firstword $(shell { cat $(1); $(2); } | sha256sum))
+config_section = awk '/^\# [A-Z]/ { on = /^\# ($(1))$$/ } on' flow/config.mk
+
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH_HASH     := $(call flow_hash,$(RTL_FILES) design.json,\
+                    $(call config_section,Sources and constraints|Libraries and corners|Synthesis); \
+                    echo '$(FLOW_DONT_USE) $(NUM_BANKS)')
+SDC_HASH       := $(call flow_hash,flow/flow.sdc constraints/func.sdc,echo $(SYNTH_HASH))
+FLOORPLAN_HASH := $(call flow_hash,flow/plan.tcl flow/setup.tcl flow/outline.tcl flow/scan.tcl \
+                    flow/floorplan.tcl flow/pdn.tcl flow/reserve.tcl,$(call config_section,Floorplan); echo $(SDC_HASH))
+GPLACE_HASH    := $(call flow_hash,flow/place.tcl flow/pins.tcl flow/connect.tcl,\
+                    $(call config_section,Placement); echo $(FLOORPLAN_HASH))
+PLACE_HASH     := $(GPLACE_HASH)
+CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl constraints/func.sdc,\
+                    $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
+
+# $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
+define flow_stage
+$(FLOW_STAMPS)/$(1).$(2): | $(3)
+	rm -f $(FLOW_STAMPS)/$(1).*
+	mkdir -p $(FLOW_STAMPS)
+	$$(ORFS) $(4)
+	touch $$@
+endef
+
+$(eval $(call flow_stage,synth,$(SYNTH_HASH),,\
+  do-yosys-canonicalize do-yosys))
+$(eval $(call flow_stage,floorplan,$(FLOORPLAN_HASH),$(FLOW_STAMPS)/sdc.$(SDC_HASH),\
+  do-floorplan))
+
+# The flow's SDC is read and written out whole after synthesis, so a change of
+# constraints reruns only that step and what follows it.
+$(FLOW_STAMPS)/sdc.$(SDC_HASH): | $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(FLOW_STAMPS)/sdc.*
+	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+$(eval $(call flow_stage,gplace,$(GPLACE_HASH),$(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH),\
+  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+$(eval $(call flow_stage,place,$(PLACE_HASH),$(FLOW_STAMPS)/gplace.$(GPLACE_HASH),\
+  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,cts,$(CTS_HASH),$(FLOW_STAMPS)/place.$(PLACE_HASH),\
+  do-cts))
+$(eval $(call flow_stage,route,$(CTS_HASH),$(FLOW_STAMPS)/cts.$(CTS_HASH),\
+  do-route))
+$(eval $(call flow_stage,final,$(CTS_HASH),$(FLOW_STAMPS)/route.$(CTS_HASH),\
+  do-finish))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW_STAMPS)/sdc.$(SDC_HASH) cell-count
+floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
+cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
+route: $(FLOW_STAMPS)/route.$(CTS_HASH)
+final: $(FLOW_STAMPS)/final.$(CTS_HASH)
+
+# Cells per unit, from the elaborated RTL of the last synthesis
+cell-count: $(FLOW_STAMPS)/cell_count.$(SYNTH_HASH)
+
+$(FLOW_STAMPS)/cell_count.$(SYNTH_HASH): | $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(FLOW_STAMPS)/cell_count.*
+	taskset -c $(FLOW_CPUS) python3 scripts/cell_count.py \
+	  --rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+	  --out $(FLOW_REPORTS)/cell_count.txt
+	touch $@
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Both run in the flow's environment, on the design after global placement
+# unless CHECK_ODB names another database.
+CHECK_ODB ?= $(PLACED_ODB)
+
+CHECK_SDC  ?= $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
+CHECK_EDIT ?=
+
+check-placed:
+	for sdc in $(CHECK_SDC); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$$sdc CHECK_EDIT=$(CHECK_EDIT); \
+	done
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_EDIT=$(CHECK_EDIT)
+
+# Layout picture of CHECK_ODB, 800 pixels wide
+PICTURES := $(FLOW_WORK)/pictures
+
+picture:
+	mkdir -p $(PICTURES)
+	CHECK_ODB=$(abspath $(CHECK_ODB)) PICTURE_RECTS=$(PICTURES)/layout.rects \
+	  taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURES)/layout.rects \
+	  $(PICTURES)/$(basename $(notdir $(CHECK_ODB))).png 800
+
+# Each bad input in tests/cases must make its check fail with the message that
+# its "Expect:" line gives.
+CHECK_CASES := $(wildcard tests/cases/floorplan_*.tcl tests/cases/placed_*.tcl tests/cases/placed_*.sdc)
+
+check-cases:
+	for case in $(CHECK_CASES); do \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	  case $$case in \
+	    */floorplan_*) target="check-floorplan CHECK_EDIT=$(CURDIR)/$$case" ;; \
+	    *.sdc)         target="check-placed CHECK_SDC=$(CURDIR)/$$case" ;; \
+	    *)             target="check-placed CHECK_EDIT=$(CURDIR)/$$case" ;; \
+	  esac; \
+	  if output=$$($(MAKE) --no-print-directory $$target 2>&1); then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$output" | grep -q -e "$$expect" || { echo "$$case: no '$$expect'"; exit 1; }; \
+	  echo "$$case: fails as expected"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci-place: $(FLOW_STAMPS)/gplace.$(GPLACE_HASH)
+	$(MAKE) --no-print-directory check-placed
+
+ci-early:
+	test -f $(PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --early $(PLACED_ODB) --out build/signoff/early
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-cases
