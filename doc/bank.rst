@@ -104,6 +104,7 @@ In-flight line table           16      Line, way, state, fill step, held count
 Pending tag writes             2       Set and tag word
 Write-back buffers             2       Address and data, until the response
 Fill stage                     1       Table entry and line key
+Fill address stage             1       Address halves, low carry, table entry
 Fill data buffer               1       Data, error and table entry
 Outstanding fill list          8       Table entries in fill issue order
 Victim order list              8       VICTIM entries in miss order
@@ -327,8 +328,10 @@ re-entered update is held again. It is freed when its update passes B1, so a
 held update counts as held until then. When an update is held, it is linked to
 its line's table entry if the line has one. When a miss creates a FILL entry,
 every held update of the line is linked to it, and the entry's held count is
-their number. The held count of an entry is thus always the number of held
-updates of its line.
+set to their number in the next cycle. Any other update that is held and
+linked at B1 raises the count of its entry one cycle later, from a register.
+Apart from the cycle after the miss, the held count of an entry plus that
+pending increment is thus always the number of held updates of its line.
 
 A held update without a link was held by row 6, 8 or 9 of section 6.2, or its
 line's write-back ended while it was held. Its wake bit is cleared when it is
@@ -406,6 +409,13 @@ Held count 0 in FAILED                          FREE, way made invalid in
 Write response of the line                      WB to FREE
 =============================================== ===============================
 
+The held count tested for FREE is the count at the end of the cycle, with the
+pending increment of section 7.1 added. A FILL entry holds at least one
+update at the start of every cycle, and no update in B1 both raises and
+lowers a count, so the late increment never changes the cycle in which an
+entry is freed. The count of a new FILL entry is neither tested nor changed
+in the cycle after its miss, because its fill cannot be written yet.
+
 9 Misses, victims and fills
 ===========================
 
@@ -433,24 +443,29 @@ are read in the order of their misses, which the victim order list keeps.
 ---------
 
 READY fills are chosen one at a time in table entry order. A chosen fill is
-registered in the fill stage with its table entry and line key, and
-``fill_addr = cfg_refcount_base + line`` is formed from that register into the
-``fill_addr`` register, which is offered on ``fill_valid`` until taken. Fill
-data returns in issue order and enters the fill buffer with the table entry
-from the outstanding fill list.
-Data with an error sets the entry to FAILED. Other data is written to the
-data SRAM in a reserved cycle, after which the entry is WRITTEN and its held
-updates may re-enter.
+registered in the fill stage with its table entry and line key. The address
+``cfg_refcount_base + line`` is then summed in two halves. The fill address
+stage registers the sum of the low 22 bits with its carry and the sum of the
+high 22 bits, and the next cycle adds the carry into the high half and loads
+the ``fill_addr`` register, which is offered on ``fill_valid`` until taken.
+Each of the three registers moves on when the next one is empty or moves, so
+fills are issued one per cycle. Fill data returns in issue order and enters
+the fill buffer with the table entry from the outstanding fill list. Data with
+an error sets the entry to FAILED. Other data is written to the data SRAM in a
+reserved cycle, after which the entry is WRITTEN and its held updates may
+re-enter.
 
 10 Write-backs
 ==============
 
 A write-back buffer is taken when a victim read or flush read is reserved,
-and filled with ``cfg_refcount_base + line`` and the line's data. Buffers are
-offered on ``wb_valid`` in the order taken. Write responses return in the same
-order, and each frees its buffer one cycle after the response and its WB entry
-at once. Since every valid line has been updated since its fill, every
-eviction writes back.
+and filled with ``cfg_refcount_base + line`` and the line's data. The address
+is summed in two halves as for fills (section 9.3) while the read is under
+way, and is in the buffer before the data. Buffers are offered on
+``wb_valid`` in the order taken. Write responses return in the same order, and
+each frees its buffer one cycle after the response and its WB entry at once.
+Since every valid line has been updated since its fill, every eviction writes
+back.
 
 11 Flush
 ========
@@ -511,6 +526,8 @@ Data SRAM                                       No cycle reserved twice, and
                                                 reservation
 Table                                           A miss always finds the free
                                                 entries it needs
+Held counts                                     No count goes below zero or
+                                                is raised on a free entry
 Lists                                           No overflow of the outstanding
                                                 fill list or the victim order
                                                 list
@@ -543,3 +560,12 @@ The rules below have changed since, and are not covered by the models.
    late (section 7.2).
 9. The fill data buffer holds one beat, and the outstanding fill list and the
    victim order list hold eight entries each, as bounded by the hold queue.
+10. The held count increment of an update held at B1 reaches the table one
+    cycle late, and the free test of section 8 adds it. An update held at B1
+    in the cycle of its line's write response is not linked and raises no
+    count, because the response frees the WB entry at the end of that cycle
+    and a miss can take the entry in the next. A new FILL entry takes its
+    held count one cycle after its miss. The held count equals the held
+    updates of its line only with these delays taken into account.
+11. A fill reaches ``fill_addr`` two cycles after the fill stage instead of
+    one, through the fill address stage of section 9.3.

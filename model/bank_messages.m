@@ -8,8 +8,7 @@ const
   BUFFER_COUNT  : 1;
   HOLD_SLOTS    : 3;
   PIPE_DEPTH    : 2;
-  MISS_ENTRIES  : 3;
-  TABLE_ENTRIES : MISS_ENTRIES + PIPE_DEPTH;
+  TABLE_ENTRIES : 3;
   UPDATE_COUNT  : 6;
   COUNTER_MAX   : 2;
   FILL_ERRORS   : 1;
@@ -24,7 +23,7 @@ type
   value_t   : 0..COUNTER_MAX;
   count_t   : 0..UPDATE_COUNT;
 
-  entry_state_t : enum { FREE, ACTIVE, FILL, VICTIM, WB };
+  entry_state_t : enum { FREE, FILL, VICTIM, WB };
   fill_step_t   : enum { VICTIM_WAIT, READY, ISSUED, WRITTEN, FAILED };
   flush_state_t : enum { FLUSH_NONE, FLUSH_RUNNING, FLUSH_DONE };
 
@@ -38,8 +37,12 @@ type
     line   : line_t;
     way    : way_t;
     step   : fill_step_t;
-    count  : 0..PIPE_DEPTH;
     held   : 0..HOLD_SLOTS;
+  end;
+
+  pipe_record_t : record
+    update : update_t;
+    way    : way_t;
   end;
 
   slot_record_t : record
@@ -76,8 +79,10 @@ var
   lru         : way_t;
   table       : array [entry_t] of entry_record_t;
   hold        : array [slot_t] of slot_record_t;
-  pipe        : array [0..PIPE_DEPTH-1] of update_t;
+  pipe        : array [0..PIPE_DEPTH-1] of pipe_record_t;
   pipe_count  : 0..PIPE_DEPTH;
+  victims     : array [way_t] of entry_t;
+  victim_count: 0..WAY_COUNT;
   buffer      : array [buffer_t] of buffer_record_t;
   flush_state : flush_state_t;
 
@@ -162,24 +167,32 @@ begin
   return TABLE_ENTRIES;
 end;
 
-function miss_entries() : 0..TABLE_ENTRIES;
+function free_entries() : 0..TABLE_ENTRIES;
 var n : 0..TABLE_ENTRIES;
 begin
   n := 0;
   for e : entry_t do
-    if table[e].state = FILL | table[e].state = VICTIM | table[e].state = WB then
+    if table[e].state = FREE then
       n := n + 1;
     endif;
   endfor;
   return n;
 end;
 
+function fill_named(w : way_t) : boolean;
+begin
+  return exists e : entry_t do table[e].state = FILL & table[e].way = w endexists;
+end;
+
+-- Way written by an update between B1 and B5
+function in_pipe(w : way_t) : boolean;
+begin
+  return exists i : 0..PIPE_DEPTH-1 do i < pipe_count & pipe[i].way = w endexists;
+end;
+
 function evictable(w : way_t) : boolean;
 begin
-  return valid[w]
-       & !exists e : entry_t do
-            (table[e].state = ACTIVE | table[e].state = FILL) & table[e].way = w
-          endexists;
+  return valid[w] & !fill_named(w) & !in_pipe(w);
 end;
 
 -- Victim way of a miss, or WAY_COUNT when there is none
@@ -274,13 +287,13 @@ begin
   wake_all();
 end;
 
-procedure start_pipe(u : update_t; e : entry_t);
+procedure start_pipe(u : update_t; w : way_t);
 begin
   assert pipe_count < PIPE_DEPTH "pipeline overflow";
-  pipe[pipe_count] := u;
+  pipe[pipe_count].update := u;
+  pipe[pipe_count].way := w;
   pipe_count := pipe_count + 1;
-  table[e].count := table[e].count + 1;
-  lru := other(table[e].way);
+  lru := other(w);
 end;
 
 -- Held count 0 ends FILL
@@ -292,10 +305,6 @@ begin
       undefine tag[table[e].way];
       undefine data[table[e].way];
       free_table_entry(e);
-    elsif table[e].count > 0 then
-      table[e].state := ACTIVE;
-      undefine table[e].step;
-      wake_all();
     else
       free_table_entry(e);
     endif;
@@ -323,19 +332,12 @@ begin
     return;
   endif;
 
-  -- ACTIVE line
-  if e != TABLE_ENTRIES & table[e].state = ACTIVE then
-    if reentered then release_slot(s); endif;
-    start_pipe(u, e);
-    return;
-  endif;
-
   -- re-entry after the fill
   if e != TABLE_ENTRIES & table[e].state = FILL & reentered
      & (table[e].step = WRITTEN | table[e].step = FAILED) then
     release_slot(s);
     if table[e].step = WRITTEN then
-      start_pipe(u, e);
+      start_pipe(u, table[e].way);
     else
       returned := returned + 1;
     endif;
@@ -356,21 +358,23 @@ begin
   -- tag hit
   w := tag_hit(u.line);
   if w != WAY_COUNT then
-    e := free_entry();
-    assert e != TABLE_ENTRIES "hit without a free table entry";
-    table[e].state := ACTIVE;
-    table[e].line := u.line;
-    table[e].way := w;
-    table[e].count := 0;
-    table[e].held := 0;
     if reentered then release_slot(s); endif;
-    start_pipe(u, e);
+    start_pipe(u, w);
     return;
   endif;
 
-  -- no victim way, or no room in the table
+  -- no victim way, woken at once when only the pipeline blocks a way
   w := victim_way();
-  if w = WAY_COUNT | miss_entries() + (valid[w] ? 2 : 1) > MISS_ENTRIES then
+  if w = WAY_COUNT then
+    if !reentered then
+      put_hold(u, s);
+    endif;
+    hold[s].wake := exists v : way_t do valid[v] & !fill_named(v) & in_pipe(v) endexists;
+    return;
+  endif;
+
+  -- no room in the table
+  if free_entries() < (valid[w] ? 2 : 1) then
     if reentered then
       hold[s].wake := false;
     else
@@ -392,8 +396,9 @@ begin
     table[victim].state := VICTIM;
     table[victim].line := tag[w];
     table[victim].way := w;
-    table[victim].count := 0;
     table[victim].held := 0;
+    victims[victim_count] := victim;
+    victim_count := victim_count + 1;
   endif;
   e := free_entry();
   assert e != TABLE_ENTRIES "miss without a free table entry";
@@ -401,7 +406,6 @@ begin
   table[e].line := u.line;
   table[e].way := w;
   table[e].step := (victim = TABLE_ENTRIES ? READY : VICTIM_WAIT);
-  table[e].count := 0;
   table[e].held := 0;
   tag[w] := u.line;
   valid[w] := true;
@@ -445,42 +449,45 @@ rule "update written"
   pipe_count > 0
 ==>
 var l : line_t;
-var e : link_t;
 var w : way_t;
 begin
-  l := pipe[0].line;
-  e := entry_of(l);
-  assert e != TABLE_ENTRIES & table[e].count > 0 "write without a table entry";
-  w := table[e].way;
+  l := pipe[0].update.line;
+  w := pipe[0].way;
   assert valid[w] & tag[w] = l "write to a way that does not hold the line";
   assert data[w] = reference[l] "stale data in the cache";
-  assert pipe[0].seq > last_seq[l] "updates of one line out of order";
+  assert pipe[0].update.seq > last_seq[l] "updates of one line out of order";
   if data[w] < COUNTER_MAX then
     data[w] := data[w] + 1;
     reference[l] := reference[l] + 1;
   endif;
-  last_seq[l] := pipe[0].seq;
+  last_seq[l] := pipe[0].update.seq;
   returned := returned + 1;
   for i := 0 to PIPE_DEPTH - 2 do
     pipe[i] := pipe[i + 1];
   endfor;
   undefine pipe[PIPE_DEPTH - 1];
   pipe_count := pipe_count - 1;
-
-  table[e].count := table[e].count - 1;
-  if table[e].state = ACTIVE & table[e].count = 0 then
-    free_table_entry(e);
-  endif;
 end;
 
--- Victims are read in table entry order.
-ruleset e : entry_t; b : buffer_t do
+-- Victims are read in miss order.
+ruleset b : buffer_t do
   rule "victim read into a write-back buffer"
-    table[e].state = VICTIM & isundefined(buffer[b].line)
-    & !exists d : entry_t do d < e & table[d].state = VICTIM endexists
+    victim_count > 0 & isundefined(buffer[b].line)
   ==>
+  var e : entry_t;
   var w : way_t;
   begin
+    e := victims[0];
+    assert table[e].state = VICTIM "victim order list names an entry not in VICTIM";
+    for i := 0 to WAY_COUNT - 2 do
+      if i + 1 < victim_count then
+        victims[i] := victims[i + 1];
+      else
+        undefine victims[i];
+      endif;
+    endfor;
+    undefine victims[WAY_COUNT - 1];
+    victim_count := victim_count - 1;
     w := table[e].way;
     buffer[b].line := table[e].line;
     buffer[b].value := data[w];
@@ -491,7 +498,6 @@ ruleset e : entry_t; b : buffer_t do
         table[f].step := READY;
       endif;
     endfor;
-    wake_all();
   end;
 end;
 
@@ -659,6 +665,7 @@ begin
   undefine table;
   undefine hold;
   undefine pipe;
+  undefine victims;
   undefine buffer;
   undefine reads;
   undefine writes;
@@ -676,6 +683,7 @@ begin
   endfor;
   lru := 0;
   pipe_count := 0;
+  victim_count := 0;
   read_count := 0;
   write_count := 0;
   flush_state := FLUSH_NONE;
@@ -690,8 +698,7 @@ var e : link_t;
 begin
   e := entry_of(l);
   return tag_hit(l) != WAY_COUNT
-       & (e = TABLE_ENTRIES | table[e].state = ACTIVE
-          | (table[e].state = FILL & table[e].step = WRITTEN));
+       & (e = TABLE_ENTRIES | (table[e].state = FILL & table[e].step = WRITTEN));
 end;
 
 function victim_held(l : line_t) : boolean;

@@ -7,12 +7,9 @@ const
   WAY_COUNT      : 2;
   FIFO_DEPTH     : 2;
   HOLD_SLOTS     : 3;
-  ACTIVE_ENTRIES : 5;
-  MISS_ENTRIES   : 2;
-  TABLE_ENTRIES  : MISS_ENTRIES + ACTIVE_ENTRIES;
+  TABLE_ENTRIES  : 3;
   BUFFER_COUNT   : 1;
-  FILL_BUFFERS   : 2;
-  UPDATE_COUNT   : 5;
+  UPDATE_COUNT   : 4;
   COUNTER_MAX    : 2;
   FILL_ERRORS    : 1;
 
@@ -24,10 +21,11 @@ type
   entry_t   : 0..TABLE_ENTRIES-1;
   link_t    : 0..TABLE_ENTRIES;
   stage_t   : 0..5;
+  room_t    : 0..TABLE_ENTRIES;
   value_t   : 0..COUNTER_MAX;
   count_t   : 0..UPDATE_COUNT;
 
-  entry_state_t : enum { FREE, ACTIVE, FILL, VICTIM, WB };
+  entry_state_t : enum { FREE, FILL, VICTIM, WB };
   fill_step_t   : enum { VICTIM_WAIT, READY, ISSUED, WRITTEN, FAILED };
   source_t      : enum { NO_SOURCE, LOOP_SOURCE, WRITE_SOURCE };
   action_t      : enum { DECIDE, HIT, FAILED_RETURN };
@@ -46,6 +44,7 @@ type
     action : action_t;
     way    : way_t;
     word   : array [way_t] of line_t;
+    room   : room_t;
     value  : value_t;
   end;
 
@@ -54,7 +53,6 @@ type
     line          : line_t;
     way           : way_t;
     step          : fill_step_t;
-    count         : 0..ACTIVE_ENTRIES;
     held          : 0..HOLD_SLOTS;
     read_reserved : boolean;
   end;
@@ -63,6 +61,7 @@ type
     update  : update_t;
     link    : link_t;
     wake    : boolean;
+    done    : boolean;
     waiting : boolean;
   end;
 
@@ -84,11 +83,6 @@ type
     answered : boolean;
   end;
 
-  write_register_t : record
-    line  : line_t;
-    value : value_t;
-  end;
-
 var
   -- input FIFO and entry register
   fifo          : array [0..FIFO_DEPTH-1] of update_t;
@@ -96,9 +90,13 @@ var
   offer         : offer_t;
   offer_slot    : slot_ref_t;
 
-  -- pipeline B0 to B5 and the B6 write register
+  -- pipeline B0 to B5 and registers one cycle behind
   stage         : array [stage_t] of stage_record_t;
-  write_register: write_register_t;
+  last_miss     : boolean;
+  last_victim   : link_t;
+  invalidate    : 0..WAY_COUNT;
+  wake_event    : boolean;
+  raise         : link_t;
 
   -- tags, valid and LRU bits, data SRAM
   tag_sram      : array [way_t] of line_t;
@@ -114,8 +112,10 @@ var
   hold          : array [slot_t] of slot_record_t;
   fills         : array [way_t] of entry_t;
   fill_count    : 0..WAY_COUNT;
-  fill_buffer   : array [0..FILL_BUFFERS-1] of fill_data_t;
-  fill_buffered : 0..FILL_BUFFERS;
+  victims       : array [way_t] of entry_t;
+  victim_count  : 0..WAY_COUNT;
+  fill_buffer   : fill_data_t;
+  fill_full     : boolean;
   write_back    : array [0..BUFFER_COUNT-1] of write_back_t;
   write_backs   : 0..BUFFER_COUNT;
 
@@ -191,16 +191,46 @@ begin
   return TABLE_ENTRIES;
 end;
 
-function miss_entries() : 0..TABLE_ENTRIES;
-var n : 0..TABLE_ENTRIES;
+function free_entries() : room_t;
+var n : room_t;
 begin
   n := 0;
   for e : entry_t do
-    if table[e].state = FILL | table[e].state = VICTIM | table[e].state = WB then
+    if table[e].state = FREE then
       n := n + 1;
     endif;
   endfor;
   return n;
+end;
+
+-- B1 table lookup, blind to the VICTIM entry of the previous cycle's miss
+function lookup(l : line_t) : link_t;
+var e : link_t;
+begin
+  e := entry_of(l);
+  if e = last_victim then
+    return TABLE_ENTRIES;
+  endif;
+  return e;
+end;
+
+-- B1 valid bit, less the failed-fill invalidation of this cycle
+function seen_valid(w : way_t) : boolean;
+begin
+  return valid[w] & invalidate != w;
+end;
+
+function fill_named(w : way_t) : boolean;
+begin
+  return exists e : entry_t do table[e].state = FILL & table[e].way = w endexists;
+end;
+
+-- Way written by an update in B2 to B5
+function pipe_writes(w : way_t) : boolean;
+begin
+  return exists k : stage_t do
+    k >= 2 & busy(k) & stage[k].action = HIT & stage[k].way = w
+  endexists;
 end;
 
 function fill_done(link : link_t) : boolean;
@@ -211,16 +241,13 @@ end;
 
 function evictable(w : way_t) : boolean;
 begin
-  return valid[w]
-       & !exists e : entry_t do
-            (table[e].state = ACTIVE | table[e].state = FILL) & table[e].way = w
-          endexists;
+  return seen_valid(w) & !fill_named(w) & !pipe_writes(w);
 end;
 
 function victim_way() : 0..WAY_COUNT;
 begin
   for w : way_t do
-    if !valid[w] then
+    if !seen_valid(w) then
       return w;
     endif;
   endfor;
@@ -250,13 +277,13 @@ begin
     if !hold[s].wake then
       return false;
     endif;
-  elsif !fill_done(hold[s].link) then
+  elsif !hold[s].done then
     return false;
   endif;
   if exists t : slot_t do
        occupied(t) & !hold[t].waiting & hold[t].update.line = l & hold[t].update.seq < hold[s].update.seq
      endexists then
-    return fill_done(hold[s].link);
+    return hold[s].link != TABLE_ENTRIES & hold[s].done;
   endif;
   return true;
 end;
@@ -283,7 +310,7 @@ ruleset arrival : line_t; arrive : boolean; fill_data : boolean; fill_error : bo
         response : boolean do
 rule "clock"
     (!arrive | (taken < UPDATE_COUNT & fifo_count < FIFO_DEPTH))
-  & (!fill_data | (fill_count > 0 & fill_buffered < FILL_BUFFERS))
+  & (!fill_data | (fill_count > 0 & !fill_full))
   & (!fill_error | (fill_data & errors_left > 0))
   & (!response | exists i : 0..BUFFER_COUNT-1 do
                    i < write_backs & write_back[i].filled & !write_back[i].answered
@@ -307,7 +334,16 @@ var
   w           : 0..WAY_COUNT;
   word        : array [way_t] of line_t;
   is_held     : boolean;
+  woken       : boolean;
   new_pending : boolean;
+  taken_now   : room_t;
+  installed   : 0..WAY_COUNT;
+  raise_next  : link_t;
+  new_victim  : link_t;
+  room_start  : room_t;
+  -- registers one cycle behind
+  done_next   : array [slot_t] of boolean;
+  next_invalidate : 0..WAY_COUNT;
   -- data path
   operand     : value_t;
   read_value  : value_t;
@@ -317,11 +353,19 @@ var
   remove      : 0..BUFFER_COUNT;
   new_update  : update_t;
   next_stage  : array [stage_t] of stage_record_t;
-  next_write  : write_register_t;
 begin
   wake := false;
   undefine next_stage;
-  undefine next_write;
+  room_start := free_entries();
+  taken_now := 0;
+  new_victim := TABLE_ENTRIES;
+  installed := WAY_COUNT;
+  raise_next := TABLE_ENTRIES;
+  next_invalidate := WAY_COUNT;
+  for s : slot_t do
+    done_next[s] := occupied(s) & fill_done(hold[s].link);
+  endfor;
+  assert raise = TABLE_ENTRIES | table[raise].state != FREE "held count raised on a free entry";
 
   -- Data SRAM: one access per cycle, each reserved
   accesses := 0;
@@ -355,19 +399,13 @@ begin
   claim := NO_ACCESS;
   claim_entry := TABLE_ENTRIES;
   if reservation[3].access = NO_ACCESS then
-    for i := 0 to FILL_BUFFERS - 1 do
-      if claim = NO_ACCESS & i < fill_buffered & !fill_buffer[i].reserved then
-        claim := FILL_WRITE;
-        claim_entry := fill_buffer[i].entry;
-      endif;
-    endfor;
-    if claim = NO_ACCESS & write_backs < BUFFER_COUNT then
-      for d : entry_t do
-        if claim = NO_ACCESS & table[d].state = VICTIM & !table[d].read_reserved then
-          claim := VICTIM_READ;
-          claim_entry := d;
-        endif;
-      endfor;
+    if fill_full & !fill_buffer.reserved then
+      claim := FILL_WRITE;
+      claim_entry := fill_buffer.entry;
+    endif;
+    if claim = NO_ACCESS & write_backs < BUFFER_COUNT & victim_count > 0 then
+      claim := VICTIM_READ;
+      claim_entry := victims[0];
     endif;
   endif;
 
@@ -427,35 +465,27 @@ begin
   endif;
 
   -- ---------------------------------------------------------------------------
-  -- B5 write and return, B4 forward select and increment, B2 read
+  -- B5 write and return, B4 loop select and increment, B3 operand, B2 read
   -- ---------------------------------------------------------------------------
   if busy(5) then
     returned := returned + 1;
     if stage[5].action = HIT then
-      data[stage[5].way] := stage[5].value;
-      next_write.line := stage[5].update.line;
-      next_write.value := stage[5].value;
-      e := entry_of(stage[5].update.line);
-      assert e != TABLE_ENTRIES & table[e].count > 0 & table[e].way = stage[5].way
-        "B5 write without its table entry";
-      table[e].count := table[e].count - 1;
+      w := stage[5].way;
+      assert seen_valid(w) & (pending ? pending_word[w] : tag_sram[w]) = stage[5].update.line
+        "B5 write to a way that does not hold the line";
+      data[w] := stage[5].value;
     endif;
   endif;
 
   if busy(4) & stage[4].action = HIT then
     l := stage[4].update.line;
-    switch stage[4].source
-    case LOOP_SOURCE:
+    if stage[4].source = LOOP_SOURCE then
       assert busy(5) & stage[5].action = HIT & stage[5].update.line = l
         "loop bypass without its source in B5";
       operand := stage[5].value;
-    case WRITE_SOURCE:
-      assert !isundefined(write_register.line) & write_register.line = l
-        "write bypass without its source in B6";
-      operand := write_register.value;
     else
       operand := stage[4].value;
-    endswitch;
+    endif;
     assert operand = reference[l] "B4 operand differs from the sequential count";
     assert stage[4].update.seq > last_seq[l] "updates of one line out of order";
     last_seq[l] := stage[4].update.seq;
@@ -466,6 +496,12 @@ begin
     stage[4].value := operand;
   endif;
 
+  if busy(3) & stage[3].action = HIT & stage[3].source = WRITE_SOURCE then
+    assert busy(5) & stage[5].action = HIT & stage[5].update.line = stage[3].update.line
+      "write bypass without its source in B5";
+    stage[3].value := stage[5].value;
+  endif;
+
   if busy(2) & stage[2].action = HIT & stage[2].source = NO_SOURCE then
     read_value := data[stage[2].way];
   endif;
@@ -474,11 +510,12 @@ begin
   -- B1 decision
   -- ---------------------------------------------------------------------------
   is_held := false;
+  woken := false;
   new_pending := false;
   if busy(1) then
     u := stage[1];
     l := u.update.line;
-    e := entry_of(l);
+    e := lookup(l);
     if pending then
       word := pending_word;
     else
@@ -494,12 +531,10 @@ begin
     elsif u.slot = HOLD_SLOTS & held_updates(l) > 0 then
       -- input behind held updates
       is_held := true;
-    elsif e != TABLE_ENTRIES & table[e].state = ACTIVE then
-      -- ACTIVE line
-      u.action := HIT;
-      u.way := table[e].way;
     elsif u.slot != HOLD_SLOTS & fill_done(e) then
       -- re-entry after the fill
+      assert hold[u.slot].link = e "re-entered update not linked to its line's entry";
+      assert table[e].held > 0 "held count below zero";
       table[e].held := table[e].held - 1;
       if table[e].step = WRITTEN then
         u.action := HIT;
@@ -510,10 +545,13 @@ begin
     elsif e != TABLE_ENTRIES then
       -- line under fill, victim or write-back
       is_held := true;
+    elsif last_miss then
+      -- set changed by the previous cycle's miss
+      is_held := true;
     else
       w := WAY_COUNT;
       for v : way_t do
-        if valid[v] then
+        if seen_valid(v) then
           assert !isundefined(word[v]) "valid way without a tag";
           if word[v] = l then
             w := v;
@@ -522,53 +560,51 @@ begin
       endfor;
       if w != WAY_COUNT then
         -- tag hit
-        e := free_entry();
-        assert e != TABLE_ENTRIES "hit without a free table entry";
-        table[e].state := ACTIVE;
-        table[e].line := l;
-        table[e].way := w;
-        table[e].count := 0;
-        table[e].held := 0;
-        table[e].read_reserved := false;
         u.action := HIT;
         u.way := w;
       else
         w := victim_way();
-        if w = WAY_COUNT | miss_entries() + (valid[w] ? 2 : 1) > MISS_ENTRIES then
-          -- no victim way, or no room in the table
+        if w = WAY_COUNT then
+          -- no victim way, retried at once when only updates in B2 to B5 block a way
+          is_held := true;
+          woken := exists v : way_t do seen_valid(v) & !fill_named(v) & pipe_writes(v) endexists;
+        elsif u.room < (seen_valid(w) ? 2 : 1) then
+          -- no room in the table
           is_held := true;
         else
           -- miss
           is_held := true;
-          if valid[w] then
+          if seen_valid(w) then
             f := free_entry();
             assert f != TABLE_ENTRIES "miss without a free table entry";
             table[f].state := VICTIM;
             table[f].line := word[w];
             table[f].way := w;
-            table[f].count := 0;
             table[f].held := 0;
             table[f].read_reserved := false;
+            victims[victim_count] := f;
+            victim_count := victim_count + 1;
+            new_victim := f;
+            taken_now := taken_now + 1;
           endif;
           e := free_entry();
           assert e != TABLE_ENTRIES "miss without a free table entry";
           table[e].state := FILL;
           table[e].line := l;
           table[e].way := w;
-          table[e].step := (valid[w] ? VICTIM_WAIT : READY);
-          table[e].count := 0;
+          table[e].step := (seen_valid(w) ? VICTIM_WAIT : READY);
           table[e].held := 0;
           table[e].read_reserved := false;
+          taken_now := taken_now + 1;
           word[w] := l;
           valid[w] := true;
+          installed := w;
           new_pending := true;
         endif;
       endif;
     endif;
 
     if u.action = HIT then
-      e := entry_of(l);
-      table[e].count := table[e].count + 1;
       lru := other(u.way);
     endif;
 
@@ -590,31 +626,39 @@ begin
         assert u.slot != HOLD_SLOTS "update held without a free slot";
         hold[u.slot].update := u.update;
         hold[u.slot].link := TABLE_ENTRIES;
-        e := entry_of(l);
-        if !new_pending & e != TABLE_ENTRIES then
-          hold[u.slot].link := e;
-          table[e].held := table[e].held + 1;
-        endif;
+        hold[u.slot].done := false;
+      endif;
+      -- link to the line's entry as found by the lookup
+      if !new_pending & e != TABLE_ENTRIES & hold[u.slot].link != e then
+        assert hold[u.slot].link = TABLE_ENTRIES "held update linked to another entry";
+        hold[u.slot].link := e;
+        hold[u.slot].wake := false;
+        raise_next := e;
       endif;
       hold[u.slot].waiting := true;
-      hold[u.slot].wake := false;
+      hold[u.slot].wake := woken;
       if new_pending then
         e := entry_of(l);
         for s : slot_t do
           if occupied(s) & hold[s].update.line = l then
+            assert hold[s].link = TABLE_ENTRIES "held update of a missed line already linked";
             hold[s].link := e;
+            hold[s].wake := false;
             table[e].held := table[e].held + 1;
           endif;
         endfor;
       endif;
     else
       if u.slot != HOLD_SLOTS then
+        assert hold[u.slot].link = TABLE_ENTRIES | hold[u.slot].link = e
+          "update passes B1 linked to another entry";
         undefine hold[u.slot];
         wake := true;
       endif;
       undefine u.slot;
       u.slot := HOLD_SLOTS;
       undefine u.word;
+      undefine u.room;
       next_stage[2] := u;
     endif;
   endif;
@@ -637,16 +681,13 @@ begin
   -- ---------------------------------------------------------------------------
   if reservation[0].access = FILL_WRITE then
     e := reservation[0].entry;
-    assert fill_buffered > 0 & fill_buffer[0].entry = e & fill_buffer[0].reserved
+    assert fill_full & fill_buffer.entry = e & fill_buffer.reserved
       "fill write without its data";
     assert table[e].state = FILL & table[e].step = ISSUED "fill write for an entry not waiting";
-    data[table[e].way] := fill_buffer[0].value;
+    data[table[e].way] := fill_buffer.value;
     table[e].step := WRITTEN;
-    for i := 0 to FILL_BUFFERS - 2 do
-      fill_buffer[i] := fill_buffer[i + 1];
-    endfor;
-    undefine fill_buffer[FILL_BUFFERS - 1];
-    fill_buffered := fill_buffered - 1;
+    undefine fill_buffer;
+    fill_full := false;
   endif;
 
   if reservation[0].access = VICTIM_READ then
@@ -665,7 +706,6 @@ begin
         table[d].step := READY;
       endif;
     endfor;
-    wake := true;
   endif;
 
   -- ---------------------------------------------------------------------------
@@ -674,19 +714,25 @@ begin
   if claim = FILL_WRITE then
     reservation[3].access := FILL_WRITE;
     reservation[3].entry := claim_entry;
-    for i := 0 to FILL_BUFFERS - 1 do
-      if i < fill_buffered & fill_buffer[i].entry = claim_entry then
-        fill_buffer[i].reserved := true;
-      endif;
-    endfor;
+    fill_buffer.reserved := true;
   elsif claim = VICTIM_READ then
     reservation[3].access := VICTIM_READ;
     reservation[3].entry := claim_entry;
+    assert table[claim_entry].state = VICTIM "victim order list names an entry not in VICTIM";
     table[claim_entry].read_reserved := true;
     write_back[write_backs].line := table[claim_entry].line;
     write_back[write_backs].filled := false;
     write_back[write_backs].answered := false;
     write_backs := write_backs + 1;
+    for i := 0 to WAY_COUNT - 2 do
+      if i + 1 < victim_count then
+        victims[i] := victims[i + 1];
+      else
+        undefine victims[i];
+      endif;
+    endfor;
+    undefine victims[WAY_COUNT - 1];
+    victim_count := victim_count - 1;
   endif;
 
   if enter then
@@ -740,10 +786,10 @@ begin
       errors_left := errors_left - 1;
       table[e].step := FAILED;
     else
-      fill_buffer[fill_buffered].entry := e;
-      fill_buffer[fill_buffered].value := memory[table[e].line];
-      fill_buffer[fill_buffered].reserved := false;
-      fill_buffered := fill_buffered + 1;
+      fill_buffer.entry := e;
+      fill_buffer.value := memory[table[e].line];
+      fill_buffer.reserved := false;
+      fill_full := true;
     endif;
     for i := 0 to WAY_COUNT - 2 do
       if i + 1 < fill_count then
@@ -775,8 +821,14 @@ begin
         for s : slot_t do
           if occupied(s) & hold[s].link = e then
             hold[s].link := TABLE_ENTRIES;
+            hold[s].wake := true;
           endif;
         endfor;
+        -- Drop the count raise of an update linked in this cycle, because the
+        -- entry is freed now and may be taken by a miss in the next cycle.
+        if raise_next = e then
+          raise_next := TABLE_ENTRIES;
+        endif;
         undefine table[e];
         table[e].state := FREE;
         wake := true;
@@ -797,37 +849,52 @@ begin
   endfor;
 
   -- ---------------------------------------------------------------------------
-  -- End-of-cycle table transitions and wake bits
+  -- End-of-cycle table transitions, valid bits and wake bits
   -- ---------------------------------------------------------------------------
+  -- The held count of an update linked at B1 in the previous cycle is raised
+  -- now, unless its entry was freed in this cycle.
+  if raise != TABLE_ENTRIES & table[raise].state != FREE then
+    table[raise].held := table[raise].held + 1;
+  endif;
+  raise := raise_next;
+
   for d : entry_t do
-    if table[d].state = ACTIVE & table[d].count = 0 then
+    if table[d].state = FILL & table[d].held + (raise = d ? 1 : 0) = 0 & table[d].step = WRITTEN then
       undefine table[d];
       table[d].state := FREE;
       wake := true;
-    elsif table[d].state = FILL & table[d].held = 0 & table[d].step = WRITTEN then
-      if table[d].count > 0 then
-        table[d].state := ACTIVE;
-        undefine table[d].step;
-      else
-        undefine table[d];
-        table[d].state := FREE;
-      endif;
-      wake := true;
-    elsif table[d].state = FILL & table[d].held = 0 & table[d].step = FAILED then
-      valid[table[d].way] := false;
+    elsif table[d].state = FILL & table[d].held + (raise = d ? 1 : 0) = 0 & table[d].step = FAILED then
+      next_invalidate := table[d].way;
       undefine table[d];
       table[d].state := FREE;
       wake := true;
     endif;
   endfor;
 
-  if wake then
+  -- A miss that installs the way in this cycle keeps its valid bit.
+  if invalidate != WAY_COUNT & invalidate != installed then
+    valid[invalidate] := false;
+  endif;
+  invalidate := next_invalidate;
+
+  -- Wake events of the previous cycle set the wake bits now.
+  if wake_event then
     for s : slot_t do
       if occupied(s) & hold[s].link = TABLE_ENTRIES then
         hold[s].wake := true;
       endif;
     endfor;
   endif;
+  wake_event := wake;
+
+  for s : slot_t do
+    if occupied(s) then
+      hold[s].done := done_next[s];
+    endif;
+  endfor;
+
+  last_miss := new_pending;
+  last_victim := new_victim;
 
   -- ---------------------------------------------------------------------------
   -- Advance
@@ -835,6 +902,8 @@ begin
   if busy(0) then
     next_stage[1] := stage[0];
     next_stage[1].word := tag_sram;
+    -- B1 needs at most two entries, so larger rooms are recorded as two.
+    next_stage[1].room := (room_start - taken_now > 2 ? 2 : room_start - taken_now);
   endif;
   if busy(2) then
     next_stage[3] := stage[2];
@@ -849,7 +918,6 @@ begin
     next_stage[5] := stage[4];
   endif;
   stage := next_stage;
-  write_register := next_write;
 
   for k := 0 to 4 do
     reservation[k] := reservation[k + 1];
@@ -868,7 +936,6 @@ procedure initialize();
 begin
   undefine fifo;
   undefine stage;
-  undefine write_register;
   undefine tag_sram;
   undefine pending_word;
   undefine data;
@@ -876,12 +943,18 @@ begin
   undefine table;
   undefine hold;
   undefine fills;
+  undefine victims;
   undefine fill_buffer;
   undefine write_back;
   fifo_count := 0;
   offer := OFFER_NONE;
   offer_slot := HOLD_SLOTS;
   pending := false;
+  last_miss := false;
+  last_victim := TABLE_ENTRIES;
+  invalidate := WAY_COUNT;
+  wake_event := false;
+  raise := TABLE_ENTRIES;
   for w : way_t do
     valid[w] := false;
   endfor;
@@ -893,7 +966,8 @@ begin
     table[d].state := FREE;
   endfor;
   fill_count := 0;
-  fill_buffered := 0;
+  victim_count := 0;
+  fill_full := false;
   write_backs := 0;
   errors_left := FILL_ERRORS;
   taken := 0;
@@ -917,7 +991,8 @@ rule "run ends"
   taken = UPDATE_COUNT & returned = UPDATE_COUNT & fifo_count = 0 & offer = OFFER_NONE
   & forall k : stage_t do !busy(k) endforall
   & forall d : entry_t do table[d].state = FREE endforall
-  & write_backs = 0 & fill_count = 0 & fill_buffered = 0 & !pending
+  & write_backs = 0 & fill_count = 0 & !fill_full & !pending & invalidate = WAY_COUNT
+  & raise = TABLE_ENTRIES
 ==>
 begin
   initialize();
@@ -930,20 +1005,38 @@ invariant "one table entry per line"
     endforall
   endforall;
 
-invariant "held count matches the hold queue"
+function linked_count(e : entry_t) : 0..HOLD_SLOTS;
+var n : 0..HOLD_SLOTS;
+begin
+  n := 0;
+  for s : slot_t do
+    if occupied(s) & hold[s].link = e then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "held count and pending raise match the linked held updates"
   forall d : entry_t do
-    table[d].state = FREE | table[d].held = held_updates(table[d].line)
+    table[d].state = FREE | table[d].held + (raise = d ? 1 : 0) = linked_count(d)
   endforall;
 
-invariant "held updates are linked to their line's entry"
+invariant "held updates of a line in FILL are linked to its entry"
+  forall d : entry_t do
+    table[d].state != FILL | table[d].held + (raise = d ? 1 : 0) = held_updates(table[d].line)
+  endforall;
+
+invariant "held updates are linked only to their line's entry"
   forall s : slot_t do
-    !occupied(s) | hold[s].link = entry_of(hold[s].update.line)
+    !occupied(s) | hold[s].link = TABLE_ENTRIES | hold[s].link = entry_of(hold[s].update.line)
   endforall;
 
 invariant "resident lines hold the sequential count"
   forall w : way_t do
-    !valid[w] | isundefined(tag_sram[w]) | pending
+    !valid[w] | invalidate = w | isundefined(tag_sram[w]) | pending
     | entry_of(tag_sram[w]) != TABLE_ENTRIES
+    | (busy(5) & stage[5].action = HIT & stage[5].update.line = tag_sram[w])
     | data[w] = reference[tag_sram[w]]
   endforall;
 

@@ -24,7 +24,10 @@ model: $(addprefix $(MODEL_DIR)/,$(MODELS))
 	    echo "model $$name FAILED (log in $(MODEL_DIR)/$$name.log)"; \
 	    exit 1; \
 	  fi; \
-	  grep -q 'No error found' $(MODEL_DIR)/$$name.log; \
+	  if ! grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \
+	    echo "model $$name FAILED (no result in $(MODEL_DIR)/$$name.log)"; \
+	    exit 1; \
+	  fi; \
 	  grep -E 'states, .* rules fired' $(MODEL_DIR)/$$name.log; \
 	done
 

@@ -91,6 +91,8 @@ module inflight_table #(
   logic [15:0][3:0]  held_next;
   logic [15:0]       release_next;
   logic [15:0]       released;
+  logic [15:0]       held_load;
+  logic [3:0]        held_load_value;
 
   // ---------------------------------------------------------------------------
   // Entry flags
@@ -162,6 +164,14 @@ module inflight_table #(
       step_next[e] = step[e];
       held_next[e] = held[e];
 
+      // A new FILL entry takes its held count one cycle after the miss, to
+      // keep the tag compare out of the count registers. The count is not
+      // tested or changed in that cycle, since the fill cannot be written yet
+      // and the miss was the only update in B1.
+      if (held_load[e]) begin
+        held_next[e] = held_load_value;
+      end
+
       // Held count
       if (held_inc_valid && held_inc_index == 4'(e)) begin
         held_next[e] = held_next[e] + 4'd1;
@@ -198,19 +208,17 @@ module inflight_table #(
       if (wb_done_valid && wb_done_index == 4'(e)) begin
         state_next[e] = FREE;
       end
+      if (state_next[e] == FREE) begin
+        held_next[e] = 4'd0;
+      end
 
       // Allocation
       if (fill_alloc_valid && fill_alloc_index == 4'(e)) begin
         state_next[e] = FILL;
         step_next[e] = fill_alloc_wait ? VICTIM_WAIT : READY;
-        held_next[e] = fill_alloc_held;
       end
       if (victim_alloc_valid && victim_alloc_index == 4'(e)) begin
         state_next[e] = VICTIM;
-        held_next[e] = 4'd0;
-      end
-      if (state_next[e] == FREE) begin
-        held_next[e] = 4'd0;
       end
     end
   end
@@ -228,6 +236,7 @@ module inflight_table #(
       victim_head <= '0;
       victim_count <= '0;
       released <= '0;
+      held_load <= '0;
     end else begin
       state <= state_next;
       step <= step_next;
@@ -237,6 +246,12 @@ module inflight_table #(
       end
       victim_count <= victim_count + 4'(victim_alloc_valid) - 4'(victim_book_valid);
       released <= release_next;
+      for (int e = 0; e < 16; e++) begin
+        held_load[e] <= fill_alloc_valid && fill_alloc_index == 4'(e);
+      end
+    end
+    if (fill_alloc_valid) begin
+      held_load_value <= fill_alloc_held;
     end
     if (victim_alloc_valid) begin
       victim_order[3'(victim_head + victim_count[2:0])] <= victim_alloc_index;
@@ -300,7 +315,10 @@ module inflight_table #(
           assert (state[e] == FREE) else $error("inflight_table: entry %0d allocated while in use", e);
         end
         if (held_dec_valid && held_dec_index == 4'(e)) begin
-          assert (held[e] != 4'd0) else $error("inflight_table: held count of entry %0d below 0", e);
+          assert (held[e] != 4'd0 || (held_inc_valid && held_inc_index == 4'(e))) else $error("inflight_table: held count of entry %0d below 0", e);
+        end
+        if (held_inc_valid && held_inc_index == 4'(e)) begin
+          assert (state[e] != FREE) else $error("inflight_table: held count of free entry %0d raised", e);
         end
       end
       assert ((released & (released - 16'd1)) == 16'd0) else $error("inflight_table: two failed fills freed in one cycle");

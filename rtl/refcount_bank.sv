@@ -89,12 +89,26 @@ module refcount_bank
     logic [3:0]             index;
   } tail_t;
 
-  function automatic logic [47:4] line_address(input logic [47:4] base, input logic [KEY_BITS-1:0] key);
-    logic [LINE_BITS-1:0] line;
-    line = (LINE_BITS'(key) << KEY_SHIFT) | BANK_LINE_BITS;
-    return base + 44'(line);
+  // Line addresses are summed in two halves, with the low carry registered
+  // between them.
+  localparam int SUM_LOW_BITS  = 22;
+  localparam int SUM_HIGH_BITS = 44 - SUM_LOW_BITS;
+
+  function automatic logic [LINE_BITS-1:0] key_line(input logic [KEY_BITS-1:0] key);
+    return (LINE_BITS'(key) << KEY_SHIFT) | BANK_LINE_BITS;
   endfunction
 
+  function automatic logic [SUM_LOW_BITS:0] low_sum(input logic [47:4] base, input logic [KEY_BITS-1:0] key);
+    logic [LINE_BITS-1:0] line;
+    line = key_line(key);
+    return (SUM_LOW_BITS+1)'(base[SUM_LOW_BITS+3:4]) + (SUM_LOW_BITS+1)'(line[SUM_LOW_BITS-1:0]);
+  endfunction
+
+  function automatic logic [SUM_HIGH_BITS-1:0] high_sum(input logic [47:4] base, input logic [KEY_BITS-1:0] key);
+    logic [LINE_BITS-1:0] line;
+    line = key_line(key);
+    return base[47:SUM_LOW_BITS+4] + SUM_HIGH_BITS'(line[LINE_BITS-1:SUM_LOW_BITS]);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -119,7 +133,7 @@ module refcount_bank
   logic [7:0]             slot_reentered;
   logic [7:0]             slot_linked;
   logic [7:0]             slot_wake;
-  logic [2:0]             slot_pointer;
+  logic [7:0]             slot_after;
   logic [7:0][7:0]        slot_older;
   logic [7:0][3:0]        slot_link;
   bank_update_t           slot_update [8];
@@ -187,6 +201,8 @@ module refcount_bank
   logic [KEY_BITS-1:0]    fill_stage_key;
   logic [3:0]             fill_tentry;
   logic                   fill_stage_move;
+  logic                   fill_sum_valid;
+  logic                   fill_sum_move;
   logic [7:0][3:0]        fill_list;
   logic [2:0]             fill_list_head;
   logic [3:0]             fill_list_count;
@@ -287,6 +303,8 @@ module refcount_bank
   logic [7:0]             slot_eligible;
   logic                   eligible_any;
   logic [2:0]             eligible_slot;
+  logic [7:0]             eligible_grant;
+  bank_update_t           eligible_update;
   logic [15:0]            table_open;
   logic [7:0]             slot_open_next;
 
@@ -324,15 +342,27 @@ module refcount_bank
     eligible_any = |slot_eligible;
   end
 
-  // Round robin from the slot after the last one chosen
+  // Round robin from the slot after the last one chosen, kept as a mask of
+  // the slots above it. The grant is one-hot so the slot data select is an
+  // AND-OR, which keeps the search short ahead of the entry register.
   always_comb begin
-    logic [15:0] doubled;
-    doubled = {slot_eligible, slot_eligible} >> slot_pointer;
-    eligible_slot = slot_pointer;
-    for (int s = 7; s >= 0; s--) begin
-      if (doubled[s]) begin
-        eligible_slot = slot_pointer + 3'(s);
+    logic [7:0] masked;
+    logic [7:0] search;
+    logic       below;
+    masked = slot_eligible & slot_after;
+    search = (masked != 8'd0) ? masked : slot_eligible;
+    below = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      eligible_grant[s] = search[s] && !below;
+      below = below || search[s];
+    end
+    eligible_slot = '0;
+    eligible_update = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (eligible_grant[s]) begin
+        eligible_slot = eligible_slot | 3'(s);
       end
+      eligible_update = eligible_update | ({$bits(bank_update_t){eligible_grant[s]}} & slot_update[s]);
     end
   end
 
@@ -400,11 +430,13 @@ module refcount_bank
     if (rst) begin
       candidate_valid <= 1'b0;
       candidate_held <= 1'b0;
-      slot_pointer <= '0;
+      slot_after <= '0;
     end else if (candidate_valid && candidate_held && !enter) begin
       candidate_valid <= 1'b1;
     end else if (eligible_any) begin
-      slot_pointer <= eligible_slot + 3'd1;
+      for (int s = 0; s < 8; s++) begin
+        slot_after[s] <= |(eligible_grant & ((8'd1 << s) - 8'd1));
+      end
       candidate_valid <= 1'b1;
       candidate_held <= 1'b1;
     end else begin
@@ -427,7 +459,7 @@ module refcount_bank
 
   always_ff @(posedge candidate_clock) begin
     candidate_slot <= eligible_slot;
-    candidate_update <= eligible_any ? slot_update[eligible_slot] : fifo_offer_update;
+    candidate_update <= eligible_any ? eligible_update : fifo_offer_update;
   end
 
   // ---------------------------------------------------------------------------
@@ -783,8 +815,39 @@ module refcount_bank
   logic                   fill_fail;
   logic                   fill_written;
   logic                   held_inc;
+  logic                   held_inc_last;
+  logic [15:0]            held_inc_last_match;
+  logic [3:0]             held_inc_last_index;
+  logic                   held_dec;
 
   assign held_inc = b1_hold && !miss_allocate && b1_link && !(b1.held && slot_linked[b1.slot]);
+  assign held_dec = b1.valid && !hold_for_order && (row_written || row_failed) && slot_linked[b1.slot];
+
+  // A held count increment reaches the table one cycle late to keep the tag
+  // compare out of the count registers. The table's free test adds the
+  // pending increment, and an entry that takes an increment in B1 still holds
+  // another update, so no entry is freed early or late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_inc_last <= 1'b0;
+    end else begin
+      held_inc_last <= held_inc;
+    end
+    if (held_inc) begin
+      held_inc_last_match <= match;
+    end
+  end
+
+  // The entry is kept one-hot, since a registered binary index built from
+  // constants is taken for a state machine by synthesis.
+  always_comb begin
+    held_inc_last_index = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (held_inc_last_match[e]) begin
+        held_inc_last_index = held_inc_last_index | 4'(e);
+      end
+    end
+  end
 
   inflight_table #(.KEY_BITS(KEY_BITS)) u_inflight_table (
     .clk                 (clk),
@@ -800,9 +863,9 @@ module refcount_bank
     .free_first          (table_free_first),
     .free_second         (table_free_second),
     .empty               (table_empty),
-    .held_inc_valid      (held_inc),
-    .held_inc_index      (b1_link_index),
-    .held_dec_valid      ((row_written || row_failed) && (b1_hit || b1_noop) && slot_linked[b1.slot]),
+    .held_inc_valid      (held_inc_last),
+    .held_inc_index      (held_inc_last_index),
+    .held_dec_valid      (held_dec),
     .held_dec_index      (table_index),
     .fill_alloc_valid    (miss_allocate),
     .fill_alloc_index    (table_free_first),
@@ -1279,19 +1342,24 @@ module refcount_bank
   logic fill_list_push;
   logic fill_beat;
 
-  assign fill_stage_move = fill_stage_valid && (!fill_valid || fill_ready);
+  assign fill_sum_move = fill_sum_valid && (!fill_valid || fill_ready);
+  assign fill_stage_move = fill_stage_valid && (!fill_sum_valid || fill_sum_move);
   assign fill_list_push = fill_valid && fill_ready;
   assign fill_beat = r_valid && r_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_stage_valid <= 1'b0;
+      fill_sum_valid <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
       if (!fill_stage_valid || fill_stage_move) begin
         fill_stage_valid <= fill_pick_valid;
       end
-      if (fill_stage_move) begin
+      if (!fill_sum_valid || fill_sum_move) begin
+        fill_sum_valid <= fill_stage_valid;
+      end
+      if (fill_sum_move) begin
         fill_valid <= 1'b1;
       end else if (fill_ready) begin
         fill_valid <= 1'b0;
@@ -1313,18 +1381,41 @@ module refcount_bank
     fill_stage_key <= table_key[fill_pick_index];
   end
 
+  logic [SUM_LOW_BITS:0]    fill_low_sum;
+  logic                     fill_sum_clock;
+  logic [SUM_LOW_BITS-1:0]  fill_sum_low;
+  logic                     fill_sum_carry;
+  logic [SUM_HIGH_BITS-1:0] fill_sum_high;
+  logic [3:0]               fill_sum_tentry;
+
+  assign fill_low_sum = low_sum(cfg_refcount_base, fill_stage_key);
+
+  clock_gate u_fill_sum_gate (
+    .clk          (clk),
+    .enable       (fill_stage_move),
+    .test_enable  (test_enable),
+    .gated_clk    (fill_sum_clock)
+  );
+
+  always_ff @(posedge fill_sum_clock) begin
+    fill_sum_low <= fill_low_sum[SUM_LOW_BITS-1:0];
+    fill_sum_carry <= fill_low_sum[SUM_LOW_BITS];
+    fill_sum_high <= high_sum(cfg_refcount_base, fill_stage_key);
+    fill_sum_tentry <= fill_stage_tentry;
+  end
+
   logic fill_address_clock;
 
   clock_gate u_fill_address_gate (
     .clk          (clk),
-    .enable       (fill_stage_move),
+    .enable       (fill_sum_move),
     .test_enable  (test_enable),
     .gated_clk    (fill_address_clock)
   );
 
   always_ff @(posedge fill_address_clock) begin
-    fill_addr <= line_address(cfg_refcount_base, fill_stage_key);
-    fill_tentry <= fill_stage_tentry;
+    fill_addr <= {fill_sum_high + SUM_HIGH_BITS'(fill_sum_carry), fill_sum_low};
+    fill_tentry <= fill_sum_tentry;
   end
 
   // Outstanding fills in issue order
@@ -1434,9 +1525,30 @@ module refcount_bank
     end
   end
 
-  logic [47:4] maint_address_sum;
+  // Write-back address halves, summed while the line is read
+  logic [SUM_LOW_BITS:0]    maint_low_sum;
+  logic                     maint_sum_clock;
+  logic [SUM_LOW_BITS-1:0]  maint_sum_low;
+  logic                     maint_sum_carry;
+  logic [SUM_HIGH_BITS-1:0] maint_sum_high;
+  logic [47:4]              maint_address_sum;
 
-  assign maint_address_sum = line_address(cfg_refcount_base, maint_key);
+  assign maint_low_sum = low_sum(cfg_refcount_base, maint_key);
+
+  clock_gate u_maint_sum_gate (
+    .clk          (clk),
+    .enable       (maint_valid[1] && !maint_fill[1]),
+    .test_enable  (test_enable),
+    .gated_clk    (maint_sum_clock)
+  );
+
+  always_ff @(posedge maint_sum_clock) begin
+    maint_sum_low <= maint_low_sum[SUM_LOW_BITS-1:0];
+    maint_sum_carry <= maint_low_sum[SUM_LOW_BITS];
+    maint_sum_high <= high_sum(cfg_refcount_base, maint_key);
+  end
+
+  assign maint_address_sum = {maint_sum_high + SUM_HIGH_BITS'(maint_sum_carry), maint_sum_low};
 
   for (genvar w = 0; w < 2; w++) begin : g_wb_buffer
     logic address_clock;
@@ -1445,7 +1557,7 @@ module refcount_bank
 
     clock_gate u_address_gate (
       .clk          (clk),
-      .enable       (maint_valid[1] && !maint_fill[1] && maint_buffer[1] == 1'(w)),
+      .enable       (maint_valid[2] && !maint_fill[2] && maint_buffer[2] == 1'(w)),
       .test_enable  (test_enable),
       .gated_clk    (address_clock)
     );
@@ -1535,7 +1647,7 @@ module refcount_bank
            && !b0.valid && !b1.valid && !b2.valid && !b3.valid && !b4.valid && !b5.valid
            && slot_occupied == 8'd0 && table_empty && !invalidate_valid && tag_pending == 2'd0
            && maint_valid == '0 && !victim_capture && wb_state == '0
-           && !fill_stage_valid && !fill_valid && fill_list_count == 4'd0 && !fill_full
+           && !fill_stage_valid && !fill_sum_valid && !fill_valid && fill_list_count == 4'd0 && !fill_full
            && !flush_active && !flush_start;
     end
   end
