@@ -8,7 +8,7 @@ CONFIG       := signoff/clone_engine.toml
 SIGNOFF      := signoff
 CORES        ?= 8
 
-.PHONY: help lint bench mutants coverage ci-function
+.PHONY: help lint bench mutants coverage ci ci-function
 
 help:
 	@echo "make bench       testbench on the RTL (sign-off groups lock, design, bench)"
@@ -37,8 +37,10 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage --out build/signoff/coverage
 
-# The function part of CI
-ci-function: bench
+# What CI runs, one target a step
+ci: ci-function ci-place ci-early ci-floorplan
+
+ci-function: mutants
 
 include model/model.mk
 include flow/flow.mk

@@ -21,7 +21,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route final cell-count flow-clean \
+.PHONY: synth floorplan place cts route final cell-count flow-clean timing-report \
         ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture
 
 # ------------------------------------------------------------------------------
@@ -113,7 +113,10 @@ flow-clean:
 # unless CHECK_ODB names another database.
 CHECK_ODB ?= $(PLACED_ODB)
 
-CHECK_SDC  ?= $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc
+# Functional mode only: OpenSTA passes no clock edge through a clock gate whose
+# SE is held at 1, so in shift mode every gated register looks unclocked to the
+# flow's own timer. Shift mode is judged by the early sign-off run instead.
+CHECK_SDC  ?= $(CURDIR)/constraints/func.sdc
 CHECK_EDIT ?=
 
 check-placed:
@@ -121,6 +124,10 @@ check-placed:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 	    CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$$sdc CHECK_EDIT=$(CHECK_EDIT); \
 	done
+
+timing-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/flow/flow.sdc
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \

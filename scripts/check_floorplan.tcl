@@ -246,8 +246,20 @@ if {abs($axi_offset) > 0.05 * [um [$die dx]]} {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Whether a net is the port's own or a repair buffer's after it
+# Whether a net is the port's own or a repair buffer's after it. Results are
+# kept by net, since thousands of flops share each buffered net.
+set ::from_port_seen {}
 proc from_port {net port} {
+  set key "[$net getName] $port"
+  if {[dict exists $::from_port_seen $key]} {
+    return [dict get $::from_port_seen $key]
+  }
+  set found [from_port_walk $net $port]
+  dict set ::from_port_seen $key $found
+  return $found
+}
+
+proc from_port_walk {net port} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
