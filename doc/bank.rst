@@ -539,8 +539,9 @@ Bypass sources                                  The loop and write bypasses
 15 Rule changes since the protocol models
 =========================================
 
-The protocol models of the bank follow an earlier rule set of this chapter.
-The rules below have changed since, and are not covered by the models.
+The protocol models of the bank were first written for an earlier rule set
+of this chapter. The rules below changed after that, and the models were then
+brought up to them (*Clone engine: protocol models*).
 
 1. The pipeline ends at B5. The write bypass loads the B5 result into the B3
    operand register, and the loop bypass is a two-way select in B4.

@@ -22,8 +22,10 @@ banks stand along the south edge.
 
 The sizing parameter is ``NUM_BANKS``, the number of refcount banks. It is
 planned at 8, and 6 or 7 are allowed. It is fixed at the first synthesis to
-bring the block nearest 50,000 instances (section 2.3). Figures in this plan
-are for 8 banks unless stated.
+bring the block nearest 50,000 instances (section 2.3). The first synthesis
+gave far more than 50,000 cells at every allowed count, so ``NUM_BANKS`` is 6,
+the count nearest it. Figures in this plan are for 8 banks unless stated, and
+the estimates of sections 2 and 6 are the plan's, not measured sizes.
 
 2 Units and memories
 ====================
@@ -140,7 +142,7 @@ Record write         write     9          1 to 4   Commit unit
 ===========
 
 Each pipeline is outlined here. The stage contents, stalls and bypasses are
-given in *Clone engine: intake, extent walker and crossbar*, *Clone engine:
+given in *Clone engine: intake, extent walker, crossbar*, *Clone engine:
 refcount bank* and *Clone engine: commit, copy queue, AXI4 and registers*.
 
 4.1 Intake
@@ -201,7 +203,6 @@ B2    Data SRAM read in its reserved cycle, skipped when an older update of
 B3    Read data registered
 B4    Forward select and eight 16-bit saturating increments
 B5    Data SRAM write in its reserved cycle, return to the crossbar
-B6    Write register, the line written in the previous cycle
 ===== ==========================================================================
 
 The data SRAM has one port. An update reserves its read cycle and its write
@@ -210,8 +211,9 @@ the same way. An update that has no older update of its line in B0 or B1 does
 not enter while one is in B2, because it would read in the cycle of that
 update's write. B1 never waits. An update that cannot proceed at B1 goes to the
 8-entry hold queue and re-enters ahead of new input once its cause has cleared.
-The 16-entry in-flight line table tracks lines between B1 and their last write,
-lines under fill, victims not yet read and lines under write-back. A line's
+The 16-entry in-flight line table tracks lines under fill, victims not yet
+read and lines under write-back; a way that an update in B2 to B5 still writes
+is kept from eviction by a scan of those stages. A line's
 fill is issued only after its victim has been read into a write-back buffer.
 
 4.5 Commit unit and copy queue
