@@ -199,8 +199,10 @@ below.
      - Updates reserve their SRAM read and write cycles before they enter
        B0, and fills and victim reads reserve theirs too. The B2 stall
        becomes an entry rule. The hit latency is fixed at five cycles.
-     - Bank pipeline model. Bank assertions on the fixed latency and on the
-       data SRAM reservations.
+     - Bank pipeline model. Bank assertions on the data SRAM reservations
+       (no cycle used or reserved twice, no access without a reservation);
+       no stage from B0 to B5 can stall, so the latency is fixed by
+       construction.
 
 4 Other findings
 ================
