@@ -14,8 +14,8 @@ descriptors. Each request ends with a completion. Memory is reached through
 one AXI4 master, and a register port on its own clock sets the engine up.
 
 This document gives what is seen at the ports and registers, fully enough to
-verify the block from it. Sizes are given for the default ``NUM_BANKS`` of 8;
-section 10 gives what changes with 6 or 7 banks.
+verify the block from it. The block is built with ``NUM_BANKS`` at 6, its
+default; section 10 gives what changes with 7 or 8 banks.
 
 2 Ports
 =======
@@ -324,7 +324,7 @@ ignored.
 Address      Register              Access Reset        Fields
 ============ ===================== ====== ============ ========================
 0x00         IDENT                 RO     0x434C4E01   Block identifier
-0x01         CONFIG                RO     8            [3:0] ``NUM_BANKS``
+0x01         CONFIG                RO     6            [3:0] ``NUM_BANKS``
 0x02         COMMAND               WO     0            [0] INVALIDATE,
                                                        [1] FLUSH,
                                                        [2] CLEAR_ERROR; reads 0
