@@ -260,7 +260,7 @@ Target                 Fails on
 ====================== ==========================================================
 ``check-placed``       An SDC query that matches nothing, an unconstrained
                        endpoint, unclocked register or loop (``check_setup``), in
-                       each mode; a macro that is not fixed, lies outside the
+                       functional mode; a macro that is not fixed, lies outside the
                        core, is off the manufacturing grid or overlaps another; a
                        supply pin off its net, or a grid that fails
                        ``check_power_grid``
@@ -289,3 +289,10 @@ Continuous integration calls ``make ci-place`` (the flow through global
 placement, then ``check-placed``), ``make ci-early`` (``signoff run --early`` on
 the globally placed database, into ``build/signoff/early``) and ``make
 ci-floorplan`` (``check-floorplan``, then ``check-cases``).
+
+``check_setup`` reads the functional constraints only. With ``scan_en`` held
+at 1, OpenSTA passes no clock edge through a clock gate whose SE pin is high,
+so in shift mode every register behind a gate looks unclocked to the flow's
+own timer. The early sign-off run times those registers and judges both
+modes. In CI the global placement runs with ``CI_FAST=1``, which turns off its
+timing-driven and routability-driven modes; ``make place`` keeps both.
