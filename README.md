@@ -31,7 +31,7 @@ timing pass, which is simulated but not yet placed.
 | All-miss extent | about 17 cycles (aim, not a limit) | 49.56 | same run |
 | Testbench | every run passes, under 40 s together | 11 of 11 pass, 30.0 s of simulation | sign-off groups lock, design, bench, commit 4106389 |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | sign-off coverage, commit 2c803e6 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 80% and 60% (open) | sign-off mutants, commit 2c803e6 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83% and 55% (open) | sign-off mutants in the CI run of commit 2104170 |
 | Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes sdc, constrained, exceptions and taps | `signoff run --early` on the CI placement of commit 2c803e6 |
 | Static IR drop | at most 3% per rail | not run | |
 | Routing, DRC, LVS, sign-off timing | clean, every mode and corner | not run | |
@@ -60,7 +60,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
   cells each) and the commit unit (about 32,000) hold most of it; see
   `runs/first_synthesis.rst` and `runs/placement_6banks.rst`. Sign-off's size
   check (150,000 logic cells at most) has not been run and would likely fail.
-- Mutants: 24 of 30 and 12 of 20 caught; the survivors need better tests.
+- Mutants: 25 of 30 and 11 of 20 caught; the survivors need better tests.
 - The all-miss walk runs at about 50 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
