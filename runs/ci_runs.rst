@@ -1,6 +1,6 @@
-==================================
-Run record: first run of .ci/run
-==================================
+==============================================
+Run record: the first two runs of .ci/run
+==============================================
 
 1 Run
 =====
@@ -49,3 +49,14 @@ minutes together.
 
 Mutants were added to the function step after this run (see the table of
 targets in the README); the second run of ``.ci/run`` covers them.
+
+4 Second run
+============
+
+``.ci/run`` ran again on a fresh clone of commit 2104170, with mutants in the
+function step. Every step passed, and the run closed with ``4 passed, 0
+failed`` after 50 minutes: function 17 minutes (mutants 834 s, left open by
+their pending rows), synthesis 15 minutes, then floorplan, fast global
+placement, ``check_placed`` on the functional constraints, the early sign-off
+run (sdc, constrained, exceptions and taps pass in both modes) and the
+floorplan check with its four bad inputs, each of which failed as expected.
