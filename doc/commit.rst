@@ -28,19 +28,39 @@ blocks         7      Blocks in the piece, 1 to 64
 flags          3      Last piece, copy, empty
 pending        4      Lines whose return is still missing
 base bank      3      Bank that returned line 0
-saturation     8      Per bank, the saturation mask of the line it returned
+saturation     72     Saturation masks of lines 0 to 8, in the slots below
 ============== ====== ======================================================
 
 The pending count starts at the piece's line count and drops by the number of
 returns for the entry in each cycle, because every line returns exactly once.
-A piece is complete when the count is 0. Copy and empty pieces start at 0. The saturation masks are held per bank and
-entry, so each bank writes its own slots and no slot has more than one write
-port. With 8 banks line 8 lies in the bank of line 0 and shares its slot,
-because its counters lie below ``physical[2:0]`` and those of line 0 at or
-above it. With 6 or 7 banks, lines ``NUM_BANKS`` to 8 use a second slot per
-bank and entry. The masks of a loaded piece are put in line order by the base
-bank and shifted by ``physical[2:0]``, which gives one saturation bit per
-block.
+A piece is complete when the count is 0. Copy and empty pieces start at 0.
+
+Each saturation slot is written by one bank only, so no slot has more than
+one write port. Lines 0 to ``NUM_BANKS - 1`` lie in different banks, and each
+bank has one slot per entry for them. Lines ``NUM_BANKS`` to 8 lie in the
+banks that follow the base bank. With 6 or 7 banks the banks are split into
+the three groups below, so that these lines of one piece always lie in
+different groups. Each group has one slot per entry, which takes the mask of
+whichever of its banks returns.
+
+========== ================================================
+Banks      Group of bank ``b``
+========== ================================================
+6          ``b mod 3``
+7          ``b mod 3``, except bank 6 in group 1
+========== ================================================
+
+With 6 or 7 banks a slot is written once per piece and is not cleared. A slot
+that no line of the piece reaches still holds the mask of an earlier piece,
+and its bits fall past the last block of the piece, where they are ignored.
+With 8 banks line 8 lies in the bank of line 0 and shares its slot, because
+its counters lie below ``physical[2:0]`` and those of line 0 at or above it.
+Every slot is then cleared when its entry is allocated, and the returned
+masks are merged into it.
+
+The oldest entry is read through a one-hot select. The masks of a loaded piece
+are rotated into line order by the base bank and shifted by
+``physical[2:0]``, which gives one saturation bit per block.
 
 1.2 Retire order
 ----------------
@@ -144,6 +164,26 @@ Banks      Records per cycle
 7          1.00
 8          1.00
 ========== ====================
+
+1.6 Storage
+-----------
+
+The storage of the unit with 6 banks is listed below. Every queue slot and
+saturation slot has its own clock gate, and the oldest slot of every queue is
+read through a one-hot select.
+
+=============================== ======= ======== ==========
+Storage                         Slots   Bits     Total bits
+=============================== ======= ======== ==========
+Request queue                   4       151      604
+Piece entries                   32      72       2,304
+Pending counts and base banks   32      7        224
+Bank saturation slots           192     8        1,536
+Group saturation slots          96      8        768
+Record buffer                   8       116      928
+Burst slots                     32      6        192
+Completion queue                8       37       296
+=============================== ======= ======== ==========
 
 2 Copy queue
 ============

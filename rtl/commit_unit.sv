@@ -64,6 +64,18 @@ module commit_unit
   localparam int  BURSTS     = 32;
   localparam int  LINES      = 9;
   localparam bit  HIGH_SLOTS = NUM_BANKS < 8;
+  localparam int  HIGH_LINES = LINES - NUM_BANKS;
+  localparam int  GROUPS     = 3;
+
+  // Slot group of a bank for lines NUM_BANKS to 8. These lines lie in three
+  // (six banks) or two (seven banks) consecutive banks, whose groups always
+  // differ, so the banks of a group can share one slot per entry.
+  function automatic int high_group(input int bank);
+    if ((bank == NUM_BANKS - 1) && (NUM_BANKS % GROUPS != 0)) begin
+      return 1;
+    end
+    return bank % GROUPS;
+  endfunction
 
   // ===========================================================================
   // Types
@@ -120,15 +132,14 @@ module commit_unit
   // ===========================================================================
   logic [$bits(request_header_t)-1:0]  request_store [REQUESTS];
   logic [1:0]                      request_write;
-  logic [1:0]                      request_read;
+  logic [REQUESTS-1:0]             request_select;
   logic [2:0]                      request_count;
   logic                            request_push;
   logic                            request_pop;
   request_header_t                 current;
 
-  assign header_ready = request_count != REQUESTS;
+  assign header_ready = request_count != 3'(REQUESTS);
   assign request_push = header_valid & header_ready;
-  assign current      = request_header_t'(request_store[request_read]);
 
   for (genvar r = 0; r < REQUESTS; r++) begin : g_request
     logic                                request_load;
@@ -151,14 +162,24 @@ module commit_unit
     assign request_store[r] = request_slot;
   end
 
+  // Oldest request
+  always_comb begin
+    current = '0;
+    for (int r = 0; r < REQUESTS; r++) begin
+      current = current | (request_store[r] & {$bits(request_header_t){request_select[r]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_write <= '0;
-      request_read  <= '0;
-      request_count <= '0;
+      request_write  <= '0;
+      request_select <= REQUESTS'(1);
+      request_count  <= '0;
     end else begin
       request_write <= request_write + request_push;
-      request_read  <= request_read + request_pop;
+      if (request_pop) begin
+        request_select <= {request_select[REQUESTS-2:0], request_select[REQUESTS-1]};
+      end
       request_count <= request_count + request_push - request_pop;
     end
   end
@@ -168,7 +189,7 @@ module commit_unit
   // ===========================================================================
   entry_t                                       entry_store [ENTRIES];
   logic [ENTRY_BITS-1:0]                        entry_tail;
-  logic [ENTRY_BITS-1:0]                        entry_head;
+  logic [ENTRIES-1:0]                           head_select;
   logic [ENTRY_BITS:0]                          entry_count;
   logic                                         piece_push;
   logic [3:0]                                   piece_lines;
@@ -177,7 +198,8 @@ module commit_unit
   logic [ENTRIES-1:0]                           entry_done;
   logic [2:0]                                   base_bank [ENTRIES];
   logic [7:0]                                   saturated_low [NUM_BANKS][ENTRIES];
-  logic [7:0]                                   saturated_high [NUM_BANKS][ENTRIES];
+  logic [7:0]                                   saturated_high [GROUPS][ENTRIES];
+  logic [ENTRIES-1:0]                           high_hit [NUM_BANKS];
   logic [ENTRIES-1:0]                           entry_hit [NUM_BANKS];
   logic [NUM_BANKS-1:0]                         low_slot;
   logic [NUM_BANKS-1:0]                         base_hit;
@@ -187,7 +209,7 @@ module commit_unit
   logic                                         head_complete;
   logic                                         head_take;
 
-  assign piece_ready = entry_count != ENTRIES;
+  assign piece_ready = entry_count != (ENTRY_BITS+1)'(ENTRIES);
   assign piece_entry = entry_tail;
   assign piece_push  = piece_valid & piece_ready;
 
@@ -227,9 +249,10 @@ module commit_unit
 
     assign bank_return        = ret[b];
     assign return_mask[b]     = bank_return.saturated;
-    assign low_slot[b]        = ~HIGH_SLOTS | (bank_return.index < NUM_BANKS);
+    assign low_slot[b]        = ~HIGH_SLOTS | (bank_return.index < 4'(NUM_BANKS));
     assign base_hit[b]        = bank_return.index == '0;
     assign entry_hit[b]       = ret_valid[b] ? (ENTRIES'(1) << bank_return.entry) : '0;
+    assign high_hit[b]        = low_slot[b] ? '0 : entry_hit[b];
   end
 
   // Each line returns once, so a count of returns per entry is enough
@@ -243,12 +266,11 @@ module commit_unit
     end
   end
 
-  // Pending lines and the bank of line 0
+  // Pending lines
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        pending[e]   <= '0;
-        base_bank[e] <= '0;
+        pending[e] <= '0;
       end
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -257,25 +279,44 @@ module commit_unit
         end else begin
           pending[e] <= pending[e] - line_returned[e];
         end
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          if (entry_hit[b][e] & base_hit[b]) begin
-            base_bank[e] <= 3'(b);
-          end
-        end
       end
     end
   end
 
-  // Saturation masks, one slot per bank and entry. With eight banks line 8
-  // shares the slot of line 0: its counters lie below physical[2:0] and those
-  // of line 0 at or above it, so the masks never overlap.
+  // Bank of line 0, which returns once per piece
+  logic [ENTRIES-1:0]  base_load;
+  logic [2:0]          base_data [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      base_load[e] = 1'b0;
+      base_data[e] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        base_load[e] = base_load[e] | (entry_hit[b][e] & base_hit[b]);
+        base_data[e] = base_data[e] | (3'(b) & {3{entry_hit[b][e] & base_hit[b]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (base_load[e]) begin
+        base_bank[e] <= base_data[e];
+      end
+    end
+  end
+
+  // Saturation masks of lines 0 to NUM_BANKS - 1, one slot per bank and entry.
+  // A slot is written once per piece and not cleared, because a slot that no
+  // line of the piece reaches only holds bits of blocks past its end. With
+  // eight banks line 8 shares the slot of line 0 instead: its counters lie
+  // below physical[2:0] and those of line 0 at or above it, so that slot is
+  // cleared on allocation and merged.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_slot
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_slot
       logic        low_load;
       logic        low_clk;
       logic [7:0]  low_mask;
-
-      assign low_load = entry_allocate[e] | (entry_hit[b][e] & low_slot[b]);
 
       clock_gate u_low_gate (
         .clk          (clk),
@@ -284,18 +325,43 @@ module commit_unit
         .gated_clk    (low_clk)
       );
 
-      always_ff @(posedge low_clk) begin
-        low_mask <= entry_allocate[e] ? 8'd0 : (low_mask | return_mask[b]);
+      if (HIGH_SLOTS) begin : g_write
+        assign low_load = entry_hit[b][e] & low_slot[b];
+
+        always_ff @(posedge low_clk) begin
+          low_mask <= return_mask[b];
+        end
+      end else begin : g_merge
+        assign low_load = entry_allocate[e] | entry_hit[b][e];
+
+        always_ff @(posedge low_clk) begin
+          low_mask <= entry_allocate[e] ? 8'd0 : (low_mask | return_mask[b]);
+        end
       end
 
       assign saturated_low[b][e] = low_mask;
+    end
+  end
 
+  // Saturation masks of lines NUM_BANKS to 8, one slot per bank group and entry
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_slot
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_slot
       if (HIGH_SLOTS) begin : g_high
         logic        high_load;
         logic        high_clk;
+        logic [7:0]  high_data;
         logic [7:0]  high_mask;
 
-        assign high_load = entry_allocate[e] | (entry_hit[b][e] & ~low_slot[b]);
+        always_comb begin
+          high_load = 1'b0;
+          high_data = '0;
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            if (high_group(b) == g) begin
+              high_load = high_load | high_hit[b][e];
+              high_data = high_data | (return_mask[b] & {8{high_hit[b][e]}});
+            end
+          end
+        end
 
         clock_gate u_high_gate (
           .clk          (clk),
@@ -305,26 +371,28 @@ module commit_unit
         );
 
         always_ff @(posedge high_clk) begin
-          high_mask <= entry_allocate[e] ? 8'd0 : (high_mask | return_mask[b]);
+          high_mask <= high_data;
         end
 
-        assign saturated_high[b][e] = high_mask;
+        assign saturated_high[g][e] = high_mask;
       end else begin : g_no_high
-        assign saturated_high[b][e] = 8'd0;
+        assign saturated_high[g][e] = 8'd0;
       end
     end
   end
 
-  assign head_complete = (entry_count != '0) & entry_done[entry_head];
+  assign head_complete = (entry_count != '0) & |(entry_done & head_select);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_tail  <= '0;
-      entry_head  <= '0;
+      head_select <= ENTRIES'(1);
       entry_count <= '0;
     end else begin
       entry_tail  <= entry_tail + piece_push;
-      entry_head  <= entry_head + head_take;
+      if (head_take) begin
+        head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
+      end
       entry_count <= entry_count + piece_push - head_take;
     end
   end
@@ -338,7 +406,11 @@ module commit_unit
   entry_t                            load_entry;
   logic [2:0]                        load_base;
   logic [7:0]                        load_low [NUM_BANKS];
-  logic [7:0]                        load_high [NUM_BANKS];
+  logic [7:0]                        load_high [GROUPS];
+  entry_t                            head_entry;
+  logic [2:0]                        head_base;
+  logic [7:0]                        head_low [NUM_BANKS];
+  logic [7:0]                        head_high [GROUPS];
 
   assign head_take = head_complete & (~load_valid | load_take);
 
@@ -357,38 +429,78 @@ module commit_unit
     .gated_clk    (load_clk)
   );
 
-  always_ff @(posedge load_clk) begin
-    load_entry <= entry_store[entry_head];
-    load_base  <= base_bank[entry_head];
+  // Head entry, through the one-hot select
+  always_comb begin
+    head_entry = '0;
+    head_base  = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      load_low[b] <= saturated_low[b][entry_head];
-      if (HIGH_SLOTS) begin
-        load_high[b] <= saturated_high[b][entry_head];
+      head_low[b] = '0;
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      head_high[g] = '0;
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_entry = head_entry | (entry_store[e] & {$bits(entry_t){head_select[e]}});
+      head_base  = head_base | (base_bank[e] & {3{head_select[e]}});
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        head_low[b] = head_low[b] | (saturated_low[b][e] & {8{head_select[e]}});
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        head_high[g] = head_high[g] | (saturated_high[g][e] & {8{head_select[e]}});
       end
     end
   end
 
-  // Run bounds of the loaded piece
-  logic [LINES-1:0][4:0]   line_sum;
-  logic [LINES-1:0][2:0]   line_bank;
-  logic [8*LINES-1:0]      line_masks;
-  logic [63:0]             block_saturated;
-  logic [63:0]             load_bounds;
+  always_ff @(posedge load_clk) begin
+    load_entry <= head_entry;
+    load_base  <= head_base;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      load_low[b] <= head_low[b];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (HIGH_SLOTS) begin
+        load_high[g] <= head_high[g];
+      end
+    end
+  end
+
+  // Masks in line order: the bank slots rotated by the base bank in three
+  // steps, and the high lines from their bank groups
+  logic [7:0]                     rotate_step [4][NUM_BANKS];
+  logic [HIGH_LINES-1:0][3:0]     high_sum;
+  logic [HIGH_LINES-1:0][2:0]     high_bank;
+  logic [8*LINES-1:0]             line_masks;
+  logic [63:0]                    block_saturated;
+  logic [63:0]                    load_bounds;
 
   always_comb begin
-    for (int i = 0; i < LINES; i++) begin
-      line_sum[i] = 5'(load_base) + 5'(i);
-      if (line_sum[i] >= 5'(2 * NUM_BANKS)) begin
-        line_bank[i] = 3'(line_sum[i] - 5'(2 * NUM_BANKS));
-      end else if (line_sum[i] >= 5'(NUM_BANKS)) begin
-        line_bank[i] = 3'(line_sum[i] - 5'(NUM_BANKS));
-      end else begin
-        line_bank[i] = 3'(line_sum[i]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      rotate_step[0][b] = load_low[b];
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (load_base[s]) begin
+          rotate_step[s+1][b] = rotate_step[s][(b + (1 << s)) % NUM_BANKS];
+        end else begin
+          rotate_step[s+1][b] = rotate_step[s][b];
+        end
       end
-      if (HIGH_SLOTS && (i >= NUM_BANKS)) begin
-        line_masks[8*i +: 8] = load_high[line_bank[i]];
+    end
+    for (int i = 0; i < NUM_BANKS; i++) begin
+      line_masks[8*i +: 8] = rotate_step[3][i];
+    end
+    for (int j = 0; j < HIGH_LINES; j++) begin
+      high_sum[j] = 4'(load_base) + 4'(j);
+      if (high_sum[j] >= 4'(NUM_BANKS)) begin
+        high_bank[j] = 3'(high_sum[j] - 4'(NUM_BANKS));
       end else begin
-        line_masks[8*i +: 8] = load_low[line_bank[i]];
+        high_bank[j] = 3'(high_sum[j]);
+      end
+      line_masks[8*(NUM_BANKS+j) +: 8] = rotate_step[3][0];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (HIGH_SLOTS && (high_bank[j] == 3'(b))) begin
+          line_masks[8*(NUM_BANKS+j) +: 8] = load_high[high_group(b)];
+        end
       end
     end
   end
@@ -688,9 +800,9 @@ module commit_unit
   logic                 ring_space_next;
 
   assign copy_free    = ~copy_valid | copy_ready;
-  assign token_space  = token_count != TOKENS;
+  assign token_space  = token_count != 5'(TOKENS);
   assign ring_limit   = 17'd1 << cfg_ring_size_log2;
-  assign record_space = (record_count != RECORDS) & (~open_full | close_now);
+  assign record_space = (record_count != 4'(RECORDS)) & (~open_full | close_now);
 
   always_comb begin
     item_drain = 1'b0;
@@ -791,7 +903,7 @@ module commit_unit
   logic [$bits(record_t)-1:0]  record_store [RECORDS];
   logic [RECORDS-1:0]        record_last;
   logic [2:0]                record_write;
-  logic [2:0]                record_read;
+  logic [RECORDS-1:0]        record_select;
   logic [2:0]                open_last;
   logic [15:0]               open_slot;
   logic [3:0]                open_tag;
@@ -804,7 +916,9 @@ module commit_unit
   logic [BURSTS-1:0][1:0]    burst_length;
   logic [BURSTS-1:0][3:0]    burst_tag;
   logic [4:0]                burst_write;
-  logic [4:0]                burst_read;
+  logic [BURSTS-1:0]         burst_select;
+  logic [1:0]                oldest_length;
+  logic [3:0]                oldest_tag;
   logic [5:0]                burst_count;
   logic [15:0]               burst_error;
 
@@ -815,7 +929,7 @@ module commit_unit
   assign force_close  = (item_valid & (item.kind == ITEM_FINAL))
                       | (item_valid & (item.kind == ITEM_RECORD) & ~ring_space)
                       | (walk_starved & ~(item_valid & (item.kind == ITEM_RECORD)));
-  assign close_now    = (open_count != '0) & ~aw_valid & (burst_count != BURSTS) & (open_full | force_close);
+  assign close_now    = (open_count != '0) & ~aw_valid & (burst_count != 6'(BURSTS)) & (open_full | force_close);
   assign ring_mask    = 16'((17'd1 << cfg_ring_size_log2) - 17'd1);
 
   // Ring room is registered from the index after this cycle's record, so the
@@ -834,17 +948,19 @@ module commit_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_next    <= '0;
-      open_count   <= '0;
-      record_write <= '0;
-      record_read  <= '0;
-      record_count <= '0;
-      closed_beats <= '0;
-      aw_valid     <= 1'b0;
+      ring_next     <= '0;
+      open_count    <= '0;
+      record_write  <= '0;
+      record_select <= RECORDS'(1);
+      record_count  <= '0;
+      closed_beats  <= '0;
+      aw_valid      <= 1'b0;
     end else begin
       ring_next    <= ring_next + record_push;
       record_write <= record_write + record_push;
-      record_read  <= record_read + record_pop;
+      if (record_pop) begin
+        record_select <= {record_select[RECORDS-2:0], record_select[RECORDS-1]};
+      end
       record_count <= record_count + record_push - record_pop;
       closed_beats <= closed_beats + (close_now ? open_count : 4'd0) - record_pop;
       if (close_now) begin
@@ -915,38 +1031,75 @@ module commit_unit
   end
 
   assign w_valid    = (record_count != '0) & (closed_beats != '0);
-  assign w_data     = record_store[record_read];
-  assign w_last     = record_last[record_read];
+  assign w_last     = |(record_last & record_select);
   assign record_pop = w_valid & w_ready;
+
+  // Oldest record
+  always_comb begin
+    w_data = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      w_data = w_data | (record_store[r] & {$bits(record_t){record_select[r]}});
+    end
+  end
 
   // Bursts awaiting their write response
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_write  <= '0;
-      burst_read   <= '0;
+      burst_select <= BURSTS'(1);
       burst_count  <= '0;
       ring_produce <= '0;
       burst_error  <= '0;
     end else begin
       burst_write <= burst_write + close_now;
-      burst_read  <= burst_read + b_valid;
+      if (b_valid) begin
+        burst_select <= {burst_select[BURSTS-2:0], burst_select[BURSTS-1]};
+      end
       burst_count <= burst_count + close_now - b_valid;
       if (b_valid) begin
-        ring_produce <= ring_produce + 16'(burst_length[burst_read]) + 16'd1;
+        ring_produce <= ring_produce + 16'(oldest_length) + 16'd1;
       end
       if (request_pop) begin
         burst_error[request_tag + 4'd1] <= 1'b0;
       end
       if (b_valid & b_error) begin
-        burst_error[burst_tag[burst_read]] <= 1'b1;
+        burst_error[oldest_tag] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_now) begin
-      burst_length[burst_write] <= 2'(open_count - 4'd1);
-      burst_tag[burst_write]    <= open_tag;
+  // Burst slots
+  for (genvar u = 0; u < BURSTS; u++) begin : g_burst
+    logic        burst_load;
+    logic        burst_clk;
+    logic [1:0]  length_slot;
+    logic [3:0]  tag_slot;
+
+    assign burst_load = close_now & (burst_write == u);
+
+    clock_gate u_burst_gate (
+      .clk          (clk),
+      .enable       (burst_load),
+      .test_enable  (test_enable),
+      .gated_clk    (burst_clk)
+    );
+
+    always_ff @(posedge burst_clk) begin
+      length_slot <= 2'(open_count - 4'd1);
+      tag_slot    <= open_tag;
+    end
+
+    assign burst_length[u] = length_slot;
+    assign burst_tag[u]    = tag_slot;
+  end
+
+  // Oldest burst
+  always_comb begin
+    oldest_length = '0;
+    oldest_tag    = '0;
+    for (int u = 0; u < BURSTS; u++) begin
+      oldest_length = oldest_length | (burst_length[u] & {2{burst_select[u]}});
+      oldest_tag    = oldest_tag | (burst_tag[u] & {4{burst_select[u]}});
     end
   end
 
@@ -957,7 +1110,7 @@ module commit_unit
   token_t               token_item;
   token_t               token_head;
   logic [2:0]           token_write;
-  logic [2:0]           token_read;
+  logic [TOKENS-1:0]    token_select;
   logic                 token_pop;
   logic                 token_send;
   logic                 bursts_clear;
@@ -970,8 +1123,7 @@ module commit_unit
   assign token_item.completion.status     = item.status;
   assign token_item.completion.seq        = item.seq;
 
-  assign token_head   = token_store[token_read];
-  assign bursts_clear = (burst_count == '0) | (burst_tag[burst_read] != token_head.tag);
+  assign bursts_clear = (burst_count == '0) | (oldest_tag != token_head.tag);
   assign token_send   = (token_count != '0) & (~token_head.final_token | bursts_clear);
   assign token_pop    = token_send & cpl_in_ready;
 
@@ -985,12 +1137,14 @@ module commit_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      token_write <= '0;
-      token_read  <= '0;
-      token_count <= '0;
+      token_write  <= '0;
+      token_select <= TOKENS'(1);
+      token_count  <= '0;
     end else begin
       token_write <= token_write + token_push;
-      token_read  <= token_read + token_pop;
+      if (token_pop) begin
+        token_select <= {token_select[TOKENS-2:0], token_select[TOKENS-1]};
+      end
       token_count <= token_count + token_push - token_pop;
     end
   end
@@ -1014,6 +1168,14 @@ module commit_unit
     end
 
     assign token_store[t] = token_slot;
+  end
+
+  // Oldest completion
+  always_comb begin
+    token_head = '0;
+    for (int t = 0; t < TOKENS; t++) begin
+      token_head = token_head | (token_store[t] & {$bits(token_t){token_select[t]}});
+    end
   end
 
   skid_buffer #(.WIDTH(32)) u_cpl_buffer (
