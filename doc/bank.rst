@@ -75,19 +75,26 @@ pending tag writes, fill path and write-back buffers are all empty.
 3.1 Address split
 -----------------
 
-The bank stores each line as a key of the set and tag, since the bank bits of
-the line are fixed. The split depends on ``NUM_BANKS`` as below.
+The bank stores each line as a key, which leaves out the line bits that the
+bank number fixes. These are ``line[2:0]`` with 8 banks and ``line[0]`` with
+6 banks, since 6 is even and ``line[0]`` equals ``BANK[0]``. The set is
+``key[6:0]`` in every case, so every bank uses all 128 sets. The split
+depends on ``NUM_BANKS`` as below.
 
-============= ============ ============ ======== ============================
-``NUM_BANKS`` Set          Tag          Key bits Line from key
-============= ============ ============ ======== ============================
-8             line [9:3]   line [36:10] 34       ``{key, BANK[2:0]}``
-6 or 7        line [6:0]   line [36:7]  37       ``key``
-============= ============ ============ ======== ============================
+============= ============ ========================= ======== ====================
+``NUM_BANKS`` Set          Tag                       Key bits Line from key
+============= ============ ========================= ======== ====================
+8             line [9:3]   line [36:10]              34       ``{key, BANK[2:0]}``
+7             line [6:0]   line [36:7]               37       ``key``
+6             line [7:1]   ``{line[36:8], line[0]}`` 36       ``{key, BANK[0]}``
+============= ============ ========================= ======== ====================
 
 The tag SRAM word of a set is ``{way 1 tag, way 0 tag}``, each tag
-zero-extended to 32 bits. The data SRAM address is ``{set, way}``. Counter
-``i`` of a line is data bits ``[16i+15:16i]``.
+zero-extended to 32 bits. With 6 banks the tag keeps ``line[0]`` in its bit
+0, so the word holds 30-bit tags as with 7 banks and the line is
+``{tag[29:1], set, tag[0]}``. That bit is constant in a bank and is not
+compared. The data SRAM address is ``{set, way}``. Counter ``i`` of a line is
+data bits ``[16i+15:16i]``.
 
 3.2 Sizes
 ---------
@@ -130,6 +137,12 @@ queue. Entries for hits (an ACTIVE state) would need a count in flight per
 entry, an allocation at every hit and a second decrement port from B5, whereas
 the scan costs three 7-bit set compares in B0, so the bank has no ACTIVE state.
 The pending tag writes are bounded by two in section 5.3.
+
+With 6 banks a bank with its table synthesizes to 15,028 cells, 3,831 of them
+flops (Yosys alone on the unit, area mapping to the RVT cells at the slow
+corner). The table reads, the FIFO and hold queue selects and the data
+selects are one-hot AND-OR terms, because binary multiplexers of these widths
+map to about twice the cells.
 
 4 Pipeline
 ==========
@@ -473,7 +486,8 @@ back.
 ``flush_start`` arrives only while the bank is idle, so the table, the hold
 queue and the pipeline are empty. The bank then reads the tag word of each
 set in turn, and for each valid way reads the line into a free write-back
-buffer and clears the valid bit. No input update enters B0 during the flush.
+buffer and clears the valid bit. No input update enters B0 during the flush,
+so the valid bits of the flush set are read through the B0 lookup.
 ``flush_done`` rises once every set has been visited and every write-back
 buffer has its response.
 
@@ -483,7 +497,8 @@ buffer has its response.
 A fill whose data carries an error installs nothing. The FILL entry becomes
 FAILED, its held updates re-enter in order and are returned with saturation
 masks equal to their masks, and when the last has passed B1 the entry is freed.
-The way is made invalid at the end of the next cycle, from a register. An
+The way is made invalid at the end of the next cycle, with the set and way of
+that last update, which is then in B2. An
 update in B1 in that cycle sees the way invalid through the correction of
 section 6.1, and an update in B0 in that cycle through its lookup, so no
 update hits the failed way. A miss that installs the way in the same cycle
@@ -534,6 +549,9 @@ Lists                                           No overflow of the outstanding
 Tag writes                                      At most two pending
 Bypass sources                                  The loop and write bypasses
                                                 find their source line in B5
+Failed fills                                    A freed failed fill has its
+                                                last update in B2, and at
+                                                most one is freed a cycle
 =============================================== ===============================
 
 15 Rule changes since the protocol models

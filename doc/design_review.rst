@@ -225,7 +225,9 @@ reviews.
        the 64 sets whose low bit matches, half of its capacity. With 7 or 8
        banks every set is used.
      - None with 7 or 8 banks. With 6, more misses and no loss of function.
-     - Open, settled with ``NUM_BANKS`` at the first synthesis. With 6 banks,
-       a set taken from line bits [7:1] would use every set.
-     - First synthesis run record. A run that fills every set of a bank is
-       added if 6 banks are chosen.
+     - With 6 banks the set is taken from line bits [7:1] and the tag is
+       ``{line[36:8], line[0]}``, so every set is used (*Clone engine:
+       refcount bank*, section 3.1).
+     - The ``set_conflict`` run, whose lines of one set lie 128 x
+       ``NUM_BANKS`` lines apart and so share a set with every bank count.
+       No run fills every set of a bank.

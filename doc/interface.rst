@@ -538,6 +538,8 @@ An error during traffic       Section 8.3.
 =============
 
 ``NUM_BANKS`` is 6, 7 or 8. With 8 banks a bank's set is line bits [9:3] and
-its tag the 27 bits above. With 6 or 7 banks the set is line bits [6:0] and
-the tag the 30 bits above. Banks 0 to ``NUM_BANKS - 1`` use AXI4 IDs 0 to
+its tag the 27 bits above. With 7 banks the set is line bits [6:0] and the tag
+the 30 bits above. With 6 banks the set is line bits [7:1], because line bit 0
+is fixed by the bank, and the tag is line bits [36:8] with line bit 0 below
+them, 30 bits. Banks 0 to ``NUM_BANKS - 1`` use AXI4 IDs 0 to
 ``NUM_BANKS - 1``, and CONFIG reads ``NUM_BANKS``.

@@ -91,11 +91,10 @@ synthesis is taken, and the outline follows from that netlist (section 7.1).
 
 With 8 banks the bank of a line is ``line[2:0]``, the set ``line[9:3]`` and the
 tag the 27 bits above. With 6 or 7 banks the bank is ``line mod NUM_BANKS``,
-computed by the walker in a stage of its own, the set is ``line[6:0]`` and the
-tag the 30 bits above. With 6 banks every line of a bank has the bank's own low
-bit, and a bank uses only the 64 sets whose low bit matches. This halves each
-bank's capacity. It is listed as open in the design review and is settled with
-the bank count.
+computed by the walker in a stage of its own. With 7 banks the set is
+``line[6:0]`` and the tag the 30 bits above. With 6 banks every line of a bank
+has the bank's own low bit, so the set is taken from ``line[7:1]`` and the tag
+is ``{line[36:8], line[0]}``. Every bank thus uses all 128 sets.
 
 3 Data flow
 ===========

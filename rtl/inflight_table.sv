@@ -21,24 +21,21 @@ module inflight_table #(
   output logic [3:0]                 free_second,
   output logic                       empty,
 
-  // B1 commands
-  input  logic                       held_inc_valid,
-  input  logic [3:0]                 held_inc_index,
-  input  logic                       held_dec_valid,
-  input  logic [3:0]                 held_dec_index,
+  // B1 commands, entries one-hot
+  input  logic [15:0]                held_inc_entry,
+  input  logic [15:0]                held_dec_entry,
   input  logic                       fill_alloc_valid,
-  input  logic [3:0]                 fill_alloc_index,
   input  logic [KEY_BITS-1:0]        fill_alloc_key,
   input  logic                       fill_alloc_way,
   input  logic                       fill_alloc_wait,
   input  logic [3:0]                 fill_alloc_held,
   input  logic                       victim_alloc_valid,
-  input  logic [3:0]                 victim_alloc_index,
-  input  logic [KEY_BITS-1:0]        victim_alloc_key,
+  input  logic [KEY_BITS-8:0]        victim_alloc_tag,
 
   // Victim reads
   output logic                       victim_pick_valid,
   output logic [3:0]                 victim_pick_index,
+  output logic [15:0]                victim_pick_entry,
   input  logic                       victim_book_valid,
   input  logic                       victim_done_valid,
   input  logic [3:0]                 victim_done_index,
@@ -46,8 +43,8 @@ module inflight_table #(
   // Fills
   output logic                       fill_pick_valid,
   output logic [3:0]                 fill_pick_index,
+  output logic [15:0]                fill_pick_entry,
   input  logic                       fill_take_valid,
-  input  logic [3:0]                 fill_take_index,
   input  logic                       fill_fail_valid,
   input  logic [3:0]                 fill_fail_index,
   input  logic                       fill_written_valid,
@@ -57,11 +54,9 @@ module inflight_table #(
   input  logic                       wb_done_valid,
   input  logic [3:0]                 wb_done_index,
 
-  // Way of a failed fill, one cycle after its entry is freed
+  // Failed fill freed in the previous cycle
   output logic [15:0]                invalidate_entry,
-  output logic                       invalidate_valid,
-  output logic [6:0]                 invalidate_set,
-  output logic                       invalidate_way
+  output logic                       invalidate_valid
 );
 
   // ---------------------------------------------------------------------------
@@ -94,6 +89,17 @@ module inflight_table #(
   logic [15:0]       held_load;
   logic [3:0]        held_load_value;
 
+  logic [15:0]       free_first_entry;
+  logic [15:0]       free_second_entry;
+  logic [15:0]       fill_alloc_entry;
+  logic [15:0]       victim_alloc_entry;
+  logic [15:0]       fill_take_entry;
+  logic [15:0]       fill_fail_entry;
+  logic [15:0]       fill_written_entry;
+  logic [15:0]       wb_done_entry;
+  logic [15:0]       victim_done_entry;
+  logic [15:0]       victim_ready_entry;
+
   // ---------------------------------------------------------------------------
   // Entry flags
   // ---------------------------------------------------------------------------
@@ -122,15 +128,15 @@ module inflight_table #(
     free_first = '0;
     free_second = '0;
     for (int e = 0; e < 16; e++) begin
-      if (!entry_used[e]) begin
-        if (found_first && !found_second) begin
-          free_second = 4'(e);
-          found_second = 1'b1;
-        end
-        if (!found_first) begin
-          free_first = 4'(e);
-          found_first = 1'b1;
-        end
+      free_first_entry[e] = !entry_used[e] && !found_first;
+      free_second_entry[e] = !entry_used[e] && found_first && !found_second;
+      found_second = found_second || free_second_entry[e];
+      found_first = found_first || !entry_used[e];
+      if (free_first_entry[e]) begin
+        free_first = free_first | 4'(e);
+      end
+      if (free_second_entry[e]) begin
+        free_second = free_second | 4'(e);
       end
     end
   end
@@ -142,16 +148,52 @@ module inflight_table #(
   // VICTIM entry always has a FILL entry waiting for it, and the hold queue
   // bounds the FILL entries at eight, so eight places are enough.
   assign victim_pick_valid = victim_count != 4'd0;
-  assign victim_pick_index = victim_order[victim_head];
 
   always_comb begin
-    fill_pick_valid = 1'b0;
+    victim_pick_index = '0;
+    for (int v = 0; v < 8; v++) begin
+      victim_pick_index = victim_pick_index | ({4{victim_head == 3'(v)}} & victim_order[v]);
+    end
+    for (int e = 0; e < 16; e++) begin
+      victim_pick_entry[e] = victim_pick_valid && victim_pick_index == 4'(e);
+    end
+  end
+
+  // Lowest READY entry
+  always_comb begin
+    logic found;
+    found = 1'b0;
     fill_pick_index = '0;
-    for (int e = 15; e >= 0; e--) begin
-      if (state[e] == FILL && step[e] == READY) begin
-        fill_pick_valid = 1'b1;
-        fill_pick_index = 4'(e);
+    for (int e = 0; e < 16; e++) begin
+      fill_pick_entry[e] = state[e] == FILL && step[e] == READY && !found;
+      found = found || fill_pick_entry[e];
+      if (fill_pick_entry[e]) begin
+        fill_pick_index = fill_pick_index | 4'(e);
       end
+    end
+    fill_pick_valid = found;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command decoders
+  // ---------------------------------------------------------------------------
+  // The fill made ready by a victim read is found through the partner of the
+  // VICTIM entry.
+  always_comb begin
+    logic [3:0] ready_index;
+    ready_index = '0;
+    for (int e = 0; e < 16; e++) begin
+      fill_alloc_entry[e] = fill_alloc_valid && free_first_entry[e];
+      victim_alloc_entry[e] = victim_alloc_valid && free_second_entry[e];
+      fill_take_entry[e] = fill_take_valid && fill_pick_entry[e];
+      fill_fail_entry[e] = fill_fail_valid && fill_fail_index == 4'(e);
+      fill_written_entry[e] = fill_written_valid && fill_written_index == 4'(e);
+      wb_done_entry[e] = wb_done_valid && wb_done_index == 4'(e);
+      victim_done_entry[e] = victim_done_valid && victim_done_index == 4'(e);
+      ready_index = ready_index | ({4{victim_done_entry[e]}} & partner[e]);
+    end
+    for (int e = 0; e < 16; e++) begin
+      victim_ready_entry[e] = victim_done_valid && ready_index == 4'(e);
     end
   end
 
@@ -160,42 +202,40 @@ module inflight_table #(
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int e = 0; e < 16; e++) begin
+      logic       up;
+      logic       down;
+      logic [3:0] base;
+
       state_next[e] = state[e];
       step_next[e] = step[e];
-      held_next[e] = held[e];
 
       // A new FILL entry takes its held count one cycle after the miss, to
       // keep the tag compare out of the count registers. The count is not
       // tested or changed in that cycle, since the fill cannot be written yet
-      // and the miss was the only update in B1.
-      if (held_load[e]) begin
-        held_next[e] = held_load_value;
-      end
-
-      // Held count
-      if (held_inc_valid && held_inc_index == 4'(e)) begin
-        held_next[e] = held_next[e] + 4'd1;
-      end
-      if (held_dec_valid && held_dec_index == 4'(e)) begin
-        held_next[e] = held_next[e] - 4'd1;
-      end
+      // and the miss was the only update in B1. The count of a free entry is
+      // zero, so the load is an OR.
+      up = held_inc_entry[e] && !held_dec_entry[e];
+      down = held_dec_entry[e] && !held_inc_entry[e];
+      base = held[e] | ({4{held_load[e]}} & held_load_value);
+      held_next[e] = base + {{3{down}}, up || down};
 
       // Fill steps
-      if (victim_done_valid && state[e] == FILL && step[e] == VICTIM_WAIT && partner[victim_done_index] == 4'(e)) begin
+      if (victim_ready_entry[e] && state[e] == FILL && step[e] == VICTIM_WAIT) begin
         step_next[e] = READY;
       end
-      if (fill_take_valid && fill_take_index == 4'(e)) begin
+      if (fill_take_entry[e]) begin
         step_next[e] = ISSUED;
       end
-      if (fill_fail_valid && fill_fail_index == 4'(e)) begin
+      if (fill_fail_entry[e]) begin
         step_next[e] = FAILED;
       end
-      if (fill_written_valid && fill_written_index == 4'(e)) begin
+      if (fill_written_entry[e]) begin
         step_next[e] = WRITTEN;
       end
 
-      // State changes
-      if (victim_done_valid && victim_done_index == 4'(e)) begin
+      // State changes. Only a VICTIM or WB entry can be freed with held
+      // updates linked, and it is freed by its write response.
+      if (victim_done_entry[e]) begin
         state_next[e] = WB;
       end
       if (state[e] == FILL && step_next[e] == WRITTEN && held_next[e] == 4'd0) begin
@@ -205,19 +245,17 @@ module inflight_table #(
       if (release_next[e]) begin
         state_next[e] = FREE;
       end
-      if (wb_done_valid && wb_done_index == 4'(e)) begin
+      if (wb_done_entry[e]) begin
         state_next[e] = FREE;
-      end
-      if (state_next[e] == FREE) begin
         held_next[e] = 4'd0;
       end
 
       // Allocation
-      if (fill_alloc_valid && fill_alloc_index == 4'(e)) begin
+      if (fill_alloc_entry[e]) begin
         state_next[e] = FILL;
         step_next[e] = fill_alloc_wait ? VICTIM_WAIT : READY;
       end
-      if (victim_alloc_valid && victim_alloc_index == 4'(e)) begin
+      if (victim_alloc_entry[e]) begin
         state_next[e] = VICTIM;
       end
     end
@@ -246,46 +284,29 @@ module inflight_table #(
       end
       victim_count <= victim_count + 4'(victim_alloc_valid) - 4'(victim_book_valid);
       released <= release_next;
-      for (int e = 0; e < 16; e++) begin
-        held_load[e] <= fill_alloc_valid && fill_alloc_index == 4'(e);
-      end
+      held_load <= fill_alloc_entry;
     end
-    if (fill_alloc_valid) begin
-      held_load_value <= fill_alloc_held;
-    end
+    held_load_value <= fill_alloc_held;
     if (victim_alloc_valid) begin
-      victim_order[3'(victim_head + victim_count[2:0])] <= victim_alloc_index;
+      victim_order[3'(victim_head + victim_count[2:0])] <= free_second;
     end
   end
 
-  // Way of a failed fill, read in the cycle after its entry is freed. The
-  // entry can be taken again only at the end of that cycle, so its key and
-  // way still hold, and at most one entry is freed this way per cycle.
-  always_comb begin
-    invalidate_entry = released;
-    invalidate_valid = |released;
-    invalidate_set = '0;
-    invalidate_way = 1'b0;
-    for (int e = 0; e < 16; e++) begin
-      if (released[e]) begin
-        invalidate_set = invalidate_set | entry_key[e][6:0];
-        invalidate_way = invalidate_way | entry_way[e];
-      end
-    end
-  end
+  // A failed fill is freed by the last of its held updates as it passes B1,
+  // so the bank takes the set and way to invalidate from that update in B2.
+  // At most one entry is freed this way per cycle.
+  assign invalidate_entry = released;
+  assign invalidate_valid = |released;
 
-  // Line, way and partner of a new entry, one clock gate per entry
+  // Line, way and partner of a new entry, one clock gate per entry. A victim
+  // is in the set of its miss, so only the tag has two sources, and their
+  // selects are one-hot, which keeps the tag select to one gate a bit.
   for (genvar e = 0; e < 16; e++) begin : g_entry
-    logic load;
-    logic victim;
     logic entry_clock;
-
-    assign victim = victim_alloc_valid && victim_alloc_index == 4'(e);
-    assign load = (fill_alloc_valid && fill_alloc_index == 4'(e)) || victim;
 
     clock_gate u_gate (
       .clk          (clk),
-      .enable       (load),
+      .enable       (fill_alloc_entry[e] || victim_alloc_entry[e]),
       .test_enable  (test_enable),
       .gated_clk    (entry_clock)
     );
@@ -295,9 +316,11 @@ module inflight_table #(
     logic [3:0]          fill_entry;
 
     always_ff @(posedge entry_clock) begin
-      key <= victim ? victim_alloc_key : fill_alloc_key;
+      key[6:0] <= fill_alloc_key[6:0];
+      key[KEY_BITS-1:7] <= ({(KEY_BITS-7){fill_alloc_entry[e]}} & fill_alloc_key[KEY_BITS-1:7])
+                         | ({(KEY_BITS-7){victim_alloc_entry[e]}} & victim_alloc_tag);
       way <= fill_alloc_way;
-      fill_entry <= fill_alloc_index;
+      fill_entry <= free_first;
     end
 
     assign entry_key[e] = key;
@@ -308,19 +331,23 @@ module inflight_table #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  logic [15:0] alloc_in_use;
+  logic [15:0] held_below_zero;
+  logic [15:0] held_raised_free;
+
+  always_comb begin
+    alloc_in_use = (fill_alloc_entry | victim_alloc_entry) & entry_used;
+    held_raised_free = held_inc_entry & ~entry_used;
+    for (int e = 0; e < 16; e++) begin
+      held_below_zero[e] = held_dec_entry[e] && !held_inc_entry[e] && held[e] == 4'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
-      for (int e = 0; e < 16; e++) begin
-        if ((fill_alloc_valid && fill_alloc_index == 4'(e)) || (victim_alloc_valid && victim_alloc_index == 4'(e))) begin
-          assert (state[e] == FREE) else $error("inflight_table: entry %0d allocated while in use", e);
-        end
-        if (held_dec_valid && held_dec_index == 4'(e)) begin
-          assert (held[e] != 4'd0 || (held_inc_valid && held_inc_index == 4'(e))) else $error("inflight_table: held count of entry %0d below 0", e);
-        end
-        if (held_inc_valid && held_inc_index == 4'(e)) begin
-          assert (state[e] != FREE) else $error("inflight_table: held count of free entry %0d raised", e);
-        end
-      end
+      assert (alloc_in_use == 16'd0) else $error("inflight_table: entries %h allocated while in use", alloc_in_use);
+      assert (held_below_zero == 16'd0) else $error("inflight_table: held count of entries %h below 0", held_below_zero);
+      assert (held_raised_free == 16'd0) else $error("inflight_table: held count of free entries %h raised", held_raised_free);
       assert ((released & (released - 16'd1)) == 16'd0) else $error("inflight_table: two failed fills freed in one cycle");
       if (victim_alloc_valid) begin
         assert (victim_count != 4'd8 || victim_book_valid) else $error("inflight_table: victim order list overflow");

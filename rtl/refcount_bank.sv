@@ -49,11 +49,19 @@ module refcount_bank
   // ---------------------------------------------------------------------------
   // Line key
   // ---------------------------------------------------------------------------
-  // The key drops the line bits that name the bank when there are 8 banks.
-  localparam int KEY_SHIFT = (NUM_BANKS == 8) ? 3 : 0;
+  // The key drops the line bits fixed by the bank number, which are
+  // line[2:0] with 8 banks and line[0] with 6. The set is key[6:0] in every
+  // case.
+  localparam int KEY_SHIFT = (NUM_BANKS == 8) ? 3 : (NUM_BANKS == 6) ? 1 : 0;
   localparam int KEY_BITS  = LINE_BITS - KEY_SHIFT;
   localparam int TAG_BITS  = KEY_BITS - 7;
-  localparam logic [LINE_BITS-1:0] BANK_LINE_BITS = (NUM_BANKS == 8) ? LINE_BITS'(BANK) : '0;
+  localparam logic [LINE_BITS-1:0] BANK_LINE_BITS = (NUM_BANKS == 8) ? LINE_BITS'(BANK)
+                                                  : (NUM_BANKS == 6) ? LINE_BITS'(BANK % 2) : '0;
+
+  // With 6 banks the stored tag keeps line[0] below the key tag, so a tag
+  // word reads {line[36:8], line[0]}. That bit is constant in a bank and is
+  // left out of the compare.
+  localparam int TAG_LOW   = (NUM_BANKS == 6) ? 1 : 0;
 
   typedef struct packed {
     logic [KEY_BITS-1:0]    key;
@@ -96,6 +104,13 @@ module refcount_bank
 
   function automatic logic [LINE_BITS-1:0] key_line(input logic [KEY_BITS-1:0] key);
     return (LINE_BITS'(key) << KEY_SHIFT) | BANK_LINE_BITS;
+  endfunction
+
+  function automatic logic [31:0] tag_field(input logic [TAG_BITS-1:0] tag);
+    if (TAG_LOW != 0) begin
+      return 32'({tag, BANK_LINE_BITS[0]});
+    end
+    return 32'(tag);
   endfunction
 
   function automatic logic [SUM_LOW_BITS:0] low_sum(input logic [47:4] base, input logic [KEY_BITS-1:0] key);
@@ -191,9 +206,10 @@ module refcount_bank
   logic [1:0][3:0]        wb_tentry;
   logic [1:0]             wb_has_entry;
   logic                   wb_alloc;
+  logic [1:0]             wb_send_select;
   logic                   wb_send;
   logic                   wb_response;
-  logic                   wb_error_index;
+  logic [1:0]             wb_error_select;
 
   // Fill path
   logic                   fill_stage_valid;
@@ -412,9 +428,10 @@ module refcount_bank
   // Entry register
   // ---------------------------------------------------------------------------
   logic [2:0]             fifo_left;
-  logic [2:0]             fifo_next;
   logic                   fifo_offer;
-  bank_update_t           fifo_offer_update;
+  logic [5:0]             fifo_select;
+  logic                   input_select;
+  bank_update_t           offer_update;
 
   assign in_key_update.key = KEY_BITS'(in_update.line >> KEY_SHIFT);
   assign in_key_update.mask = in_update.mask;
@@ -422,9 +439,26 @@ module refcount_bank
   assign in_key_update.index = in_update.index;
 
   assign fifo_left = fifo_count - 3'(fifo_pop);
-  assign fifo_next = (fifo_pop && fifo_head == 3'd5) ? 3'd0 : fifo_head + 3'(fifo_pop);
   assign fifo_offer = !flush_active && (fifo_left != 3'd0 || in_valid);
-  assign fifo_offer_update = (fifo_left != 3'd0) ? fifo_mem[fifo_next] : in_key_update;
+
+  // One-hot selects of the next update: an eligible held update, else the
+  // FIFO entry after the head when the head enters B0 and the head when it
+  // does not, else the arriving update. The pop decides late, so both FIFO
+  // selects are decoded from registers ahead of it.
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      logic head;
+      logic after_head;
+      head = fifo_head == 3'(i) && fifo_count != 3'd0;
+      after_head = fifo_head == 3'((i + 5) % 6) && fifo_count > 3'd1;
+      fifo_select[i] = !eligible_any && (fifo_pop ? after_head : head);
+    end
+    input_select = !eligible_any && fifo_left == 3'd0;
+    offer_update = eligible_update | ({$bits(bank_update_t){input_select}} & in_key_update);
+    for (int i = 0; i < 6; i++) begin
+      offer_update = offer_update | ({$bits(bank_update_t){fifo_select[i]}} & fifo_mem[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -459,7 +493,7 @@ module refcount_bank
 
   always_ff @(posedge candidate_clock) begin
     candidate_slot <= eligible_slot;
-    candidate_update <= eligible_any ? eligible_update : fifo_offer_update;
+    candidate_update <= offer_update;
   end
 
   // ---------------------------------------------------------------------------
@@ -467,13 +501,14 @@ module refcount_bank
   // ---------------------------------------------------------------------------
   logic b0_clock;
 
+  // Only the valid bits of the stage registers are reset.
   always_ff @(posedge clk) begin
+    b1 <= b0;
     if (rst) begin
       b0_valid <= 1'b0;
       b1.valid <= 1'b0;
     end else begin
       b0_valid <= enter;
-      b1 <= b0;
     end
   end
 
@@ -507,6 +542,7 @@ module refcount_bank
   // Everything that depends only on the line is looked up in B0 and corrected
   // in B1 for the decision that B1 makes in the same cycle.
   logic [6:0]             b0_set;
+  logic [6:0]             lookup_set;
   logic [1:0]             b0_busy;
 
   logic [1:0]             pre_valid;
@@ -516,11 +552,16 @@ module refcount_bank
   logic [7:0]             pre_same_line;
   logic [7:0]             pre_older;
   logic [1:0]             pre_pending;
+  logic                   pre_read;
   logic [1:0]             pre_busy;
   logic                   pre_same_set;
   logic                   pre_same_key;
 
   assign b0_set = b0.update.key[6:0];
+
+  // No update enters B0 during a flush, so the walk reads the valid bits of
+  // its set through the same lookup.
+  assign lookup_set = flush_active ? flush_set : b0_set;
 
   // Ways used by updates that are in B3 to B5 in the next cycle
   always_comb begin
@@ -536,12 +577,36 @@ module refcount_bank
     end
   end
 
+  // Valid and LRU bits of the set, selected within groups of eight sets and
+  // then among the groups
+  logic [15:0]            lookup_high;
+  logic [7:0]             lookup_low;
+  logic [2:0]             lookup_bits;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      lookup_high[i] = lookup_set[6:3] == 4'(i);
+    end
+    for (int i = 0; i < 8; i++) begin
+      lookup_low[i] = lookup_set[2:0] == 3'(i);
+    end
+    lookup_bits = '0;
+    for (int g = 0; g < 16; g++) begin
+      logic [2:0] group_bits;
+      group_bits = '0;
+      for (int i = 0; i < 8; i++) begin
+        group_bits = group_bits | ({3{lookup_low[i]}} & {lru[8 * g + i], way_valid[8 * g + i]});
+      end
+      lookup_bits = lookup_bits | ({3{lookup_high[g]}} & group_bits);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    pre_valid <= way_valid[b0_set];
+    pre_valid <= lookup_bits[1:0];
     if (invalidate_valid && invalidate_set == b0_set) begin
       pre_valid[invalidate_way] <= 1'b0;
     end
-    pre_lru <= lru[b0_set];
+    pre_lru <= lookup_bits[2];
     for (int e = 0; e < 16; e++) begin
       pre_match[e] <= table_used[e] && table_key[e] == b0.update.key;
       pre_set_match[e] <= table_used[e] && table_key[e][6:0] == b0_set;
@@ -549,10 +614,16 @@ module refcount_bank
     for (int s = 0; s < 8; s++) begin
       pre_same_line[s] <= slot_occupied[s] && slot_update[s].key == b0.update.key;
     end
-    pre_older <= slot_older[b0.slot];
+    pre_older <= '0;
+    for (int s = 0; s < 8; s++) begin
+      if (b0.slot == 3'(s)) begin
+        pre_older <= slot_older[s];
+      end
+    end
     for (int p = 0; p < 2; p++) begin
       pre_pending[p] <= tag_pending[p] && tag_pending_set[p] == b0_set;
     end
+    pre_read <= !(tag_pending[0] && tag_pending_set[0] == b0_set) && !(tag_pending[1] && tag_pending_set[1] == b0_set);
     pre_busy <= b0_busy;
     pre_same_set <= b1.valid && b1.update.key[6:0] == b0_set;
     pre_same_key <= b1.valid && b1.update.key == b0.update.key;
@@ -653,19 +724,14 @@ module refcount_bank
   logic [63:0]            tag_word;
   logic [1:0]             tag_hit;
 
-  // Pending tag writes replace the word read in B0.
-  always_comb begin
-    tag_word = tag_rdata;
-    if (pre_pending[1]) begin
-      tag_word = tag_pending_word[1];
-    end
-    if (pre_pending[0]) begin
-      tag_word = tag_pending_word[0];
-    end
-  end
+  // Pending tag writes replace the word read in B0. A set has at most one
+  // pending write, so the three selects are one-hot.
+  assign tag_word = ({64{pre_read}} & tag_rdata)
+                  | ({64{pre_pending[0]}} & tag_pending_word[0])
+                  | ({64{pre_pending[1]}} & tag_pending_word[1]);
 
-  assign tag_hit[0] = b1_valid_ways[0] && tag_word[TAG_BITS-1:0] == b1_tag;
-  assign tag_hit[1] = b1_valid_ways[1] && tag_word[32 +: TAG_BITS] == b1_tag;
+  assign tag_hit[0] = b1_valid_ways[0] && tag_word[TAG_LOW +: TAG_BITS] == b1_tag;
+  assign tag_hit[1] = b1_valid_ways[1] && tag_word[32 + TAG_LOW +: TAG_BITS] == b1_tag;
 
   // ---------------------------------------------------------------------------
   // B1 decision
@@ -687,7 +753,7 @@ module refcount_bank
   logic                   b1_link;
   logic [3:0]             b1_link_index;
   logic                   b1_way;
-  logic [KEY_BITS-1:0]    victim_key;
+  logic [TAG_BITS-1:0]    victim_tag;
   logic [63:0]            new_tag_word;
   logic                   hold_new;
   logic [2:0]             hold_new_slot;
@@ -751,16 +817,16 @@ module refcount_bank
     end
   end
 
-  assign victim_key = {(victim_way ? tag_word[32 +: TAG_BITS] : tag_word[TAG_BITS-1:0]), b1_set};
+  // The victim tag and the new tag word matter only for a miss, so the way
+  // selects below are qualified by the valid bit instead of being exact
+  // complements, which keeps each to one AND-OR gate a bit.
+  logic                   victim_low;
 
-  always_comb begin
-    new_tag_word = tag_word;
-    if (victim_way) begin
-      new_tag_word[63:32] = 32'(b1_tag);
-    end else begin
-      new_tag_word[31:0] = 32'(b1_tag);
-    end
-  end
+  assign victim_low = b1.valid && !victim_way;
+  assign victim_tag = ({TAG_BITS{victim_way}} & tag_word[32 + TAG_LOW +: TAG_BITS])
+                    | ({TAG_BITS{victim_low}} & tag_word[TAG_LOW +: TAG_BITS]);
+  assign new_tag_word[31:0] = ({32{victim_way}} & tag_word[31:0]) | ({32{victim_low}} & tag_field(b1_tag));
+  assign new_tag_word[63:32] = ({32{victim_low}} & tag_word[63:32]) | ({32{victim_way}} & tag_field(b1_tag));
 
   assign hold_new = b1_hold && !b1.held;
 
@@ -809,15 +875,15 @@ module refcount_bank
   // ---------------------------------------------------------------------------
   logic                   victim_pick_valid;
   logic [3:0]             victim_pick_index;
+  logic [15:0]            victim_pick_entry;
   logic                   fill_pick_valid;
   logic [3:0]             fill_pick_index;
+  logic [15:0]            fill_pick_entry;
   logic                   victim_book;
   logic                   fill_fail;
   logic                   fill_written;
   logic                   held_inc;
-  logic                   held_inc_last;
-  logic [15:0]            held_inc_last_match;
-  logic [3:0]             held_inc_last_index;
+  logic [15:0]            held_inc_entry;
   logic                   held_dec;
 
   assign held_inc = b1_hold && !miss_allocate && b1_link && !(b1.held && slot_linked[b1.slot]);
@@ -829,23 +895,9 @@ module refcount_bank
   // another update, so no entry is freed early or late.
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_inc_last <= 1'b0;
+      held_inc_entry <= '0;
     end else begin
-      held_inc_last <= held_inc;
-    end
-    if (held_inc) begin
-      held_inc_last_match <= match;
-    end
-  end
-
-  // The entry is kept one-hot, since a registered binary index built from
-  // constants is taken for a state machine by synthesis.
-  always_comb begin
-    held_inc_last_index = '0;
-    for (int e = 0; e < 16; e++) begin
-      if (held_inc_last_match[e]) begin
-        held_inc_last_index = held_inc_last_index | 4'(e);
-      end
+      held_inc_entry <= {16{held_inc}} & match;
     end
   end
 
@@ -863,28 +915,25 @@ module refcount_bank
     .free_first          (table_free_first),
     .free_second         (table_free_second),
     .empty               (table_empty),
-    .held_inc_valid      (held_inc_last),
-    .held_inc_index      (held_inc_last_index),
-    .held_dec_valid      (held_dec),
-    .held_dec_index      (table_index),
+    .held_inc_entry      (held_inc_entry),
+    .held_dec_entry      ({16{held_dec}} & match),
     .fill_alloc_valid    (miss_allocate),
-    .fill_alloc_index    (table_free_first),
     .fill_alloc_key      (b1.update.key),
     .fill_alloc_way      (victim_way),
     .fill_alloc_wait     (victim_valid),
     .fill_alloc_held     (same_line_count + 4'(!b1.held)),
     .victim_alloc_valid  (miss_allocate && victim_valid),
-    .victim_alloc_index  (table_free_second),
-    .victim_alloc_key    (victim_key),
+    .victim_alloc_tag    (victim_tag),
     .victim_pick_valid   (victim_pick_valid),
     .victim_pick_index   (victim_pick_index),
+    .victim_pick_entry   (victim_pick_entry),
     .victim_book_valid   (victim_book),
     .victim_done_valid   (victim_capture && victim_capture_has_entry),
     .victim_done_index   (victim_capture_tentry),
     .fill_pick_valid     (fill_pick_valid),
     .fill_pick_index     (fill_pick_index),
+    .fill_pick_entry     (fill_pick_entry),
     .fill_take_valid     (fill_pick_valid && (!fill_stage_valid || fill_stage_move)),
-    .fill_take_index     (fill_pick_index),
     .fill_fail_valid     (fill_fail),
     .fill_fail_index     (fill_buffer_tentry),
     .fill_written_valid  (fill_written),
@@ -892,10 +941,13 @@ module refcount_bank
     .wb_done_valid       (wb_done_valid),
     .wb_done_index       (wb_done_index),
     .invalidate_entry    (invalidate_entry),
-    .invalidate_valid    (invalidate_valid),
-    .invalidate_set      (invalidate_set),
-    .invalidate_way      (invalidate_way)
+    .invalidate_valid    (invalidate_valid)
   );
+
+  // The last held update of a failed fill frees its entry in B1 and is in B2
+  // in the next cycle, with the set and way to invalidate.
+  assign invalidate_set = b2.update.key[6:0];
+  assign invalidate_way = b2.way;
 
   // ---------------------------------------------------------------------------
   // Hold queue
@@ -980,35 +1032,54 @@ module refcount_bank
   // Valid and LRU bits
   // ---------------------------------------------------------------------------
   // Invalidations and flush clears never meet, since a flush starts idle, so
-  // both share one clear decoder.
+  // both share one clear decoder. The decoders take {set, way} in two halves,
+  // set[6:3] and {set[2:0], way}, and reset clears every bit through the
+  // clear decoder.
   logic                   flush_clear;
   logic [6:0]             clear_set;
   logic                   clear_way;
   logic                   clear_valid;
-  logic [127:0]           b1_set_select;
-  logic [127:0]           clear_set_select;
+  logic [15:0]            set_high;
+  logic [15:0]            set_low;
+  logic [15:0]            clear_high;
+  logic [15:0]            clear_low;
+  logic [7:0]             lru_low;
   logic                   lru_write;
   logic                   lru_value;
 
   assign clear_valid = invalidate_valid || flush_clear;
   assign clear_set = invalidate_valid ? invalidate_set : flush_set;
   assign clear_way = invalidate_valid ? invalidate_way : flush_way;
-  assign b1_set_select = 128'(1) << b1_set;
-  assign clear_set_select = 128'(1) << clear_set;
   assign lru_write = b1_hit || miss_allocate;
   assign lru_value = miss_allocate ? !victim_way : !b1_way;
 
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      set_high[i] = b1_set[6:3] == 4'(i);
+      set_low[i] = !rst && miss_allocate && {b1_set[2:0], victim_way} == 4'(i);
+      clear_high[i] = rst || clear_set[6:3] == 4'(i);
+      clear_low[i] = rst || (clear_valid && {clear_set[2:0], clear_way} == 4'(i));
+    end
+    for (int i = 0; i < 8; i++) begin
+      lru_low[i] = b1_set[2:0] == 3'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 128; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        way_valid[s][w] <= (way_valid[s][w] && !(clear_high[s / 8] && clear_low[2 * (s % 8) + w]))
+                        || (set_high[s / 8] && set_low[2 * (s % 8) + w]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      way_valid <= '0;
       lru <= '0;
     end else begin
       for (int s = 0; s < 128; s++) begin
-        for (int w = 0; w < 2; w++) begin
-          way_valid[s][w] <= (way_valid[s][w] && !(clear_valid && clear_set_select[s] && clear_way == 1'(w)))
-                          || (miss_allocate && b1_set_select[s] && victim_way == 1'(w));
-        end
-        if (lru_write && b1_set_select[s]) begin
+        if (lru_write && set_high[s / 8] && lru_low[s % 8]) begin
           lru[s] <= lru_value;
         end
       end
@@ -1092,7 +1163,7 @@ module refcount_bank
     tag_enable = 1'b0;
     tag_write = 1'b0;
     tag_address = flush_set;
-    tag_wdata = tag_pending_word[tag_write_select];
+    tag_wdata = ({64{tag_pending[0]}} & tag_pending_word[0]) | ({64{tag_pending[1] && !tag_pending[0]}} & tag_pending_word[1]);
     if (b0.valid) begin
       tag_enable = 1'b1;
       tag_address = b0_set;
@@ -1118,29 +1189,29 @@ module refcount_bank
   // B2 to B5
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
+    b2 <= b1;
+    b2.write <= b1_hit;
+    b2.read <= b1.read && b1_hit;
+    b2.way <= b1_way;
+    b3.read <= b2.read;
+    b3.loop <= b2.loop;
+    b3.bypass <= b2.bypass;
+    b3.write <= b2.write;
+    b3.way <= b2.way;
+    b3.set <= b2.update.key[6:0];
+    b3.mask <= b2.update.mask;
+    b3.entry <= b2.update.entry;
+    b3.index <= b2.update.index;
+    b4 <= b3;
+    b5 <= b4;
     if (rst) begin
       b2.valid <= 1'b0;
       b3.valid <= 1'b0;
       b4.valid <= 1'b0;
       b5.valid <= 1'b0;
     end else begin
-      b2 <= b1;
       b2.valid <= b1_hit || b1_noop;
-      b2.write <= b1_hit;
-      b2.read <= b1.read && b1_hit;
-      b2.way <= b1_way;
       b3.valid <= b2.valid;
-      b3.read <= b2.read;
-      b3.loop <= b2.loop;
-      b3.bypass <= b2.bypass;
-      b3.write <= b2.write;
-      b3.way <= b2.way;
-      b3.set <= b2.update.key[6:0];
-      b3.mask <= b2.update.mask;
-      b3.entry <= b2.update.entry;
-      b3.index <= b2.update.index;
-      b4 <= b3;
-      b5 <= b4;
     end
   end
 
@@ -1178,7 +1249,7 @@ module refcount_bank
 
   assign wb_available = wb_state[wb_alloc] == WB_FREE;
   assign fill_request = fill_full && !fill_claimed && !fill_buffer_error;
-  assign flush_request = flush_state == FLUSH_WAY && way_valid[flush_set][flush_way] && wb_available;
+  assign flush_request = flush_state == FLUSH_WAY && pre_valid[flush_way] && wb_available;
   assign maint_request = fill_request || (victim_pick_valid && wb_available) || flush_request;
 
   assign book_fill = maint_book && fill_request;
@@ -1186,6 +1257,27 @@ module refcount_bank
   assign book_flush = maint_book && !fill_request && !(victim_pick_valid && wb_available);
   assign victim_book = book_victim;
   assign flush_clear = book_flush;
+
+  // Table reads for the next booking, one-hot. The table is empty during a
+  // flush, so the flush terms are simply ORed in.
+  logic [15:0]            maint_entry;
+  logic [7:0]             maint_entry_address;
+  logic [KEY_BITS-1:0]    victim_read_key;
+  logic [KEY_BITS-1:0]    flush_key;
+
+  assign flush_key = {({TAG_BITS{flush_active && flush_way}} & tag_rdata[32 + TAG_LOW +: TAG_BITS])
+                    | ({TAG_BITS{flush_active && !flush_way}} & tag_rdata[TAG_LOW +: TAG_BITS]),
+                      {7{flush_active}} & flush_set};
+
+  always_comb begin
+    maint_entry_address = {flush_set, flush_way} & {8{flush_active}};
+    victim_read_key = '0;
+    for (int e = 0; e < 16; e++) begin
+      maint_entry[e] = fill_request ? fill_buffer_tentry == 4'(e) : victim_pick_entry[e];
+      maint_entry_address = maint_entry_address | ({8{maint_entry[e]}} & {table_key[e][6:0], table_entry_way[e]});
+      victim_read_key = victim_read_key | ({KEY_BITS{victim_pick_entry[e]}} & table_key[e]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1196,18 +1288,9 @@ module refcount_bank
     maint_fill[1] <= book_fill;
     maint_has_entry[1] <= !book_flush;
     maint_buffer[1] <= wb_alloc;
-    if (book_fill) begin
-      maint_tentry[1] <= fill_buffer_tentry;
-      maint_address[1] <= {table_key[fill_buffer_tentry][6:0], table_entry_way[fill_buffer_tentry]};
-    end else if (book_victim) begin
-      maint_tentry[1] <= victim_pick_index;
-      maint_address[1] <= {table_key[victim_pick_index][6:0], table_entry_way[victim_pick_index]};
-      maint_key <= table_key[victim_pick_index];
-    end else begin
-      maint_tentry[1] <= '0;
-      maint_address[1] <= {flush_set, flush_way};
-      maint_key <= {(flush_way ? tag_rdata[32 +: TAG_BITS] : tag_rdata[TAG_BITS-1:0]), flush_set};
-    end
+    maint_tentry[1] <= fill_request ? fill_buffer_tentry : victim_pick_index;
+    maint_address[1] <= maint_entry_address;
+    maint_key <= victim_read_key | flush_key;
     for (int m = 2; m <= 3; m++) begin
       maint_fill[m] <= maint_fill[m-1];
       maint_has_entry[m] <= maint_has_entry[m-1];
@@ -1241,15 +1324,16 @@ module refcount_bank
   assign b2_access = b2.valid && b2.write && b2.read;
   assign maint_access = maint_valid[3];
 
+  // The write data select is one-hot, since a cycle has one access.
+  assign data_wdata = ({128{b5_access}} & b5_data) | ({128{fill_written}} & fill_buffer_data);
+
   always_comb begin
     data_enable = b5_access || b2_access || maint_access;
     data_write = 1'b0;
     data_address = maint_address[3];
-    data_wdata = fill_buffer_data;
     if (b5_access) begin
       data_write = 1'b1;
       data_address = {b5.set, b5.way};
-      data_wdata = b5_data;
     end else if (b2_access) begin
       data_address = {b2.update.key[6:0], b2.way};
     end else if (maint_access) begin
@@ -1275,6 +1359,7 @@ module refcount_bank
   logic                   b4_clock;
   logic [127:0]           b4_source;
   logic [127:0]           b4_result;
+  logic [7:0]             b4_full;
   logic [7:0]             b4_saturated;
 
   // One register serves the read data and the write bypass: in B3 an update
@@ -1296,27 +1381,20 @@ module refcount_bank
     .gated_clk    (b4_clock)
   );
 
+  // Every update that writes has exactly one of read, bypass and loop set,
+  // so the data selects below are one-hot AND-OR terms.
   always_ff @(posedge operand_clock) begin
-    operand <= b3.read ? data_rdata : b5_data;
+    operand <= ({128{b3.read}} & data_rdata) | ({128{b3.bypass}} & b5_data);
   end
 
-  // Same-line loop: the select is a flop, so only the mux and the increment
-  // lie between the B5 register and itself.
-  logic loop_select;
-
-  always_ff @(posedge clk) begin
-    loop_select <= b3.loop;
-  end
-
+  // Same-line loop: the selects are flops, so only the select and the
+  // increment lie between the B5 register and itself.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      b4_source[16*i +: 16] = loop_select ? b5_data[16*i +: 16] : operand[16*i +: 16];
-      b4_saturated[i] = b4.mask[i] && (&b4_source[16*i +: 16]);
-      if (b4.mask[i] && !(&b4_source[16*i +: 16])) begin
-        b4_result[16*i +: 16] = b4_source[16*i +: 16] + 16'd1;
-      end else begin
-        b4_result[16*i +: 16] = b4_source[16*i +: 16];
-      end
+      b4_source[16*i +: 16] = ({16{b4.loop}} & b5_data[16*i +: 16]) | ({16{b4.read || b4.bypass}} & operand[16*i +: 16]);
+      b4_full[i] = &b4_source[16*i +: 16];
+      b4_saturated[i] = b4.mask[i] && b4_full[i];
+      b4_result[16*i +: 16] = b4_source[16*i +: 16] + 16'(b4.mask[i] && !b4_full[i]);
     end
   end
 
@@ -1376,9 +1454,18 @@ module refcount_bank
     .gated_clk    (fill_stage_clock)
   );
 
+  logic [KEY_BITS-1:0] fill_read_key;
+
+  always_comb begin
+    fill_read_key = '0;
+    for (int e = 0; e < 16; e++) begin
+      fill_read_key = fill_read_key | ({KEY_BITS{fill_pick_entry[e]}} & table_key[e]);
+    end
+  end
+
   always_ff @(posedge fill_stage_clock) begin
     fill_stage_tentry <= fill_pick_index;
-    fill_stage_key <= table_key[fill_pick_index];
+    fill_stage_key <= fill_read_key;
   end
 
   logic [SUM_LOW_BITS:0]    fill_low_sum;
@@ -1480,9 +1567,11 @@ module refcount_bank
   logic [1:0]             wb_clock;
   logic                   wb_error_pending;
 
+  // The send pointer is kept one-hot for the output selects.
+  assign wb_send = wb_send_select[1];
   assign wb_valid = wb_state[wb_send] == WB_LOADED;
-  assign wb_addr = wb_buffer_addr[wb_send];
-  assign wb_data = wb_buffer_data[wb_send];
+  assign wb_addr = ({44{wb_send_select[0]}} & wb_buffer_addr[0]) | ({44{wb_send_select[1]}} & wb_buffer_addr[1]);
+  assign wb_data = ({128{wb_send_select[0]}} & wb_buffer_data[0]) | ({128{wb_send_select[1]}} & wb_buffer_data[1]);
   assign wb_done_valid = b_valid && wb_has_entry[wb_response];
   assign wb_done_index = wb_tentry[wb_response];
 
@@ -1490,7 +1579,7 @@ module refcount_bank
     if (rst) begin
       wb_state <= '0;
       wb_alloc <= 1'b0;
-      wb_send <= 1'b0;
+      wb_send_select <= 2'b01;
       wb_response <= 1'b0;
       wb_error_pending <= 1'b0;
     end else begin
@@ -1508,7 +1597,7 @@ module refcount_bank
       end
       if (wb_valid && wb_ready) begin
         wb_state[wb_send] <= WB_SENT;
-        wb_send <= !wb_send;
+        wb_send_select <= {wb_send_select[0], wb_send_select[1]};
       end
       if (b_valid) begin
         wb_state[wb_response] <= WB_RELEASE;
@@ -1521,7 +1610,7 @@ module refcount_bank
       wb_tentry[wb_alloc] <= victim_pick_index;
     end
     if (b_valid) begin
-      wb_error_index <= wb_response;
+      wb_error_select <= {wb_response, !wb_response};
     end
   end
 
@@ -1588,14 +1677,16 @@ module refcount_bank
 
   // The buffer is kept for one cycle after its response for the error outputs.
   assign wb_error_valid = wb_error_pending;
-  assign wb_error_addr = wb_buffer_addr[wb_error_index];
-  assign wb_error_data = wb_buffer_data[wb_error_index];
+  assign wb_error_addr = ({44{wb_error_select[0]}} & wb_buffer_addr[0]) | ({44{wb_error_select[1]}} & wb_buffer_addr[1]);
+  assign wb_error_data = ({128{wb_error_select[0]}} & wb_buffer_data[0]) | ({128{wb_error_select[1]}} & wb_buffer_data[1]);
 
   // ---------------------------------------------------------------------------
   // Flush
   // ---------------------------------------------------------------------------
-  // The tag SRAM is read at the flush set in every cycle of the walk, so its
-  // output holds the set's tags from the second cycle on.
+  // The tag SRAM and the valid bits are read at the flush set in every cycle
+  // of the walk, so the tags and the valid bits of the set are at hand from
+  // the second cycle on. A valid bit cleared by the walk is stale for one
+  // cycle, in which the walk has moved to the other way.
   assign flush_active = flush_state != FLUSH_IDLE;
 
   always_ff @(posedge clk) begin
@@ -1618,7 +1709,7 @@ module refcount_bank
           flush_state <= FLUSH_WAY;
         end
         FLUSH_WAY: begin
-          if (!way_valid[flush_set][flush_way] || book_flush) begin
+          if (!pre_valid[flush_way] || book_flush) begin
             flush_way <= !flush_way;
             if (flush_way) begin
               flush_set <= flush_set + 7'd1;
@@ -1668,7 +1759,7 @@ module refcount_bank
       end
       assert (!(maint_book && enter && !has_source)) else $error("refcount_bank %0d: data SRAM cycle reserved twice", BANK);
       if (miss_allocate) begin
-        assert (table_free_count >= (victim_valid ? 4'd2 : 4'd1)) else $error("refcount_bank %0d: no free table entries for a miss", BANK);
+        assert (table_free_count >= (victim_valid ? 5'd2 : 5'd1)) else $error("refcount_bank %0d: no free table entries for a miss", BANK);
         assert (|tag_merge || tag_alloc_found) else $error("refcount_bank %0d: more than two tag writes pending", BANK);
       end
       if (b4.valid && b4.write && b4.loop) begin
@@ -1678,6 +1769,9 @@ module refcount_bank
       if (b3.valid && b3.write && b3.bypass) begin
         assert (b5.valid && b5.write && {b5.set, b5.way} == {b3.set, b3.way})
           else $error("refcount_bank %0d: write bypass without its source", BANK);
+      end
+      if (invalidate_valid) begin
+        assert (b2.valid && !b2.write) else $error("refcount_bank %0d: failed fill freed without its update in B2", BANK);
       end
       if (fill_beat) begin
         assert (fill_list_count != 4'd0) else $error("refcount_bank %0d: fill data without a fill", BANK);
