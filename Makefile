@@ -8,11 +8,13 @@ CONFIG       := signoff/clone_engine.toml
 SIGNOFF      := signoff
 CORES        ?= 8
 
-.PHONY: help lint bench mutants coverage ci ci-function
+.PHONY: help lint bench mutants coverage function ci ci-function
 
 help:
 	@echo "make bench       testbench on the RTL (sign-off groups lock, design, bench)"
 	@echo "make mutants     bench, then mutants"
+	@echo "make coverage    bench, then line and branch coverage"
+	@echo "make function    bench, mutants and coverage, as CI runs them"
 	@echo "make model       Murphi models of the refcount bank (outside CI)"
 	@echo "make synth       synthesis and the cell count per unit"
 	@echo "make place       flow through detailed placement"
@@ -37,10 +39,14 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage --out build/signoff/coverage
 
+# Bench, mutants and coverage in one run, as CI takes them
+function:
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
 # What CI runs, one target a step
 ci: ci-function ci-place ci-early ci-floorplan
 
-ci-function: mutants
+ci-function: function
 
 include model/model.mk
 include flow/flow.mk

@@ -134,8 +134,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Each reset is an asynchronous pin into a synchronizer of its own clock. Its
 # path is bounded to one period of that clock from the pin, so the input delay
-# above counts against it.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency $reg_period  -from [get_ports rst_reg_n]
+# above counts against it. The input delay counts from the mean clock arrival
+# at the registers once the tree is built, so the bound keeps the clock
+# latency at the synchronizer as well.
+set_max_delay $core_period -from [get_ports rst_core_n]
+set_max_delay $reg_period  -from [get_ports rst_reg_n]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

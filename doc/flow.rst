@@ -86,9 +86,11 @@ bound.
 ``rst_core_n`` and ``rst_reg_n`` carry an input delay of half a period of their
 own clock, and each is bounded to one period of that clock from the pin
 (1,176 ps and 5,000 ps in ``func``, 10,000 ps in ``shift``), with no hold
-check. Without the input delay, OpenSTA times the bound but ``check_setup``
-still lists the first stage of each reset synchronizer as an unconstrained
-endpoint.
+check. The bound keeps the clock latency, because after the tree the input
+delay counts from the mean clock arrival at the registers. With
+``-ignore_clock_latency`` the first trial missed it by 126 ps after the tree.
+Without the input delay, OpenSTA times the bound but ``check_setup`` still
+lists the first stage of each reset synchronizer as an unconstrained endpoint.
 
 The flow reads ``flow/flow.sdc``, which is ``func.sdc`` with the case analysis
 on ``scan_en`` removed, so that repair also sees the shift paths and their hold
@@ -241,12 +243,20 @@ the first netlist.
 
 Before the clock tree ``flow/clock.tcl`` takes the SRAM clock pins off their
 nets, so that the tree builder balances only flops and clock gates. After it
-``flow/repair.tcl`` hangs each SRAM clock pin on the input net of the leaf
-buffer that clocks the nearest flop of the same logical clock, one tree level
-above the flops, reads ``flow.sdc`` again against the built tree and repairs
-setup and hold at both corners (``SKIP_CTS_REPAIR_TIMING = 1``). Clock wires
-are estimated at M5's resistance (``set_wire_rc -clock -layer M5``), and the
-tree is built of ``BUFx12_ASAP7_75t_L``.
+``flow/repair.tcl`` gives each SRAM clock pin a buffer of its own. The buffer
+is a copy of the tree buffer that feeds the leaf buffer nearest to the SRAM's
+clock pin, placed beside it and driven from the same net, so the SRAM sees the
+edge one buffer level before the flops around it. The first trial hung the SRAM
+pins straight on those nets instead. The long wire to each pin then slowed
+every leaf on the net, up to 137 ps at the fast corner, and hold repair needed
+17,449 buffers. The script then reads ``flow.sdc`` again against the built tree
+and repairs setup and hold at both corners (``SKIP_CTS_REPAIR_TIMING = 1``).
+Clock wires are estimated at M5's resistance (``set_wire_rc -clock -layer
+M5``), and the tree is built of ``BUFx12_ASAP7_75t_L``.
+
+The hold margin of repair is 5 ps. A scan link from one flop's QN to the next
+flop's SI has about 12 ps of hold slack at the fast corner with no skew, so the
+first trial's 15 ps put a buffer on nearly every link.
 
 8 Checks
 ========

@@ -93,4 +93,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/repair.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+
+# A direct scan link has about 12 ps of hold slack at the fast corner with no
+# skew, so a larger margin puts a buffer on nearly every link.
+export HOLD_SLACK_MARGIN      = 5

@@ -34,33 +34,75 @@ proc tree_root {net} {
   }
 }
 
-# Each SRAM clock pin joins the input net of the leaf buffer that clocks the
-# nearest flop of its own logical clock, one level above the flops. The SRAM
-# then sees the edge early by one buffer, which covers its input hold.
+proc pin_xy {iterm} {
+  set found [$iterm getAvgXY]
+  if {[llength $found] == 3 && [lindex $found 0]} {
+    return [lrange $found 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaf buffers of the ungated register tree, by logical clock
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set driver [clock_driver [[$inst findITerm CLK] getNet]]
+  if {$driver eq ""} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  dict set leaves [$leaf getName] $leaf
+}
+
+# Each SRAM clock pin gets a buffer of its own, placed beside the tree buffer
+# that feeds the leaf nearest to the pin and sharing that buffer's input. The
+# SRAM then sees the edge one buffer level before its flops, which covers its
+# input hold, and the leaf nets keep their load and their delay.
+set sram_buffers 0
 foreach entry $sram_clock_pins {
   lassign $entry iterm logical
-  set sram [$iterm getInst]
-  set box  [$sram getBBox]
+  lassign [pin_xy $iterm] pin_x pin_y
   set best ""
   set best_distance ""
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {[tree_root $leaf] ne $logical} continue
-    set driver [clock_driver $leaf]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set flop_box [$inst getBBox]
-    set distance [expr {abs([$flop_box xMin] - [$box xMin]) + abs([$flop_box yMin] - [$box yMin])}]
+  dict for {name leaf} $leaves {
+    set input [[$leaf findITerm A] getNet]
+    if {[tree_root $input] ne $logical} continue
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [[[$driver getInst] findITerm A] getNet]
+      set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best $logical
+    $iterm connect $logical
+    puts "repair: [[$iterm getInst] getName] on $logical, no leaf found"
+    continue
   }
-  $iterm connect $best
+
+  set feed   [[$best findITerm A] getNet]
+  set parent [clock_driver $feed]
+  if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    set parent [$parent getInst]
+    set feed   [[$parent findITerm A] getNet]
+  } else {
+    set parent $best
+  }
+
+  set sram_name [[$iterm getInst] getName]
+  set buffer [odb::dbInst_create $block [$parent getMaster] "sram_clock_buffer_$sram_buffers"]
+  set net    [odb::dbNet_create $block "sram_clock_$sram_buffers"]
+  $net setSigType CLOCK
+  lassign [$parent getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "repair: $sram_name clocked by [$buffer getName] beside [$parent getName], leaf [$best getName] [expr {$best_distance / 1000.0}] um from its pin"
+  incr sram_buffers
 }
+puts "repair: $sram_buffers SRAM clock buffers"
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree
@@ -70,6 +112,10 @@ foreach entry $sram_clock_pins {
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -corner fast -digits 1
 
 # ------------------------------------------------------------------------------
 # Repair

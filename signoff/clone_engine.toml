@@ -2,7 +2,7 @@
 # clone_engine.toml    Sign-off configuration of the clone engine
 # ==============================================================================
 
-include = "signoff/clone_engine.limits.toml"
+include = ["signoff/clone_engine.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
@@ -52,3 +52,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout database"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.xfer_req", "u_register_file.xfer_ack"]
+reason = "four-phase request and acknowledge levels of the register port, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.xfer_addr", "u_register_port.xfer_wdata", "u_register_port.xfer_write"]
+reason = "held from before the request rises until the acknowledge is seen, and sampled after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.xfer_rdata"]
+reason = "held while the acknowledge is high, and sampled after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.meta", "u_axi_reset_sync.meta", "u_axi_reset_sync.rst_out_n"]
+reason = "asynchronous core reset; the core logic releases and asserts through two flops, the AXI gates assert at once"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_reg_reset_sync.meta"]
+reason = "asynchronous register-port reset, through two flops in clk_reg"
