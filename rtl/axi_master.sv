@@ -112,7 +112,7 @@ module axi_master
   address_t            ar_out;
 
   assign read_request = {walk_ar_valid, fill_ar_valid};
-  assign read_issue   = (read_request != '0) & ar_in_ready & (reads_outstanding != OUTSTANDING);
+  assign read_issue   = (read_request != '0) & ar_in_ready & (reads_outstanding != 6'(OUTSTANDING));
 
   round_robin_arbiter #(.COUNT(SOURCES)) u_read_arbiter (
     .clk      (clk),
@@ -202,8 +202,8 @@ module axi_master
     r_known = r_out.id == ID_WALKER;
     r_ready = walk_r_ready;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      fill_r_valid[b] = r_valid & (r_out.id == b);
-      if (r_out.id == b) begin
+      fill_r_valid[b] = r_valid & (r_out.id == 4'(b));
+      if (r_out.id == 4'(b)) begin
         r_known = 1'b1;
         r_ready = fill_r_ready[b];
       end
@@ -255,8 +255,8 @@ module axi_master
   end
 
   assign write_request = {rec_aw_valid, wb_valid & bank_open};
-  assign write_issue   = (write_request != '0) & aw_in_ready & (writes_outstanding != OUTSTANDING)
-                       & (order_count != ORDER_DEPTH);
+  assign write_issue   = (write_request != '0) & aw_in_ready & (writes_outstanding != 6'(OUTSTANDING))
+                       & (order_count != 4'(ORDER_DEPTH));
 
   round_robin_arbiter #(.COUNT(SOURCES)) u_write_arbiter (
     .clk      (clk),
@@ -453,7 +453,7 @@ module axi_master
     if (rst) begin
       address_lead <= '0;
     end else begin
-      address_lead <= address_lead + (axi_awvalid & axi_awready) - (axi_wvalid & axi_wready & axi_wlast);
+      address_lead <= address_lead + {5'd0, axi_awvalid & axi_awready} - {5'd0, axi_wvalid & axi_wready & axi_wlast};
     end
   end
 
@@ -496,7 +496,7 @@ module axi_master
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      wb_b_valid[b] = b_valid & (b_out.id == b);
+      wb_b_valid[b] = b_valid & (b_out.id == 4'(b));
     end
   end
 

@@ -47,7 +47,7 @@ module copy_queue (
   // The descriptor stays on in_data until the transfer, so the low word is
   // written from it a cycle early and no input register is needed.
   assign in_ready     = write_phase;
-  assign write_enable = in_valid & (write_phase | (stored != DEPTH));
+  assign write_enable = in_valid & (write_phase | (stored != 6'(DEPTH)));
   assign write_word   = write_phase ? in_data[127:64] : in_data[63:0];
   assign write_done   = in_valid & write_phase;
 

@@ -168,10 +168,13 @@ module lane_crossbar
       bank_held.index <= entry_index + 4'(lane);
     end
 
-    always_comb begin
-      bank_update[b]      = bank_held;
-      bank_update[b].bank = 3'(b);
-    end
+    assign bank_update[b] = '{
+      bank:  3'(b),
+      line:  bank_held.line,
+      mask:  bank_held.mask,
+      entry: bank_held.entry,
+      index: bank_held.index
+    };
   end
 
   // ---------------------------------------------------------------------------
