@@ -18,6 +18,8 @@ help:
 	@echo "make model       Murphi models of the refcount bank (outside CI)"
 	@echo "make synth       synthesis and the cell count per unit"
 	@echo "make place       flow through detailed placement"
+	@echo "make scan-shift  scan shift through every chain of NETLIST"
+	@echo "make x-check     control outputs after reset, four-state, on NETLIST"
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     every level to GDS, then the full sign-off run"
 
@@ -52,3 +54,4 @@ ci-function: function
 
 include model/model.mk
 include flow/flow.mk
+include scripts/scan.mk

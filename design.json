@@ -55,7 +55,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 33,
     "plusargs": [
       "+test=workload",
       "+test=random",

@@ -285,6 +285,8 @@ Target                 Fails on
                        one ending on a synchronizer's first stage; a reserved M7
                        track without its blockage or with a block shape on it;
                        ``MAX_ROUTING_LAYER`` other than M7
+``check-targets``      A target of section 9 outside its limit, or one that
+                       cannot be measured
 ``check-cases``        Any bad input in ``tests/cases/`` that its check passes,
                        or that fails without the message of its ``Expect:`` line
 ====================== ==========================================================
@@ -306,3 +308,86 @@ so in shift mode every register behind a gate looks unclocked to the flow's
 own timer. The early sign-off run times those registers and judges both
 modes. In CI the global placement runs with ``CI_FAST=1``, which turns off its
 timing-driven and routability-driven modes; ``make place`` keeps both.
+
+9 Target checks
+===============
+
+``scripts/check_targets.tcl`` measures the implementation targets that
+sign-off leaves to the project. ``make check-targets`` runs it in the flow's
+environment on ``6_final.odb``, or on ``CHECK_ODB``, and prints one line for
+each target with its figure, limit, verdict and database. The same lines, tab
+separated, go to ``targets_<database>.txt`` in
+``build/flow/reports/asap7/clone_engine/base/``. A target that cannot be
+measured, for want of the database, a clock tree or routing, fails with the
+reason. A line marked REPORT gives a figure against a goal of the plan and
+does not fail the run.
+
+The targets are listed below.
+
+============================ ============ ================================================
+Target                       Limit        Measured as
+============================ ============ ================================================
+``utilization``              51% to 58%   Standard cells, taps included and fill left out,
+                                          and macros over the core (the outline's 52% plus
+                                          up to six points for taps and repair)
+``cell_density``             report       Standard cells over the rows, which are the core
+                                          less the macros and their 2 um halos
+``channel_density_N``        65%          Cells over rows in channel N, from the pin edge
+                                          of column 2N to that of column 2N + 1 and from
+                                          the south core edge to the taller tag SRAM. A
+                                          cell on the boundary counts by its overlap.
+``slvt_share``               25%          SLVT cells (``_SL``) among all cells but taps,
+                                          end caps and fill, also stated against the 15%
+                                          kept for the 880 MHz revision
+``m7_blockages``             0            Reserved M7 tracks without a blockage 0.032 um
+                                          wide over the die height
+``m7_shapes``                0            Signal and clock wires and vias, supply straps
+                                          and vias, and pins closer than 0.048 um to the
+                                          centre of a reserved track
+``port_skew_CLOCK_CORNER``   30 ps        Spread of the clock arrival at the port
+                                          registers of each clock, late arrival at the
+                                          slow corner and early at the fast corner
+``sram_clock_advance``       0 ps         At the fast corner, the earliest clock arrival
+                                          at the flops that drive an SRAM's inputs less
+                                          the latest arrival at its clock pins, for the
+                                          worst SRAM
+``hold_buffers``             report       Buffers that hold repair inserted (named
+                                          ``hold*``), in total and in each channel
+``setup_margin_slow``        report       Worst setup slack at the slow corner, against
+                                          the plan's 40 ps
+============================ ============ ================================================
+
+Timing is read with ``constraints/func.sdc`` and ``clock_tree_built`` set, every
+clock propagated, at the slow and fast corners. Parasitics are extracted with
+OpenRCX once 90% of the signal nets are routed and estimated from placement
+before that, and every timing line says which. A clock counts as built once its
+port drives only buffers and inverters. The port registers are the flops that
+an input of ``clone_req_*``, ``clone_cpl_*``, ``axi_*``, ``copy_*`` or ``reg_*``
+reaches through logic alone, and those that reach such an output. Scan ports
+are left out because functional mode holds ``scan_en`` at 0, and each reset
+feeds only its own synchronizer. The SRAM line also gives the mean advance
+over the driving flops' mean arrival, which the plan expects near 30 ps.
+
+``m7_shapes`` fails on a database without routing. It also fails when a cell or
+macro master draws on M7, because instance geometry is not placed against the
+tracks.
+
+Each target with a limit has a bad input in ``tests/cases/``, listed below.
+``make target-cases`` applies them to ``4_cts.odb``, or to
+``TARGET_CASE_ODB``, because the timing targets need a clock tree. They run
+outside CI, which builds only to global placement.
+
+====================================== ==========================================
+Case                                   Edit
+====================================== ==========================================
+``targets_overfull_core.tcl``          8,000 ``BUFx24`` in the north band
+``targets_dense_channel.tcl``          5,000 ``BUFx24`` in channel 1
+``targets_slvt_everywhere.tcl``        Every cell swapped to its SLVT twin
+``targets_missing_blockage.tcl``       First M7 blockage removed
+``targets_wire_on_reserved_track.tcl`` Wire and via of ``scan_en`` on a reserved
+                                       track
+``targets_late_port_register.tcl``     Eight buffers ahead of the register of
+                                       ``reg_wdata[16]``
+``targets_late_sram_clock.tcl``        Twelve buffers ahead of the walker tag SRAM
+                                       clock
+====================================== ==========================================

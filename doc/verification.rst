@@ -141,8 +141,10 @@ Run                 Content                                      Section   Findi
 ``workload``        Two passes over up to 256 aligned extents    7         5, 10
                     whose lines stay resident, then 256 updates
                     of one line twice, then 256 extents that all
-                    miss; flush and memory compare. Prints the
-                    figures of section 5 below
+                    miss; flush and memory compare. The second
+                    passes issue no descriptor read and stay
+                    within 4.0 cycles an extent and 1.05 a line
+                    update. Prints the figures of section 5
 ``random``          Register reset values, fields, clamps and    4, 5, 6,  4
                     unlisted addresses; then three phases of     8.1, 8.2
                     random requests (aligned, unaligned, modulo
@@ -171,28 +173,48 @@ Run                 Content                                      Section   Findi
                     own minimum, at 24 ``clk_core`` offsets
 ``set_conflict``    Six rounds of three or five lines of one     6.3, 9    1
                     set in every bank within one request, with
-                    fresh partial masks; two requests without
-                    backpressure, then three back to back with
-                    it; two sets of one bank interleaved; the
+                    fresh partial masks and counters near
+                    0xFFFF, so that saturation shows the update
+                    order; two requests without backpressure,
+                    then three back to back with it; two sets of
+                    one bank interleaved; five lines of one set
+                    updated again every 30 chunks; three groups
+                    of lines that share sets in every bank, in
+                    four steps and two orders, with the exact
+                    fills and write-backs that LRU gives; the
                     blocks 320, 8512 and 16704 in bank 0 with 8
                     banks
 ``repeat_clone``    Twelve clones of one aligned extent and      9         1
                     twelve of an unaligned one right after
                     reset, three times
 ``more``            One request of exactly 4,095 copy            4.5       2
-                    descriptors, and one of 4,169
+                    descriptors, and one of 4,169; 128 pieces
+                    of eight or nine lines over counters that
+                    are 40% saturated, with the first line's
+                    bank moving so that every bank serves lines
+                    6 to 8
 ``errors``          Two write-back errors in a flush, the        8.3, 8.1  3
                     captured line, a flush in the error state,
-                    CLEAR_ERROR, flush and repair; a failed
-                    descriptor read, line fill and record
-                    write; requests refused while ERROR is high
+                    CLEAR_ERROR, flush and repair; in each bank
+                    two dirty lines of one set whose responses
+                    arrive in consecutive cycles, the second
+                    failing, with WB_ERROR_ADDR and
+                    WB_ERROR_DATA checked; a failed descriptor
+                    read, line fill and record write; requests
+                    refused while ERROR is high
 ``invalidate``      A descriptor read held in the slave while    8.2
                     the map changes and INVALIDATE is written,
                     for a demand read, a prefetch and a cached
-                    descriptor; the chunk is then cloned
-``writeback_stall`` Two dirty lines per set in every bank        6.3, 9
-                    evicted while the write channels stall, then
-                    refilled; memory compare
+                    descriptor; the chunk is then cloned; old
+                    descriptors in the other way of all 256
+                    walker sets stay dropped after INVALIDATE
+``writeback_stall`` Five lines per set in every bank, so that a  6.3, 9
+                    third eviction waits for a write-back buffer
+                    while the write channels stall, then
+                    refilled; memory compare; after a flush the
+                    read address channel is stalled while every
+                    bank asks for fills, and every bank must be
+                    served within the first ten
 =================== ============================================ ========= =========
 
 5 Measurements
@@ -225,3 +247,124 @@ FLUSH_BUSY and RING_FULL bits are used to sequence the runs but are not
 checked cycle by cycle. A request in flight during an error response is
 avoided except where the specification fixes its outcome, and maps are never
 changed under a request that uses them. Scan is held in functional mode.
+
+7 Netlist simulations
+=====================
+
+Two short simulations run on the gate-level netlist: a scan shift through
+every chain, and a four-state check that no control output is unknown after
+reset. Both run under Icarus on the netlist that ``NETLIST`` names, by
+default the final netlist of the flow (``6_final.v``). For a database that has
+no final netlist yet, ``db-netlist`` writes one from ``CHECK_ODB``.
+
+The combinational cells use the PDK's Verilog models, read from the platform
+at run time. The scan flop, the asynchronous set and reset flop and the clock
+gate use the models in ``tb/cells`` instead, for two reasons. The PDK's file
+of sequential models does not compile under Icarus, and its flops change
+their outputs in the same scheduling region as the clock tree, where a flop
+behind a clock gate would race the flop that feeds it. The project's models
+assign their outputs nonblocking. Before compilation each cell is renamed to
+its RVT cell, and each scan flop and clock gate to its x1 cell, which have the
+same function. The SRAMs use the macro models in ``tb/macros``, which start
+at X.
+
+The make targets are listed below.
+
+=================== ==========================================================
+Target              Function
+=================== ==========================================================
+``scan-shift``      Scan shift through every chain of ``NETLIST``
+``x-check``         Control outputs after reset, four-state, on ``NETLIST``
+``db-netlist``      Netlist of ``CHECK_ODB``, after the edit in ``CHECK_EDIT``
+``netlist-cases``   The bad inputs of section 7.3, each of which must fail
+=================== ==========================================================
+
+7.1 Scan shift
+--------------
+
+``scripts/scan_chains.py`` traces each chain in the netlist from
+``scan_out[k]`` back to ``scan_in[k]``, through buffers, inverters and the SI
+pin of each scan flop, and counts its flops and inverting stages. The check
+fails when a chain meets any other cell, an undriven net or another port, and
+when a scan flop is on no chain.
+
+The testbench ``tb/scan_shift_tb.sv`` takes the lengths and inversions from
+that script. It holds ``scan_en`` at 1, runs both clocks at 100 MHz and shifts
+for the length of the longest chain plus 256 cycles. Each ``scan_in`` carries
+runs of 1 to 64 equal bits, of random length. Random bits in every cycle
+would find no more chain faults but would make the run about 16 times longer,
+because every flop drives functional logic as well. Once a chain is full, each
+bit at its ``scan_out`` must equal the bit sent one chain length earlier,
+inverted where the chain inverts, so at least 256 bits are compared on every
+chain. A mismatch, an X or a Z fails the check, and a pass ends with
+``SCAN SHIFT PASS``.
+
+7.2 Control outputs after reset
+-------------------------------
+
+``scripts/control_outputs.py`` reads the port tables of the interface
+specification, section 2, and takes every one-bit output as a control output
+of the clock that its section title names. It takes the clock periods from
+section 3.1 and the minimum reset lengths from section 3.2. A valid, ready or
+acknowledge must be known in every sample. ``axi_wlast`` belongs to the write
+data payload and, as the AXI4 protocol allows, may be X while ``axi_wvalid``
+is low, so it is checked only while ``axi_wvalid`` is not 0. The outputs are
+listed below.
+
+============ ==================================================================
+Clock        Control outputs
+============ ==================================================================
+``clk_core`` ``clone_req_ready``, ``clone_cpl_valid``, ``copy_valid``,
+             ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid``,
+             ``axi_rready``, and ``axi_wlast`` while ``axi_wvalid`` is not 0
+``clk_reg``  ``reg_ack``
+============ ==================================================================
+
+The testbench ``tb/reset_x_tb.sv`` starts with every flop, latch and SRAM at X
+and with idle inputs: valids low, readies high, data and ``scan_en`` at 0.
+Both clocks run at their functional periods. Both resets fall together
+between clock edges, and each rises after its minimum length. From the rise
+of each reset until 64 ``clk_reg`` cycles after the later one, the control
+outputs of each clock are sampled at every falling edge of that clock. An X
+or a Z fails the check, and a pass ends with ``RESET X CHECK PASS``.
+
+7.3 Bad inputs
+--------------
+
+Each case edits the placed database before its netlist is written, and
+``netlist-cases`` requires its check to fail with the message of its
+``Expect:`` line. The cases and the failures that they must give are listed
+below.
+
+========================================== ========================= ===========================
+Case                                       Edit                      Failure
+========================================== ========================= ===========================
+``scan_unstitched_flop.tcl``               The 100th flop from the   The trace of chain 3 meets
+                                           end of chain 3 takes SI   a logic cell
+                                           from its D net
+``scan_gate_test_enable_low.tcl``          The clock gate with the   A ``scan_out`` bit is X
+                                           most loads has SE tied
+                                           low
+``reset_x_copy_valid_without_reset.tcl``   The flop behind           ``copy_valid`` is X
+                                           ``copy_valid`` takes its
+                                           own QN as D
+========================================== ========================= ===========================
+
+7.4 Limits
+----------
+
+Both simulations have zero delay, so shift timing and hold on the chains are
+left to the timing sign-off in shift mode. Capture with ``scan_en`` at 0,
+test patterns and fault coverage are not simulated. The chain order is not
+compared with the stitching, and SE is not traced: a flop with SE off is found
+only where its D differs from the shifted data.
+
+The reset check covers both resets together at their minimum lengths from an
+unknown state, with idle inputs. It does not cover a reset of one domain
+alone, a reset in traffic, the outputs while a domain is in reset, or the
+fall of the AXI4 valids and readies with ``rst_core_n``. The testbench of
+section 1 covers these on the RTL. Data outputs are not checked.
+
+The models in ``tb/cells`` are written from the cell functions, not taken
+from the PDK, and the SRAM models are behavioural, so neither simulation checks
+the PDK's own models.

@@ -22,7 +22,8 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 .PHONY: synth floorplan place cts route final cell-count flow-clean timing-report \
-        ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture
+        ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture \
+        check-targets target-cases
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -133,6 +134,16 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_EDIT=$(CHECK_EDIT)
 
+# Targets that sign-off does not measure, on the final database unless
+# CHECK_ODB names another. The summary is named after the database.
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+check-targets: CHECK_ODB = $(FINAL_ODB)
+check-targets:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_EDIT=$(CHECK_EDIT) \
+	  CHECK_SUMMARY=$(FLOW_REPORTS)/targets_$(basename $(notdir $(CHECK_ODB)))$(if $(CHECK_EDIT),_$(basename $(notdir $(CHECK_EDIT)))).txt
+
 # Layout picture of CHECK_ODB, 800 pixels wide
 PICTURES := $(FLOW_WORK)/pictures
 
@@ -144,14 +155,22 @@ picture:
 	  $(PICTURES)/$(basename $(notdir $(CHECK_ODB))).png 800
 
 # Each bad input in tests/cases must make its check fail with the message that
-# its "Expect:" line gives.
-CHECK_CASES := $(wildcard tests/cases/floorplan_*.tcl tests/cases/placed_*.tcl tests/cases/placed_*.sdc)
+# its "Expect:" line gives. The target cases need a clock tree, so they edit
+# the database after the tree unless TARGET_CASE_ODB names another, and run
+# as target-cases outside CI.
+CHECK_CASES  ?= $(wildcard tests/cases/floorplan_*.tcl tests/cases/placed_*.tcl tests/cases/placed_*.sdc)
+TARGET_CASES := $(wildcard tests/cases/targets_*.tcl)
+TARGET_CASE_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+
+target-cases:
+	$(MAKE) --no-print-directory check-cases CHECK_CASES="$(TARGET_CASES)"
 
 check-cases:
 	for case in $(CHECK_CASES); do \
 	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
 	  case $$case in \
 	    */floorplan_*) target="check-floorplan CHECK_EDIT=$(CURDIR)/$$case" ;; \
+	    */targets_*)   target="check-targets CHECK_ODB=$(abspath $(TARGET_CASE_ODB)) CHECK_EDIT=$(CURDIR)/$$case" ;; \
 	    *.sdc)         target="check-placed CHECK_SDC=$(CURDIR)/$$case" ;; \
 	    *)             target="check-placed CHECK_EDIT=$(CURDIR)/$$case" ;; \
 	  esac; \

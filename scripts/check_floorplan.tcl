@@ -2,7 +2,7 @@
 # check_floorplan.tcl    Floorplan, pin and scan targets of a placed database
 # ==============================================================================
 
-source $::env(PROJECT_DIR)/flow/plan.tcl
+source $::env(PROJECT_DIR)/scripts/check_common.tcl
 read_db $::env(CHECK_ODB)
 if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   source $::env(CHECK_EDIT)
@@ -14,25 +14,6 @@ set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set failures {}
 
-proc fail {message} {
-  lappend ::failures $message
-  puts "FAIL: $message"
-}
-
-proc um {value} {
-  return [plan::microns [ord::get_db_block] $value]
-}
-
-proc corners {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc overlaps {a b} {
-  lassign $a a_lx a_ly a_ux a_uy
-  lassign $b b_lx b_ly b_ux b_uy
-  return [expr {$a_lx < $b_ux && $b_lx < $a_ux && $a_ly < $b_uy && $b_ly < $a_uy}]
-}
-
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_width  [um [$core dx]]
@@ -42,28 +23,15 @@ set core_height [um [$core dy]]
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-set macros     {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-  } elseif {[$master getType] ni {CORE_SPACER}} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [block_areas $block] cell_area macro_area macros
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set aspect      [expr {$core_width / $core_height}]
 puts [format "outline: core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
   $core_width $core_height $aspect $utilization]
 
-# The outline is set at 52% from the scan netlist. Taps and repair may add up
-# to six points before the channels lose the room that the timing ECO needs.
-if {$utilization < 100 * $plan::utilization - 1 || $utilization > 100 * $plan::utilization + 6} {
-  fail [format "utilization %.1f%% outside 51%% to 58%%" $utilization]
+if {$utilization < $check::utilization_low || $utilization > $check::utilization_high} {
+  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" \
+    $utilization $check::utilization_low $check::utilization_high]
 }
 if {abs($aspect - $plan::aspect) > 0.05} {
   fail [format "core aspect %.3f, not %.1f" $aspect $plan::aspect]
@@ -377,47 +345,16 @@ if {$::env(MAX_ROUTING_LAYER) ne $plan::top_signal_layer} {
 }
 
 # Every third M7 track carries a full-height routing blockage.
-set reserved_layer [$tech findLayer $plan::reserved_layer]
-set blocked {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] ne $reserved_layer} continue
-  if {[$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
-  dict set blocked [expr {([$box xMin] + [$box xMax]) / 2}] [$box getDX]
+set reserved [reserved_tracks $block]
+set missing  [unblocked_tracks $block $reserved]
+if {[llength $missing]} {
+  fail "reserved $plan::reserved_layer track at [um [lindex $missing 0]] um has no full blockage"
 }
-set tracks   [[$block findTrackGrid $reserved_layer] getGridX]
-set reserved {}
-set index 0
-foreach track_x $tracks {
-  if {$index % $plan::reserved_period == $plan::reserved_phase} {
-    if {![dict exists $blocked $track_x] ||
-        [dict get $blocked $track_x] < round($plan::reserved_width * $dbu)} {
-      fail "reserved $plan::reserved_layer track at [um $track_x] um has no full blockage"
-      break
-    }
-    lappend reserved $track_x
-  }
-  incr index
-}
-puts "routing: [llength $reserved] of [llength $tracks] $plan::reserved_layer tracks reserved"
+set tracks [[$block findTrackGrid [$tech findLayer $plan::reserved_layer]] getGridX]
+puts "routing: [expr {[llength $reserved] - [llength $missing]}] of [llength $tracks] $plan::reserved_layer tracks reserved"
 
 # No block shape, power included, within a wire's spacing of a reserved track
-set keep [expr {round(($plan::reserved_width / 2 + 0.032) * $dbu)}]
-set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-set first [lindex $tracks 0]
-proc near_reserved {lx ux} {
-  upvar keep keep pitch pitch first first
-  set period [expr {$pitch * $plan::reserved_period}]
-  set base [expr {$first + $plan::reserved_phase * $pitch}]
-  set start [expr {int(floor(double($lx - $keep - $base) / $period))}]
-  for {set k $start} {$base + $k * $period < $ux + $keep} {incr k} {
-    set x [expr {$base + $k * $period}]
-    if {$x + $keep > $lx && $x - $keep < $ux} {
-      return 1
-    }
-  }
-  return 0
-}
+set reserved_layer [$tech findLayer $plan::reserved_layer]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
