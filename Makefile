@@ -55,3 +55,21 @@ ci-function: function
 include model/model.mk
 include flow/flow.mk
 include scripts/scan.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# From a clean checkout: the flow to GDS, the power sources, the full sign-off
+# run, then the project's own target and netlist checks with their bad inputs.
+# Every check runs whatever the ones before it gave.
+.PHONY: signoff
+signoff: final power-sources
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-targets || status=1; \
+	$(MAKE) --no-print-directory target-cases || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory x-check || status=1; \
+	$(MAKE) --no-print-directory netlist-cases || status=1; \
+	exit $$status

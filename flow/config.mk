@@ -97,3 +97,12 @@ export SETUP_SLACK_MARGIN     = 0
 # A direct scan link has about 12 ps of hold slack at the fast corner with no
 # skew, so a larger margin puts a buffer on nearly every link.
 export HOLD_SLACK_MARGIN      = 5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Repair after global routing is left to the ECO stage on the routed database.
+# On the first routed run its hold pass was still at -10 ns of hold TNS after
+# 35 minutes, which would have pushed detailed routing past the day.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -23,7 +23,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place cts route final cell-count flow-clean timing-report \
         ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture \
-        check-targets target-cases
+        check-targets target-cases power-sources
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -48,6 +48,7 @@ GPLACE_HASH    := $(call flow_hash,flow/place.tcl flow/pins.tcl flow/connect.tcl
 PLACE_HASH     := $(GPLACE_HASH)
 CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
+ROUTE_HASH     := $(call flow_hash,/dev/null,$(call config_section,Routing); echo $(CTS_HASH))
 
 # $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
 define flow_stage
@@ -76,9 +77,9 @@ $(eval $(call flow_stage,place,$(PLACE_HASH),$(FLOW_STAMPS)/gplace.$(GPLACE_HASH
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call flow_stage,cts,$(CTS_HASH),$(FLOW_STAMPS)/place.$(PLACE_HASH),\
   do-cts))
-$(eval $(call flow_stage,route,$(CTS_HASH),$(FLOW_STAMPS)/cts.$(CTS_HASH),\
+$(eval $(call flow_stage,route,$(ROUTE_HASH),$(FLOW_STAMPS)/cts.$(CTS_HASH),\
   do-route))
-$(eval $(call flow_stage,final,$(CTS_HASH),$(FLOW_STAMPS)/route.$(CTS_HASH),\
+$(eval $(call flow_stage,final,$(ROUTE_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
   do-finish))
 
 # ------------------------------------------------------------------------------
@@ -89,8 +90,8 @@ synth: $(FLOW_STAMPS)/sdc.$(SDC_HASH) cell-count
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
-route: $(FLOW_STAMPS)/route.$(CTS_HASH)
-final: $(FLOW_STAMPS)/final.$(CTS_HASH)
+route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+final: $(FLOW_STAMPS)/final.$(ROUTE_HASH)
 
 # Cells per unit, from the elaborated RTL of the last synthesis
 cell-count: $(FLOW_STAMPS)/cell_count.$(SYNTH_HASH)
@@ -143,6 +144,12 @@ check-targets:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_targets.tcl RUN_LOG_NAME_STEM=check_targets \
 	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_EDIT=$(CHECK_EDIT) \
 	  CHECK_SUMMARY=$(FLOW_REPORTS)/targets_$(basename $(notdir $(CHECK_ODB)))$(if $(CHECK_EDIT),_$(basename $(notdir $(CHECK_EDIT)))).txt
+
+# Sign-off's power sources under the assumed bumps, from the final database.
+# The generated file is committed, so that every sign-off run can read it.
+power-sources: final
+	CHECK_ODB=$(FINAL_ODB) POWER_SOURCES=$(CURDIR)/signoff/power_sources.toml \
+	  taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 # Layout picture of CHECK_ODB, 800 pixels wide
 PICTURES := $(FLOW_WORK)/pictures

@@ -1,0 +1,114 @@
+==================================
+Run record: clock tree trials
+==================================
+
+1 Runs
+======
+
+Three tree runs decided the clock scripts. The first ran on the placed
+database of commit 2c803e6 in the previous flow, the second on that of commit
+1f6d611 with the scripts of commit 4504e32 (run A), and the third on that of
+commit 4504e32 itself (run B). A trial of ``clock_tree_synthesis
+-balance_levels`` on the first database gave the same timing to the picosecond,
+because the option is obsolete (``CTS-0132``). The figures below are the
+flow's own, at the slow corner for setup and the fast corner for hold, with
+placement parasitics. Run A's floorplan and placement were made before the
+reset bound changed (section 3), which has no effect with ideal clocks, and
+their results were kept.
+
+2 SRAM clocks
+=============
+
+The first run hung each SRAM clock pin straight on the input net of the leaf
+buffer nearest to a flop of its bank. Its repair ended as below.
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 17449 hold buffers.
+   worst slack max -127.01
+   worst slack min -143.74
+
+The worst hold path ended at a tag SRAM whose clock pin, 137 ps after its net's
+driver at the fast corner, was on a net that also fed other leaf buffers. The
+pin was chosen by the SRAM's lower-left corner, which for a mirrored macro lies
+on the side away from its pins, so the bank 4 tag SRAM was hung on a net of
+bank 3's channel. Every leaf on such a net was slowed, up to 121 ps, and with
+it the flops behind it.
+
+``flow/repair.tcl`` now measures from the clock pin itself and gives each
+SRAM a buffer of its own beside the tree buffer that feeds the nearest leaf.
+The nearest leaf then lay 3.6 to 47 um from the pin.
+
+3 Reset bound and hold margin
+=============================
+
+With the tree built, the reset inputs missed their bound by 126 ps, because
+the input delay counts from the mean clock arrival at the registers while
+``-ignore_clock_latency`` removed the latency at the synchronizer. The bound
+now keeps it. A scan link from one flop's QN to the next SI has about 12 ps of
+hold slack with no skew, so the hold margin of 15 ps made nearly every link a
+violation (23,895 endpoints before repair). It is now 5 ps.
+
+4 Results
+=========
+
+The runs are compared below.
+
+=========================== ============ ============ ============
+Figure                      First        Run A        Run B
+=========================== ============ ============ ============
+Commit of the RTL           2c803e6      1f6d611      4504e32
+Setup WNS before repair     (not read)   -140.9 ps    (not read)
+Hold WNS before repair      (not read)   -85.7 ps     -84.9 ps
+Hold endpoints before       23,895 (*)   11,833       12,406
+Setup WNS after repair      -127.0 ps    +0.14 ps     +0.73 ps
+Hold WNS after repair       -143.7 ps    -57.9 ps     -58.2 ps
+Hold TNS after repair       -74.5 ns     -31.6 ns     -43.9 ns
+Hold buffers                17,449       3,907        14,061
+=========================== ============ ============ ============
+
+(*) With the SRAM buffers but a margin of 15 ps; the first run's own count was
+not read.
+
+5 What is left
+==============
+
+Repair stops with hold missed by about 58 ps in both later runs. The
+remaining paths are scan links and SRAM inputs between flops of different
+clock gates. The tree builder puts the 749 clock gates of run A on a tree of
+their own, builds a subtree below each, and delays the tree of the ungated
+flops to match (``delaybuf_*``). At the slow corner the mean arrival of a
+gate's flops then lies 68 ps before to 43 ps after that of the ungated flops
+(10th to 90th percentile: 21 ps before to 21 ps after), and some leaf nets of
+the ungated tree add up to 40 ps of wire. An SRAM is clocked about 30 ps after
+its driving flops on average, not before them. Hold at the fast corner is
+therefore open in both runs. On the first run's database ``make
+check-targets`` read a skew of 67 ps (slow) and 48 ps (fast) at the port
+registers of clk_core, against the target of 30 ps. 6 Balancing trial
+=================
+
+A trial script on run B's placed database built the same tree and then
+delayed each gate's clock pin, and the root of the ungated tree, by BUFx4
+cells toward the 90th percentile of the gate offsets. The figures before
+repair are below.
+
+=============================== ================== ==================
+Figure                          Tree               Delays added (709)
+=============================== ================== ==================
+Gate offsets, min to max        -66.9 to +50.4 ps  -21.7 to +47.3 ps
+Gate offsets, 10th to 90th      -26.8 to +17.0 ps  -14.8 to +21.6 ps
+Hold WNS                        -82.0 ps           -108.0 ps
+Hold TNS                        -134.9 ns          -134.3 ns
+Setup WNS                       -156.0 ps          -112.5 ps
+=============================== ================== ==================
+
+The offsets between gates narrowed, but hold TNS did not move, so the hold
+misses come mostly from the spread inside each group and between
+neighbouring flops of different groups, not from the gates' means. Moving a
+late gate's clock pin one level up the tree (a first version) made those
+gates later still, by up to 97 ps, because of the wire to the higher net. The
+trial was not adopted. The changes that follow from it are to stitch each scan
+chain through the flops of one clock gate before moving to the next, so that
+few scan links cross between gated subtrees, and to clock each SRAM from the
+tree node whose arrival lies about 20 ps before its earliest driving flop.
