@@ -9,32 +9,36 @@ copy DMA as copy descriptors. It is one flat ASAP7 block with 17 SRAM macros at
 this bank count, one AXI4 master, a request port, a completion port, a copy
 port and a register port on its own clock.
 
-![Placement](runs/placement_6banks.png)
+![Layout after the clock tree](runs/clock_tree_6banks.png)
+
+Run B after the clock tree: macros red, flops orange, other logic blue,
+buffers green.
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure. The RTL of commit
-4106389 differs from that of commit 2c803e6 only in the refcount bank's fourth
-timing pass, which is simulated but not yet placed.
+Each row names the run and commit that gave its figure. The RTL is frozen at
+commit 460d63f, whose logic equals that of commit 4504e32, on which the
+current flow run (run B) is built.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 850 MHz (1.176 ns); placed WNS no worse than -60 ps for the trial netlist | WNS -8.6 ps, TNS -16.5 ps after detailed placement, ideal clocks, scan flops, 35 ps uncertainty, 5% derates | placement at six banks, commit 2c803e6 |
-| Hold, fast corner | 8 ps uncertainty | -10.2 ps before any clock tree | same run |
-| Size | about 50,000 instances, `NUM_BANKS` 6 to 8 set nearest it | 191,992 cells after synthesis at 6 banks (3.8 times the plan) | same run |
-| SRAM macros | 21 at 8 banks | 17 at 6 banks | same run |
-| Outline | 52% utilization, about 1.5:1 | core 344.4 x 229.0 um (1.50:1), 52.2% after global placement | same run |
-| SLVT share | at most 25% (15% in the base revision) | 8.9% of cells after synthesis | same run |
-| Reserved M7 tracks | every third track over the block | 1,817 of 5,449 tracks blocked, no power shape on them | same run, floorplan check |
-| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, commit 4106389 |
-| Back-to-back updates of one line | at most 1.0 cycle (`bench_line_update_cycles`) | 1.00 | same run |
-| All-miss extent | about 17 cycles (aim, not a limit) | 49.56 | same run |
-| Testbench | every run passes, under 40 s together | 11 of 11 pass, 30.0 s of simulation | sign-off groups lock, design, bench, commit 4106389 |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.3% of branches | sign-off coverage, commit 2c803e6 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83% and 55% (open) | sign-off mutants in the CI run of commit 2104170 |
-| Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes sdc, constrained, exceptions and taps | `signoff run --early` on the CI placement of commit 2c803e6 |
+| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | 133,097 logic cells (145,116 cells); size check passes | sign-off size check on the synthesis of commit 4504e32 |
+| SRAM macros | 21 at 8 banks | 17 at 6 banks | same |
+| Outline at RTL freeze | 52% utilization, about 1.5:1 | core 330.318 x 220.320 um (1.50:1, 52.0%), die 334.638 x 224.640 um | floorplan of commit 4504e32, `runs/size_pass.rst` |
+| Clock, slow corner | 850 MHz (1.176 ns) | setup WNS +0.73 ps after the clock tree and setup repair, placement parasitics | run B, clock tree stage, `runs/clock_tree_trial.rst` |
+| Hold, fast corner | 8 ps uncertainty, met | WNS -58.2 ps, TNS -43.9 ns after hold repair (open) | same |
+| Skew at port registers | 30 ps | 67 ps (slow), 48 ps (fast) on clk_core (open) | `make check-targets` on the first clock tree run, commit 2c803e6 |
+| SLVT share | at most 25% (15% in the base revision) | 4.3% of cells after the clock tree | same |
+| Reserved M7 tracks | every third track over the block | 1,743 of 5,229 tracks blocked, no shape on them before routing | floorplan check of run B |
+| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, commit 2eb8b73 |
+| Back-to-back updates of one line | at most 1.0 cycle (`bench_line_update_cycles`) | 1.00 | same |
+| All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
+| Testbench | every run passes, under 40 s together | 11 of 11 pass, 32.8 s of simulation | sign-off function groups, commit 2eb8b73 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83% (open) and 70% | same |
+| Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
 | Static IR drop | at most 3% per rail | not run | |
-| Routing, DRC, LVS, sign-off timing | clean, every mode and corner | not run | |
+| Routing, DRC, LVS, sign-off timing | clean, every mode and corner | not run yet: run B is in detailed routing | |
 
 ## Status
 
@@ -44,30 +48,33 @@ Closed, in this repository:
 
 - The specification (`doc/`): the plan with its derived floorplan, clocking,
   sizes and margins, the interface of every port and register with the
-  outcome where requests meet, the integration notes, and the review table
-  with the plan's review and the four cases of its second review.
+  outcome where requests meet, the integration notes, and the review table.
 - The two Murphi models of the refcount bank (`make model`), with both
   deadlock cases of the review; they pass in about a minute.
-- The RTL of every unit at full size, and the testbench written from the
-  specification with its reference model; all eleven runs pass.
+- The RTL of every unit at full size, frozen at commit 460d63f after a size
+  pass that brought sign-off's size check to a pass, and the testbench written
+  from the specification with its reference model; all eleven runs pass.
 - Constraints for the functional and scan shift modes, and the flow through
-  detailed placement on the planned floorplan, with scan flops and 16 stitched
-  chains; placed WNS is -8.6 ps at 850 MHz.
+  the clock tree on the planned floorplan, with scan flops and 16 stitched
+  chains; CI runs the bench, mutants and coverage, the flow through global
+  placement with its checks, and the early sign-off.
+- The project's own checks: scan shift through every chain and the four-state
+  reset check of a netlist (`make scan-shift`, `make x-check`), and the
+  targets that sign-off does not measure (`make check-targets`), each with bad
+  inputs in `tests/cases`.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Size: 191,992 cells against the planned 50,000. The banks (about 19,000
-  cells each) and the commit unit (about 32,000) hold most of it; see
-  `runs/first_synthesis.rst` and `runs/placement_6banks.rst`. Sign-off's size
-  check (150,000 logic cells at most) has not been run and would likely fail.
-- Mutants: 25 of 30 and 11 of 20 caught; the survivors need better tests.
-- The all-miss walk runs at about 50 cycles per extent against the plan's aim
+- Hold at the fast corner: the clock tree leaves 749 gated subtrees whose
+  arrivals spread by about 40 ps, and repair stops at -58 ps. The skew at the
+  port registers and the SRAM clock advance miss their targets for the same
+  reason. The next changes are in `runs/clock_tree_trial.rst`.
+- Routing, GDS, the power grid's drop and the full `signoff run` in both modes
+  have not completed; `make signoff` is written but has not been run to its end.
+- Mutants: 25 of 30 caught; the survivors need better tests.
+- The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
-- With 6 banks a bank uses only the sets whose low bit matches its own (the
-  review table's own finding), halving its cache.
-- Clock tree, routing, GDS, power and IR drop, and the full `signoff run` in
-  both modes have not been run.
 
 ## Layout of the repository
 
@@ -97,11 +104,14 @@ The project needs these installed tools, which it does not install itself:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the bench on the RTL (sign-off groups lock, design, bench), the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan checks with their bad inputs. CI runs it step by step through `.ci/run`, with fast global placement. |
+| `make ci` | The test command: the bench, mutants and coverage on the RTL (sign-off groups lock, design, bench, mutants, coverage), the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan checks with their bad inputs. CI runs it step by step through `.ci/run`, with fast global placement. |
 | `make bench` | The testbench alone |
 | `make mutants` | The bench and the mutants |
 | `make model` | Both Murphi models |
 | `make place` | Synthesis, floorplan and placement |
+| `make signoff` | The flow to GDS, the full sign-off run and the project's own checks |
+| `make check-targets` | The targets that sign-off does not measure, on a database |
+| `make scan-shift`, `make x-check` | Scan shift and four-state reset simulations of a netlist |
 | `make lint` | Verilator lint of the RTL |
 
 Build results go to `build/`, which may be a link to a cache folder.
