@@ -484,6 +484,12 @@ core on the row and M4 grids, and is about 291 x 195 um. With 6 banks the same
 method gives about 9,800 um2 of cells, 13,169 um2 of macros and a core near 257
 x 172 um.
 
+At RTL freeze (commit 460d63f) the same method, applied to the synthesized
+netlist with six banks, gave 24,642 um2 of scan-inserted cells and 13,169 um2
+of macros. The core is therefore 330.318 x 220.320 um (72,776 um2, 1.50:1)
+and the die 334.638 x 224.640 um, with bank channels of 76.626 um and a north
+band of 112.704 um. These figures hold for both revisions.
+
 7.2 Bank columns and channels
 -----------------------------
 
