@@ -112,3 +112,24 @@ trial was not adopted. The changes that follow from it are to stitch each scan
 chain through the flops of one clock gate before moving to the next, so that
 few scan links cross between gated subtrees, and to clock each SRAM from the
 tree node whose arrival lies about 20 ps before its earliest driving flop.
+
+Of the 400 worst hold endpoints after run A's repair, 132 were scan inputs,
+112 functional data inputs and 156 SRAM inputs. The plan places clock gates
+per bank pipeline, per table entry group and per walker and commit stage
+group, while the RTL has 749 (683 in run B), most of them on one table entry
+or slot each. Fewer, larger gated groups would leave the tree builder fewer
+subtrees to balance. That is an RTL change, and its reason is this record.
+
+``make check-targets`` on run B's database after the tree read the figures
+below (placement parasitics).
+
+.. code-block:: text
+
+   target: port_skew_clk_core_slow  77.1 ps   <= 30   FAIL   4_cts.odb  818 registers
+   target: port_skew_clk_core_fast  47.3 ps   <= 30   FAIL   4_cts.odb  818 registers
+   target: port_skew_clk_reg_slow   2.1 ps    <= 30   PASS   4_cts.odb  74 registers
+   target: sram_clock_advance       -36.0 ps  >= 0    FAIL   4_cts.odb  worst u_extent_walker.u_way1.u_macro,
+                                                             2 of 17 SRAMs ahead of every driving flop
+   target: slvt_share               7.4 %     <= 25   PASS   4_cts.odb  12125 SLVT of 163964 cells
+   target: channel_density_1        51.2 %    <= 65   PASS   4_cts.odb  2457 hold buffers
+   target: utilization              55.6 %    51 to 58 PASS  4_cts.odb
