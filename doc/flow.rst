@@ -25,7 +25,7 @@ Target         ORFS steps               Project files
                                         ``reserve.tcl``
 ``place``      ``3_1`` to ``3_5``       ``place.tcl``, ``pins.tcl``
 ``cts``        ``4_1``                  ``clock.tcl``, ``repair.tcl``
-``route``      ``5_1`` to ``5_3``
+``route``      ``5_1`` to ``5_3``       The Routing section of ``config.mk``
 ``final``      ``6_1`` to ``6_report``
 ============== ======================== ==============================================
 
@@ -257,6 +257,18 @@ M5``), and the tree is built of ``BUFx12_ASAP7_75t_L``.
 The hold margin of repair is 5 ps. A scan link from one flop's QN to the next
 flop's SI has about 12 ps of hold slack at the fast corner with no skew, so the
 first trial's 15 ps put a buffer on nearly every link.
+
+7.1 Routing
+-----------
+
+Global routing uses M2 to M7 with the platform's layer adjustment of 0.25 and
+holds off the reserved M7 tracks by their blockages. Run B routed globally in
+386 s with no overflow, using 39% of M2, 37% of M3 and 2% of M7. The repair
+that ORFS runs after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``).
+On run A its hold pass still had 10 ns of hold TNS after 35 minutes, and hold
+is better mended by an ECO on the routed database, where the parasitics are
+extracted. That ECO stage is not written yet. Detailed routing and filler
+cells follow, and ``final`` writes the GDS.
 
 8 Checks
 ========

@@ -3,11 +3,13 @@ Clone engine: runs
 ==================
 
 Each run that decided something is listed below, with its record. Timing is
-at the slow corner of the flow's own analysis, before extraction, with ideal
-clocks. The first two runs had eight banks and the RTL of their day; the third
-has six banks and the RTL of commit 2c803e6. Areas are cells and macros; the
-third is taken from its utilization of 52.2% of a 78,856 um2 core. No run has
-reached global routing, so the overflow and DRC columns are empty.
+at the slow corner for setup and the fast corner for hold, from the flow's own
+analysis before extraction, with ideal clocks up to placement and propagated
+clocks after the tree. The first two runs had eight banks and the RTL of their
+day, and the later ones six banks and the commit given. Areas are cells and
+macros; that of the six-bank placement is taken from its utilization of 52.2%
+of a 78,856 um2 core, and that of the size pass from synthesis. No run has
+finished detailed routing, so the DRC column is empty.
 
 =================== ================== ========= ========= ======== ======== === ========== ====================
 Run                 Stage reached      WNS       TNS       Hold WNS Overflow DRC Area (um2) Record
@@ -15,4 +17,12 @@ Run                 Stage reached      WNS       TNS       Hold WNS Overflow DRC
 First synthesis (8) synthesis                                                    51,270     first_synthesis.rst
 First placement (8) detailed placement -246.8 ps -2,429 ns -9.2 ps               56,780     first_placement.rst
 Six banks, placed   detailed placement -8.6 ps   -16.5 ps  -10.2 ps              41,160     placement_6banks.rst
+First tree          clock tree         -127.0 ps           -143.7 ps                        clock_tree_trial.rst
+Run A (1f6d611)     global route       +0.14 ps  0         -57.9 ps 0                       route_trial.rst
+Size pass (4504e32) synthesis                                                    34,880     size_pass.rst
+Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps 0                       route_trial.rst
 =================== ================== ========= ========= ======== ======== === ========== ====================
+
+(x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
+memory. The timing of runs A and B is that after the clock tree and its
+repair, with placement parasitics; no run was timed after global routing.

@@ -1,0 +1,72 @@
+=================================
+Run record: first routing trials
+=================================
+
+1 Runs
+======
+
+Run A (the RTL of commit 1f6d611, before the size pass) and run B (commit
+4504e32, the frozen logic) went on from their clock trees to routing with the
+scripts of commit e6627cd. Run A was stopped in the repair after global
+routing, once run B had made it obsolete. Run B skipped that repair and was
+stopped in detailed routing.
+
+2 Global routing
+================
+
+Both runs routed globally with no overflow, from M2 to M7, with the reserved
+M7 tracks blocked. Run B's final congestion report is below.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1500600        591946           39.45%             0 /  0 /  0
+   M3             2141532        785124           36.66%             0 /  0 /  0
+   M4             1643577        506330           30.81%             0 /  0 /  0
+   M5             1721058        213019           12.38%             0 /  0 /  0
+   M6             1224079        267736           21.87%             0 /  0 /  0
+   M7              825220         15338            1.86%             0 /  0 /  0
+   Total          9056066       2379493           26.28%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1697873 um
+   [INFO GRT-0014] Routed nets: 163134
+
+Run A's report read 43% on M2, 36% on M3 and 0.6% on M7 for 1,856,202 um over
+205,669 nets. Routing resources are therefore not the limit at this size.
+
+Run A's repair after global routing took hold TNS from about -31 ns to -10 ns
+in 35 minutes, with the worst hold path stuck at -34.5 ps on a scan input.
+That is why the flow now skips it (``SKIP_INCREMENTAL_REPAIR``) and leaves
+hold to an ECO on the routed database.
+
+3 Detailed routing
+==================
+
+Run B's detailed routing ran with 10 threads. Pin access and track assignment
+took about 17 minutes and 5.4 GB. In the first pass the memory then grew with
+the share routed:
+
+.. code-block:: text
+
+   [INFO DRT-0194] Start detail routing.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:35, memory = 19201.00 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:12:34, memory = 37487.67 (MB).
+
+The process held 40.8 GB of the machine's 47 GB, so it was stopped before it
+could exhaust memory. The flow's notes for this kit give 19 GB for a flat
+block of 59,000 cells, so a block of 150,000 cells with 14,061 hold buffers
+was expected to need more, but not a growth of about 17 GB for each tenth of
+the first pass. A trial with four threads followed (section 4).
+
+4 Trial with four threads
+=========================
+
+(pending)
+
+5 Not done
+==========
+
+No run has a routed database, a GDS, extracted timing or a sign-off run of the
+layout. The hold ECO on the routed database is not written.

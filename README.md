@@ -38,7 +38,8 @@ current flow run (run B) is built.
 | Mutants | 85% of 30, 70% of 20 in control logic | 83% (open) and 70% | same |
 | Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
 | Static IR drop | at most 3% per rail | not run | |
-| Routing, DRC, LVS, sign-off timing | clean, every mode and corner | not run yet: run B is in detailed routing | |
+| Global routing | no overflow | no overflow, 26% of M2 to M7 used, 1,697,873 um | run B, `runs/route_trial.rst` |
+| Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: detailed routing stopped at 40.8 GB of memory | same |
 
 ## Status
 
@@ -69,8 +70,12 @@ Open, each with its figure in `signoff/pending` or in the table above:
   arrivals spread by about 40 ps, and repair stops at -58 ps. The skew at the
   port registers and the SRAM clock advance miss their targets for the same
   reason. The next changes are in `runs/clock_tree_trial.rst`.
-- Routing, GDS, the power grid's drop and the full `signoff run` in both modes
-  have not completed; `make signoff` is written but has not been run to its end.
+- Detailed routing, GDS, the power grid's drop and the full `signoff run` in
+  both modes have not completed. Run B routed globally with no overflow, but
+  its detailed routing grew by about 17 GB for each tenth of the first pass
+  and was stopped at 40.8 GB (`runs/route_trial.rst`). `make signoff` is
+  written but has not been run to its end, and the hold ECO on the routed
+  database is not written.
 - Mutants: 25 of 30 caught; the survivors need better tests.
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
