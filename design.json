@@ -55,7 +55,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 33,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=random",

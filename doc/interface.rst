@@ -518,8 +518,11 @@ An update of a line under     Held, and applied after the fill in arrival
 fill                          order.
 An update of a line under     Held until the write response, then the line is
 write-back                    filled again from memory.
-A line evicted while its      Never happens: a line is not chosen as victim
-updates are in flight         while it has updates in flight or held.
+A line evicted while its      A line is never chosen as victim while an
+updates are in flight         update of it is in the pipeline. A resident
+                              line with held updates can be chosen, and those
+                              updates wait for its write-back and fill it
+                              again, so none is lost.
 Overlapping requests          Each reads the source map as it stands and
                               writes its own records. Increments of the two
                               may interleave; records and copy descriptors

@@ -179,11 +179,11 @@ Run                 Content                                      Section   Findi
                     then three back to back with it; two sets of
                     one bank interleaved; five lines of one set
                     updated again every 30 chunks; three groups
-                    of lines that share sets in every bank, in
-                    four steps and two orders, with the exact
-                    fills and write-backs that LRU gives; the
-                    blocks 320, 8512 and 16704 in bank 0 with 8
-                    banks
+                    of lines that share every set of every bank,
+                    in four steps and two orders, each set in
+                    both orders, with the exact fills and
+                    write-backs that LRU gives; the blocks 320,
+                    8512 and 16704 in bank 0 with 8 banks
 ``repeat_clone``    Twelve clones of one aligned extent and      9         1
                     twelve of an unaligned one right after
                     reset, three times
@@ -214,7 +214,17 @@ Run                 Content                                      Section   Findi
                     refilled; memory compare; after a flush the
                     read address channel is stalled while every
                     bank asks for fills, and every bank must be
-                    served within the first ten
+                    served within the first ten; eight misses
+                    with dirty victims in every bank while its
+                    fills and write responses are held, then two
+                    more lines of the last set, the second of
+                    which must wait for a way, with fast
+                    write-backs and slow fills after the
+                    release; two updates of one line held
+                    behind a fill that waits for a write-back
+                    buffer, after the hold queue search has
+                    passed the older one, over counters at
+                    0xFFFE; memory compare after each
 =================== ============================================ ========= =========
 
 5 Measurements
@@ -247,6 +257,38 @@ FLUSH_BUSY and RING_FULL bits are used to sequence the runs but are not
 checked cycle by cycle. A request in flight during an error response is
 avoided except where the specification fixes its outcome, and maps are never
 changed under a request that uses them. Scan is held in functional mode.
+The workload run picks its resident extents with the set taken as
+``line[6:0]`` for every bank count, so with six banks (set ``line[7:1]``) its
+lines are not placed to avoid set conflicts; its figures were unchanged by the
+new split.
+
+6.1 Surviving mutants
+---------------------
+
+Sign-off's mutants check on the frozen RTL catches 26 of 30 mutants and 16 of
+20 in control logic. The survivors below were replayed against the bench one
+by one, and none is proved equivalent.
+
+========== ===================================== ==========================================
+Mutant     Change                                Reading
+========== ===================================== ==========================================
+1          Intake ``empty`` without              The term is redundant: the allocated count
+           ``~low_pending``                      is never 0 while a low word is pending
+6          Walker ``install_way`` stuck at 1     After INVALIDATE the first install into an
+                                                 odd set goes to way 1 anyway; only a failed
+                                                 descriptor burst could show it
+27         In-flight entry FILL step WRITTEN     Entry 0 is always the first free entry and
+           taken as always                       never VICTIM or WB in the runs
+30         Bit 3 of a bank's same-line mask      Used only in the cycle after a held update
+           stuck at 0                            of the same line; not reached
+92         Fill pick without the FILL test       Step READY occurs only in FILL
+94         Register port ``start`` inverted      Re-samples pins that the requester holds
+                                                 until ``reg_ack``
+95         Hold-queue link of slot 0 in bank 5   An unlinked younger update still waits
+           not made                              behind the older one
+108        B1 LRU update on ``!b2.way``          B2's way is busy, so the same victim
+           stuck                                 results
+========== ===================================== ==========================================
 
 7 Netlist simulations
 =====================

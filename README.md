@@ -30,12 +30,12 @@ current flow run (run B) is built.
 | Skew at port registers | 30 ps | 67 ps (slow), 48 ps (fast) on clk_core (open) | `make check-targets` on the first clock tree run, commit 2c803e6 |
 | SLVT share | at most 25% (15% in the base revision) | 4.3% of cells after the clock tree | same |
 | Reserved M7 tracks | every third track over the block | 1,743 of 5,229 tracks blocked, no shape on them before routing | floorplan check of run B |
-| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, commit 2eb8b73 |
+| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, this commit |
 | Back-to-back updates of one line | at most 1.0 cycle (`bench_line_update_cycles`) | 1.00 | same |
 | All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
-| Testbench | every run passes, under 40 s together | 11 of 11 pass, 32.8 s of simulation | sign-off function groups, commit 2eb8b73 |
+| Testbench | every run passes, under 40 s together | 11 of 11 pass, 35.1 s of simulation | sign-off function groups, this commit |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83% (open) and 70% | same |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 80% (16 of 20) | same |
 | Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
 | Static IR drop | at most 3% per rail | not run | |
 | Global routing | no overflow | no overflow, 26% of M2 to M7 used, 1,697,873 um | run B, `runs/route_trial.rst` |
@@ -54,7 +54,8 @@ Closed, in this repository:
   deadlock cases of the review; they pass in about a minute.
 - The RTL of every unit at full size, frozen at commit 460d63f after a size
   pass that brought sign-off's size check to a pass, and the testbench written
-  from the specification with its reference model; all eleven runs pass.
+  from the specification with its reference model; all eleven runs pass, and
+  they catch 26 of 30 mutants and 16 of 20 in control logic.
 - Constraints for the functional and scan shift modes, and the flow through
   the clock tree on the planned floorplan, with scan flops and 16 stitched
   chains; CI runs the bench, mutants and coverage, the flow through global
@@ -76,7 +77,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
   and was stopped at 40.8 GB (`runs/route_trial.rst`). `make signoff` is
   written but has not been run to its end, and the hold ECO on the routed
   database is not written.
-- Mutants: 25 of 30 caught; the survivors need better tests.
+- Four mutants of 30 and four of the 20 control mutants survive. Most look
+  equivalent or unobservable at the ports (`doc/verification.rst`), but none
+  is proved so.
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
