@@ -63,7 +63,24 @@ the first pass. A trial with four threads followed (section 4).
 4 Trial with four threads
 =========================
 
-(pending)
+The same step with four threads took 39 minutes for pin access and then grew
+at about the same rate for each share routed, so the growth follows the
+routed share and not the thread count:
+
+.. code-block:: text
+
+   [INFO DRT-0194] Start detail routing.
+       Completing 10% with 0 violations.
+       elapsed time = 00:09:31, memory = 17907.01 (MB).
+
+At this rate the first pass alone would need over 100 GB. The ORFS step always
+passes ``-output_maze`` to the router, which is a debugging output, and the
+power grid puts a V1 array under every row (6.4 million V1 shapes in the
+router's region query against 0.1 million on V2). Which of these, if either,
+holds the memory is not known yet. The next trials are to route with the
+project's own ``detailed_route`` call from ``PRE_DETAIL_ROUTE_TCL`` (with
+``SKIP_DETAILED_ROUTE`` set, ORFS then only writes the database), without the
+maze output, and to watch the memory over the first tenth.
 
 5 Not done
 ==========

@@ -30,10 +30,10 @@ current flow run (run B) is built.
 | Skew at port registers | 30 ps | 67 ps (slow), 48 ps (fast) on clk_core (open) | `make check-targets` on the first clock tree run, commit 2c803e6 |
 | SLVT share | at most 25% (15% in the base revision) | 4.3% of cells after the clock tree | same |
 | Reserved M7 tracks | every third track over the block | 1,743 of 5,229 tracks blocked, no shape on them before routing | floorplan check of run B |
-| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, this commit |
+| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, commit 565b22d |
 | Back-to-back updates of one line | at most 1.0 cycle (`bench_line_update_cycles`) | 1.00 | same |
 | All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
-| Testbench | every run passes, under 40 s together | 11 of 11 pass, 35.1 s of simulation | sign-off function groups, this commit |
+| Testbench | every run passes, under 40 s together | 11 of 11 pass, 35.1 s of simulation | sign-off function groups, commit 565b22d |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | same |
 | Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 80% (16 of 20) | same |
 | Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
