@@ -20,6 +20,7 @@ Six banks, placed   detailed placement -8.6 ps   -16.5 ps  -10.2 ps             
 First tree          clock tree         -127.0 ps           -143.7 ps                        clock_tree_trial.rst
 Run A (1f6d611)     global route       +0.14 ps  0         -57.9 ps 0                       route_trial.rst
 Size pass (4504e32) synthesis                                                    34,880     size_pass.rst
+Run B placed        detailed placement +29.6 ps  0         -12.7 ps                         size_pass.rst
 Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps 0                       route_trial.rst
 =================== ================== ========= ========= ======== ======== === ========== ====================
 

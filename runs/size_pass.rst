@@ -57,8 +57,17 @@ All-miss walk, cycles an extent 49.56             38.5
    figures: synth_cells=1.451e+05
 
 The bench passes with the same aligned-extent and line-update figures (2.62
-and 1.00 cycles). No timing of the new units alone was run; the flow run of
-commit 4504e32 repaired setup to +0.7 ps after the clock tree.
+and 1.00 cycles). No timing of the new units alone was run. The flow run of commit
+4504e32 (run B) read the timing below after detailed placement, with
+``make timing-report`` (``flow/flow.sdc``, ideal clocks, placement
+parasitics), and repaired setup to +0.7 ps after the clock tree.
+
+.. code-block:: text
+
+   timing: database .../3_place.odb
+   worst slack max 29.6
+   tns max 0.0
+   worst slack min -12.7
 
 3 RTL freeze
 ============

@@ -25,7 +25,8 @@ current flow run (run B) is built.
 | Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | 133,097 logic cells (145,116 cells); size check passes | sign-off size check on the synthesis of commit 4504e32 |
 | SRAM macros | 21 at 8 banks | 17 at 6 banks | same |
 | Outline at RTL freeze | 52% utilization, about 1.5:1 | core 330.318 x 220.320 um (1.50:1, 52.0%), die 334.638 x 224.640 um | floorplan of commit 4504e32, `runs/size_pass.rst` |
-| Clock, slow corner | 850 MHz (1.176 ns) | setup WNS +0.73 ps after the clock tree and setup repair, placement parasitics | run B, clock tree stage, `runs/clock_tree_trial.rst` |
+| Clock, slow corner, placed | 850 MHz (1.176 ns); placed WNS no worse than -60 ps | WNS +29.6 ps, TNS 0 after detailed placement, ideal clocks, scan flops, 35 ps uncertainty, 5% derates | run B, `make timing-report` on `3_place.odb` |
+| Clock, slow corner, after the tree | 850 MHz | setup WNS +0.73 ps after the clock tree and setup repair, placement parasitics | run B, clock tree stage, `runs/clock_tree_trial.rst` |
 | Hold, fast corner | 8 ps uncertainty, met | WNS -58.2 ps, TNS -43.9 ns after hold repair (open) | same |
 | Skew at port registers | 30 ps | 67 ps (slow), 48 ps (fast) on clk_core (open) | `make check-targets` on the first clock tree run, commit 2c803e6 |
 | SLVT share | at most 25% (15% in the base revision) | 4.3% of cells after the clock tree | same |
