@@ -28,8 +28,10 @@ current flow run (run B) is built.
 | Clock, slow corner, placed | 850 MHz (1.176 ns); placed WNS no worse than -60 ps | WNS +29.6 ps, TNS 0 after detailed placement, ideal clocks, scan flops, 35 ps uncertainty, 5% derates | run B, `make timing-report` on `3_place.odb` |
 | Clock, slow corner, after the tree | 850 MHz | setup WNS +0.73 ps after the clock tree and setup repair, placement parasitics | run B, clock tree stage, `runs/clock_tree_trial.rst` |
 | Hold, fast corner | 8 ps uncertainty, met | WNS -58.2 ps, TNS -43.9 ns after hold repair (open) | same |
-| Skew at port registers | 30 ps | 67 ps (slow), 48 ps (fast) on clk_core (open) | `make check-targets` on the first clock tree run, commit 2c803e6 |
-| SLVT share | at most 25% (15% in the base revision) | 4.3% of cells after the clock tree | same |
+| Skew at port registers | 30 ps | 77.1 ps (slow), 47.3 ps (fast) on clk_core, 2.1 ps on clk_reg (open) | `make check-targets` on run B after the clock tree |
+| SRAM clock ahead of its driving flops | about 30 ps early | -36.0 ps at the worst SRAM; 2 of 17 ahead (open) | same |
+| SLVT share | at most 25% (15% in the base revision) | 7.4% of cells after the clock tree | same |
+| Channel density | at most 65% | 42.6% to 51.2% after the clock tree | same |
 | Reserved M7 tracks | every third track over the block | 1,743 of 5,229 tracks blocked, no shape on them before routing | floorplan check of run B |
 | Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, commit 565b22d |
 | Back-to-back updates of one line | at most 1.0 cycle (`bench_line_update_cycles`) | 1.00 | same |
@@ -68,7 +70,7 @@ Closed, in this repository:
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Hold at the fast corner: the clock tree leaves 749 gated subtrees whose
+- Hold at the fast corner: the clock tree leaves 683 gated subtrees whose
   arrivals spread by about 40 ps, and repair stops at -58 ps. The skew at the
   port registers and the SRAM clock advance miss their targets for the same
   reason. The next changes are in `runs/clock_tree_trial.rst`.
