@@ -72,8 +72,10 @@ routed share and not the thread count:
    [INFO DRT-0194] Start detail routing.
        Completing 10% with 0 violations.
        elapsed time = 00:09:31, memory = 17907.01 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:24:14, memory = 36200.94 (MB).
 
-At this rate the first pass alone would need over 100 GB. The ORFS step always
+A watch on the process stopped it at 37.9 GB. At this rate the first pass alone would need over 100 GB. The ORFS step always
 passes ``-output_maze`` to the router, which is a debugging output, and the
 power grid puts a V1 array under every row (6.4 million V1 shapes in the
 router's region query against 0.1 million on V2). Which of these, if either,
