@@ -78,11 +78,20 @@ routed share and not the thread count:
 A watch on the process stopped it at 37.9 GB. At this rate the first pass alone would need over 100 GB. The ORFS step always
 passes ``-output_maze`` to the router, which is a debugging output, and the
 power grid puts a V1 array under every row (6.4 million V1 shapes in the
-router's region query against 0.1 million on V2). Which of these, if either,
-holds the memory is not known yet. The next trials are to route with the
-project's own ``detailed_route`` call from ``PRE_DETAIL_ROUTE_TCL`` (with
-``SKIP_DETAILED_ROUTE`` set, ORFS then only writes the database), without the
-maze output, and to watch the memory over the first tenth.
+router's region query against 0.1 million on V2). A third trial read run B's globally routed database in a
+session of its own and called ``detailed_route`` with 12 threads, one pass
+and no maze output:
+
+.. code-block:: text
+
+   [INFO DRT-0194] Start detail routing.
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:50, memory = 18186.05 (MB).
+
+The maze output is therefore not the cause. What holds the memory is not
+known yet. The next trials are a power grid without the M1 to M2 via arrays
+along every row (the 6.4 million V1 shapes above), and a smaller routing
+window per worker.
 
 5 Not done
 ==========
