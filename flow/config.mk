@@ -106,3 +106,7 @@ export HOLD_SLACK_MARGIN      = 5
 # On the first routed run its hold pass was still at -10 ns of hold TNS after
 # 35 minutes, which would have pushed detailed routing past the day.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Hold ECO on the routed database: the buffer put in front of an input that
+# repair_timing leaves behind.
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

@@ -21,7 +21,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route final cell-count flow-clean timing-report \
+.PHONY: synth floorplan place cts route eco final cell-count flow-clean timing-report \
         ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture \
         check-targets target-cases power-sources
 
@@ -49,6 +49,7 @@ PLACE_HASH     := $(GPLACE_HASH)
 CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(call config_section,Routing); echo $(CTS_HASH))
+ECO_HASH       := $(call flow_hash,flow/eco.tcl,echo $(ROUTE_HASH))
 
 # $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
 define flow_stage
@@ -78,8 +79,10 @@ $(eval $(call flow_stage,place,$(PLACE_HASH),$(FLOW_STAMPS)/gplace.$(GPLACE_HASH
 $(eval $(call flow_stage,cts,$(CTS_HASH),$(FLOW_STAMPS)/place.$(PLACE_HASH),\
   do-cts))
 $(eval $(call flow_stage,route,$(ROUTE_HASH),$(FLOW_STAMPS)/cts.$(CTS_HASH),\
-  do-route))
-$(eval $(call flow_stage,final,$(ROUTE_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
+  do-5_1_grt do-5_2_route do-5_3_fillcell))
+$(eval $(call flow_stage,eco,$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
+  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run))
+$(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
   do-finish))
 
 # ------------------------------------------------------------------------------
@@ -91,7 +94,8 @@ floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
-final: $(FLOW_STAMPS)/final.$(ROUTE_HASH)
+eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
+final: $(FLOW_STAMPS)/final.$(ECO_HASH)
 
 # Cells per unit, from the elaborated RTL of the last synthesis
 cell-count: $(FLOW_STAMPS)/cell_count.$(SYNTH_HASH)

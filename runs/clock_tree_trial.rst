@@ -85,7 +85,9 @@ the ungated tree add up to 40 ps of wire. An SRAM is clocked about 30 ps after
 its driving flops on average, not before them. Hold at the fast corner is
 therefore open in both runs. On the first run's database ``make
 check-targets`` read a skew of 67 ps (slow) and 48 ps (fast) at the port
-registers of clk_core, against the target of 30 ps. 6 Balancing trial
+registers of clk_core, against the target of 30 ps.
+
+6 Balancing trial
 =================
 
 A trial script on run B's placed database built the same tree and then
@@ -133,3 +135,28 @@ below (placement parasitics).
    target: slvt_share               7.4 %     <= 25   PASS   4_cts.odb  12125 SLVT of 163964 cells
    target: channel_density_1        51.2 %    <= 65   PASS   4_cts.odb  2457 hold buffers
    target: utilization              55.6 %    51 to 58 PASS  4_cts.odb
+
+7 Skew by corner
+================
+
+The tree is balanced at the slow corner, and two sibling gated subtrees of
+run B that meet there within 10 ps lie 72 ps apart at the fast corner. The
+report below is for a scan link between slots 7 and 6 of bank 2 on the
+database after the tree (placement parasitics, ``report_checks`` on
+``4_cts.odb``).
+
+.. code-block:: text
+
+   launch  g_slot[7] flops   528.4 ps (slow)   284.2 ps (fast)
+   capture g_slot[6] flops   518.4 ps (slow)   356.2 ps (fast)
+   -1.3   slack (VIOLATED)   after three hold buffers on the link
+
+The capture branch runs through four ``delaybuf`` cells with loads of 11 to
+25 fF, while the launch branch has four with 1.3 fF each, so the two branches
+scale differently between corners. The worst SRAM input of the same database
+(``u_extent_walker.u_way1`` ``wd_in[32]``, hold -58.9 ps) has 184 ps of setup
+slack, but its SRAM clock buffer drives 34 fF of wire with a slew of 95 ps and
+41.5 ps of wire delay at the fast corner, because the buffer stands beside the
+tree node and not beside the SRAM's clock pin. Both causes call for a tree
+that is balanced at the fast corner as well, and for SRAM clock buffers placed
+at the pin.
