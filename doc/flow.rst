@@ -26,7 +26,10 @@ Target         ORFS steps               Project files
 ``place``      ``3_1`` to ``3_5``       ``place.tcl``, ``pins.tcl``
 ``cts``        ``4_1``                  ``clock.tcl``, ``repair.tcl``
 ``route``      ``5_1`` to ``5_3``       The Routing section of ``config.mk``
-``final``      ``6_1`` to ``6_report``
+``eco``        ``5_4_eco``, writes      ``eco.tcl``
+               ``5_route``
+``final``      ``6_1`` to ``6_report``,
+               then the GDS
 ============== ======================== ==============================================
 
 A stage reruns when the content of its inputs changes, never because of a file
@@ -267,8 +270,34 @@ holds off the reserved M7 tracks by their blockages. Run B routed globally in
 that ORFS runs after global routing is skipped (``SKIP_INCREMENTAL_REPAIR``).
 On run A its hold pass still had 10 ns of hold TNS after 35 minutes, and hold
 is better mended by an ECO on the routed database, where the parasitics are
-extracted. That ECO stage is not written yet. Detailed routing and filler
-cells follow, and ``final`` writes the GDS.
+extracted. Detailed routing and filler cells follow.
+
+The router holds about 38 GB at its peak on this design, in the first pass,
+and releases it batch by batch (``runs/route_trial.rst``). Nothing else large
+should run beside it on a machine of 47 GB.
+
+7.2 Hold ECO
+------------
+
+``flow/eco.tcl`` works on the filled, routed database. It extracts the
+parasitics with the platform's rules and reads them into both corners, removes
+the fillers and repairs hold at the fast corner with a margin of 5 ps, keeping
+setup at its slack. A second ``repair_timing`` after the one of the clock tree
+stage clears most of what that one leaves behind. An input that still misses
+hold and has at least 40 ps of setup slack then gets a buffer
+(``ECO_HOLD_BUFFER``) in front of it, once a round for up to eight rounds. Only
+new cells may move in legalization. The wires of every net on a new or moved
+cell are removed, and the incremental global router and the detailed router
+route those nets again. Fillers are put back, and the parasitics are extracted
+once more for the report. The result is ``5_route.odb``, from which ``final``
+writes the GDS.
+
+7.3 Timing across the hierarchy
+-------------------------------
+
+The block is implemented flat, with no hardened partition, so sign-off's
+timing of the final database is already the flat timing of the whole block,
+and no separate flat timing run is needed.
 
 8 Checks
 ========

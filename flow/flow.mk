@@ -83,7 +83,7 @@ $(eval $(call flow_stage,route,$(ROUTE_HASH),$(FLOW_STAMPS)/cts.$(CTS_HASH),\
 $(eval $(call flow_stage,eco,$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
   RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run))
 $(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
-  do-finish))
+  do-finish do-gds))
 
 # ------------------------------------------------------------------------------
 # Stages
