@@ -22,7 +22,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 .PHONY: synth floorplan place cts route eco final cell-count flow-clean timing-report \
-        ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture \
+        ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture \
         check-targets target-cases power-sources
 
 # ------------------------------------------------------------------------------
@@ -164,6 +164,11 @@ picture:
 	  taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURES)/layout.rects \
 	  $(PICTURES)/$(basename $(notdir $(CHECK_ODB))).png 800
+
+# Routing layers of the final GDS, 1200 pixels wide
+gds-picture:
+	mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_RESULTS)/6_final.gds $(PICTURES)/6_final_routing.png 1200
 
 # Each bad input in tests/cases must make its check fail with the message that
 # its "Expect:" line gives. The target cases need a clock tree, so they edit
