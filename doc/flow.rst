@@ -248,12 +248,16 @@ Before the clock tree ``flow/clock.tcl`` takes the SRAM clock pins off their
 nets, so that the tree builder balances only flops and clock gates. After it
 ``flow/repair.tcl`` gives each SRAM clock pin a buffer of its own. The buffer
 is a copy of the tree buffer that feeds the leaf buffer nearest to the SRAM's
-clock pin, placed beside it and driven from the same net, so the SRAM sees the
-edge one buffer level before the flops around it. The first trial hung the SRAM
+clock pin, driven from the same net and placed just outside the macro edge
+nearest to the pin, so the SRAM sees the edge about one buffer level before
+the flops around it. Placed beside the tree node instead, a buffer drove up to
+34 fF of wire to the pin with a slew of 95 ps at the fast corner. The first trial hung the SRAM
 pins straight on those nets instead. The long wire to each pin then slowed
 every leaf on the net, up to 137 ps at the fast corner, and hold repair needed
 17,449 buffers. The script then reads ``flow.sdc`` again against the built tree
-and repairs setup and hold at both corners (``SKIP_CTS_REPAIR_TIMING = 1``).
+and repairs setup and hold at both corners (``SKIP_CTS_REPAIR_TIMING = 1``),
+followed by a second pass on hold alone, since the first stops with hold
+missed (RSZ-0064).
 Clock wires are estimated at M5's resistance (``set_wire_rc -clock -layer
 M5``), and the tree is built of ``BUFx12_ASAP7_75t_L``.
 
@@ -282,8 +286,7 @@ should run beside it on a machine of 47 GB.
 ``flow/eco.tcl`` works on the filled, routed database. It extracts the
 parasitics with the platform's rules and reads them into both corners, removes
 the fillers and repairs hold at the fast corner with a margin of 5 ps, keeping
-setup at its slack. A second ``repair_timing`` after the one of the clock tree
-stage clears most of what that one leaves behind. An input that still misses
+setup at its slack. An input that still misses
 hold and has at least 40 ps of setup slack then gets a buffer
 (``ECO_HOLD_BUFFER``) in front of it, once a round for up to eight rounds. Only
 new cells may move in legalization. The wires of every net on a new or moved

@@ -43,6 +43,21 @@ proc pin_xy {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Site just outside the macro edge nearest to its pin. A buffer beside the tree
+# node left up to 34 fF of wire on the SRAM's clock pin, with a slew of 95 ps
+# and 41 ps of wire delay at the fast corner.
+proc sram_side {inst pin_x pin_y} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {3 * $dbu}]
+  set sides [list \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $gap}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $gap}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $gap}]]]
+  return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+}
+
 # Leaf buffers of the ungated register tree, by logical clock
 set leaves {}
 foreach inst [$block getInsts] {
@@ -93,13 +108,13 @@ foreach entry $sram_clock_pins {
   set buffer [odb::dbInst_create $block [$parent getMaster] "sram_clock_buffer_$sram_buffers"]
   set net    [odb::dbNet_create $block "sram_clock_$sram_buffers"]
   $net setSigType CLOCK
-  lassign [$parent getLocation] x y
+  lassign [sram_side [$iterm getInst] $pin_x $pin_y] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "repair: $sram_name clocked by [$buffer getName] beside [$parent getName], leaf [$best getName] [expr {$best_distance / 1000.0}] um from its pin"
+  puts "repair: $sram_name clocked by [$buffer getName] at its pin, fed like [$parent getName], leaf [$best getName] [expr {$best_distance / 1000.0}] um from its pin"
   incr sram_buffers
 }
 puts "repair: $sram_buffers SRAM clock buffers"
@@ -122,6 +137,10 @@ report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -c
 # ------------------------------------------------------------------------------
 
 repair_timing_helper
+
+# The first pass stops with hold missed (RSZ-0064). A second one, on hold
+# alone, cleared the rest on the routed block's database.
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

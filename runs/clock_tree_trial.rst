@@ -160,3 +160,32 @@ slack, but its SRAM clock buffer drives 34 fF of wire with a slew of 95 ps and
 tree node and not beside the SRAM's clock pin. Both causes call for a tree
 that is balanced at the fast corner as well, and for SRAM clock buffers placed
 at the pin.
+
+8 Run C: SRAM clock buffers at the pin and a second hold pass
+=============================================================
+
+Run C took run B's placed database through the tree stage again with two
+changes to ``flow/repair.tcl``. Each SRAM clock buffer stands just outside the
+macro edge nearest to its clock pin, still fed from the node above the nearest
+leaf, and a second ``repair_timing -hold`` follows the first, because on run
+B's globally routed database a second pass had cleared every hold miss that the
+first one left (5,154 buffers). ``make check-targets`` read the database
+after the tree (placement parasitics):
+
+================================ ============ ============
+Figure                           Run B        Run C
+================================ ============ ============
+Setup WNS after repair           +0.73 ps     +0.36 ps
+Hold WNS after repair            -58.2 ps     +5.0 ps
+Hold buffers                     14,061       21,452
+Port skew, clk_core, slow        77.1 ps      84.3 ps
+Port skew, clk_core, fast        47.3 ps      51.0 ps
+SRAM clock advance, worst        -36.0 ps     -18.6 ps
+SRAMs ahead of every driver      2 of 17      5 of 17
+Utilization                      55.6%        56.4%
+================================ ============ ============
+
+Hold closes at the tree stage, but at the cost of 7,391 more buffers, which
+also raise the router's memory. The SRAMs moved toward their target without
+reaching it, and the port skew is unchanged in kind. The tree's imbalance
+between corners (section 7) remains the cause of both, and run C is not routed.

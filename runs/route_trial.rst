@@ -95,8 +95,8 @@ The maze output is therefore not the cause.
 
 A fourth trial ran the flow's step with seven threads and jemalloc preloaded
 in place of the C library's allocator. The router's own figure grew as before,
-but the resident size, sampled every 30 s, fell back at the end of each tenth
-of the first pass:
+but the resident size, sampled every 30 s, fell back at the end of each batch
+of workers in the first pass:
 
 .. code-block:: text
 
@@ -105,11 +105,49 @@ of the first pass:
    10:07:52   7.5 GB   Completing 20% ... memory = 34814.02 (MB)
    10:13:22  13.2 GB   Completing 30% ... memory = 11854.90 (MB)
 
-The router holds every worker of a batch until the whole batch has been
-routed, so its peak follows the batch and not the thread count, and it is
-released at the batch's end. The C library's allocator kept the freed memory,
-which is why the earlier trials never fell back and looked like a leak. The
-peak of a batch is about 38 GB (VmHWM 37.9 GB), within the machine's 47 GB
-when nothing else large runs beside the router. The earlier trials were
-stopped too early.
+The figures fit a router that keeps the workers of a batch until the whole
+batch has been routed, and frees them together, so the peak follows the batch
+and not the thread count. The C library's allocator kept the freed memory,
+which is why the earlier trials never fell back and looked like a leak.
+
+The first pass ran in four batches, of about 20%, 20%, 30% and 30% of the
+workers, and the later batches were the larger ones. The resident size
+(``ps``, every five minutes) rose within each batch and fell at its end:
+
+=========== =========== ==================
+Batch       Peak seen   Time in the batch
+=========== =========== ==================
+0 to 20%    about 37 GB 13 min
+20 to 40%   37.0 GB     26 min
+40 to 70%   46.5 GB     44 min
+70 to 100%  49.0 GB     over 62 min
+=========== =========== ==================
+
+The kernel stopped the router in the last batch, 2 h 42 min after the step
+began, with the first pass at over 90% and 42,604 violations so far:
+
+.. code-block:: text
+
+   Out of memory: Killed process 13108 (openroad.bin) total-vm:61859244kB,
+   anon-rss:49001492kB
+
+The first pass alone therefore needs more than the machine's 47 GB at this
+size (172,162 instances, 163,170 nets, 231,000 gcells of 0.57 um).
+The flow's notes for this kit give 19 GB for a flat block of 59,000 cells,
+which scales to about 55 GB here. Each 10% of the first pass took about
+12 minutes with seven threads.
+
+6 Next trial
+============
+
+Three changes each lower the peak, and all go into the next routed run:
+
+* M6 as the top routing layer. Global routing put 1.9% of its demand on M7,
+  and every worker's routing graph still carries the M7 layer. The reserved M7
+  tracks are then free of the block's signal wires as well.
+* jemalloc with its dirty and muzzy page decay set to zero, so that memory
+  that a worker frees during its batch goes back at once.
+* Fewer hold buffers. Run B carries 14,061 of them from the tree stage, and a
+  tree that is balanced at the fast corner needs fewer
+  (``runs/clock_tree_trial.rst``).
 

@@ -22,8 +22,17 @@ Run A (1f6d611)     global route       +0.14 ps  0         -57.9 ps 0           
 Size pass (4504e32) synthesis                                                    34,880     size_pass.rst
 Run B placed        detailed placement +29.6 ps  0         -12.7 ps                         size_pass.rst
 Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps 0                       route_trial.rst
+Run B, second route detailed route (y)                                                   route_trial.rst
+Run C               clock tree (z)     +0.36 ps  0         +5.0 ps                          clock_tree_trial.rst
 =================== ================== ========= ========= ======== ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
-memory. The timing of runs A and B is that after the clock tree and its
+memory.
+
+(y) The same database routed again with seven threads and jemalloc; stopped by
+the kernel at 49.0 GB in the last batch of the first pass, with over 90% of
+the workers routed and 42,604 violations so far.
+
+(z) Run B's placement with the SRAM clock buffers at their pins and a second
+hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its
 repair, with placement parasitics; no run was timed after global routing.

@@ -42,7 +42,8 @@ current flow run (run B) is built.
 | Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
 | Static IR drop | at most 3% per rail | not run | |
 | Global routing | no overflow | no overflow, 26% of M2 to M7 used, 1,697,873 um | run B, `runs/route_trial.rst` |
-| Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: detailed routing stopped at 40.8 GB of memory | same |
+| Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: the router ran out of the machine's 47 GB in the last batch of its first pass (peak 49.0 GB, over 90% routed) | run B, `runs/route_trial.rst` |
+| Hold after a second repair pass | met | +5.0 ps with 21,452 hold buffers after the tree (placement parasitics) | run C, `runs/clock_tree_trial.rst` |
 
 ## Status
 
@@ -70,16 +71,23 @@ Closed, in this repository:
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Hold at the fast corner: the clock tree leaves 683 gated subtrees whose
-  arrivals spread by about 40 ps, and repair stops at -58 ps. The skew at the
-  port registers and the SRAM clock advance miss their targets for the same
-  reason. The next changes are in `runs/clock_tree_trial.rst`.
+- Hold at the fast corner: the tree is balanced at the slow corner, and
+  gated subtrees that meet there lie up to 72 ps apart at the fast corner. In
+  run B the tree stage's repair stops at -58 ps. A second hold pass closes
+  hold after the tree (run C) and on run B's globally routed database, but
+  with 5,000 to 7,400 more buffers. The skew at the port registers (84 ps in
+  run C) and the SRAM clock advance (-18.6 ps in run C) miss their targets for
+  the same reason (`runs/clock_tree_trial.rst`).
 - Detailed routing, GDS, the power grid's drop and the full `signoff run` in
-  both modes have not completed. Run B routed globally with no overflow, but
-  its detailed routing grew by about 17 GB for each tenth of the first pass
-  and was stopped at 40.8 GB (`runs/route_trial.rst`). `make signoff` is
-  written but has not been run to its end, and the hold ECO on the routed
-  database is not written.
+  both modes have not completed. Run B routes globally with no overflow. Its
+  detailed routing reached over 90% of the first pass in 2 h 42 min and was
+  then stopped by the kernel at 49.0 GB, because the router keeps a whole
+  batch of workers in memory and the last batches are the largest
+  (`runs/route_trial.rst`). The changes for the next routed run are listed
+  there. `make signoff` is written but has not been run to its end.
+- The hold ECO stage on the routed database (`flow/eco.tcl`, `make eco`) is
+  written and its repair part was run on run B's globally routed database,
+  but it has not yet run on a routed one.
 - Four mutants of 30 and four of the 20 control mutants survive. Most look
   equivalent or unobservable at the ports (`doc/verification.rst`), but none
   is proved so.
