@@ -183,9 +183,21 @@ Port skew, clk_core, fast        47.3 ps      51.0 ps
 SRAM clock advance, worst        -36.0 ps     -18.6 ps
 SRAMs ahead of every driver      2 of 17      5 of 17
 Utilization                      55.6%        56.4%
+Setup WNS, global route          -65.9 ps     -60.5 ps
+Setup TNS, global route          -9.18 ns     -5.43 ns
+Hold WNS, global route           -97.5 ps     -24.2 ps
+Hold TNS, global route           -56.3 ns     -2.27 ns
+Global route overflow            0            0
 ================================ ============ ============
+
+The global route rows come from ``report_worst_slack`` and ``report_tns`` on
+each run's ``5_1_grt.odb`` with global routing parasitics, both corners loaded.
+The worst hold endpoints of run C there are scan inputs (-24.2 ps at
+``g_bank[4].u_refcount_bank.fill_stage_key[9]``), which the hold ECO on the
+routed database is for.
 
 Hold closes at the tree stage, but at the cost of 7,391 more buffers, which
 also raise the router's memory. The SRAMs moved toward their target without
 reaching it, and the port skew is unchanged in kind. The tree's imbalance
-between corners (section 7) remains the cause of both, and run C is not routed.
+between corners (section 7) remains the cause of both. Run C is not routed in
+detail.

@@ -137,16 +137,23 @@ The flow's notes for this kit give 19 GB for a flat block of 59,000 cells,
 which scales to about 55 GB here. Each 10% of the first pass took about
 12 minutes with seven threads.
 
-6 Next trial
+6 Trials on the peak
+====================
+
+A fifth trial repeated the fourth with jemalloc's dirty and muzzy page decay
+set to zero (``MALLOC_CONF=dirty_decay_ms:0,muzzy_decay_ms:0``), so that memory
+freed inside a batch goes back at once. The first batch's peak did not move
+(VmHWM 37,924,424 kB against 37,944,040 kB), so the memory is held by live
+workers and not by the allocator. The trial was stopped at 30%.
+
+7 Next trial
 ============
 
-Three changes each lower the peak, and all go into the next routed run:
+Two changes lower the peak, and both go into the next routed run:
 
 * M6 as the top routing layer. Global routing put 1.9% of its demand on M7,
   and every worker's routing graph still carries the M7 layer. The reserved M7
   tracks are then free of the block's signal wires as well.
-* jemalloc with its dirty and muzzy page decay set to zero, so that memory
-  that a worker frees during its batch goes back at once.
 * Fewer hold buffers. Run B carries 14,061 of them from the tree stage, and a
   tree that is balanced at the fast corner needs fewer
   (``runs/clock_tree_trial.rst``).

@@ -24,6 +24,7 @@ Run B placed        detailed placement +29.6 ps  0         -12.7 ps             
 Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps 0                       route_trial.rst
 Run B, second route detailed route (y)                                                   route_trial.rst
 Run C               clock tree (z)     +0.36 ps  0         +5.0 ps                          clock_tree_trial.rst
+Run C, global route global route       -60.5 ps  -5.43 ns  -24.2 ps 0                       clock_tree_trial.rst
 =================== ================== ========= ========= ======== ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -35,4 +36,5 @@ the workers routed and 42,604 violations so far.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its
-repair, with placement parasitics; no run was timed after global routing.
+repair, with placement parasitics. Run C's global route row uses global
+routing parasitics; run B read -65.9 ps, -9.18 ns and -97.5 ps there.

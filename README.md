@@ -44,6 +44,7 @@ current flow run (run B) is built.
 | Global routing | no overflow | no overflow, 26% of M2 to M7 used, 1,697,873 um | run B, `runs/route_trial.rst` |
 | Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: the router ran out of the machine's 47 GB in the last batch of its first pass (peak 49.0 GB, over 90% routed) | run B, `runs/route_trial.rst` |
 | Hold after a second repair pass | met | +5.0 ps with 21,452 hold buffers after the tree (placement parasitics) | run C, `runs/clock_tree_trial.rst` |
+| Timing after global routing | setup and hold met | setup WNS -60.5 ps, TNS -5.43 ns; hold WNS -24.2 ps, TNS -2.27 ns (global routing parasitics, no overflow) | run C, same |
 
 ## Status
 
@@ -75,7 +76,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
   gated subtrees that meet there lie up to 72 ps apart at the fast corner. In
   run B the tree stage's repair stops at -58 ps. A second hold pass closes
   hold after the tree (run C) and on run B's globally routed database, but
-  with 5,000 to 7,400 more buffers. The skew at the port registers (84 ps in
+  with 5,000 to 7,400 more buffers, and run C still misses hold by 24.2 ps
+  and setup by 60.5 ps with global routing parasitics. The skew at the port registers (84 ps in
   run C) and the SRAM clock advance (-18.6 ps in run C) miss their targets for
   the same reason (`runs/clock_tree_trial.rst`).
 - Detailed routing, GDS, the power grid's drop and the full `signoff run` in
