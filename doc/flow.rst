@@ -276,9 +276,10 @@ On run A its hold pass still had 10 ns of hold TNS after 35 minutes, and hold
 is better mended by an ECO on the routed database, where the parasitics are
 extracted. Detailed routing and filler cells follow.
 
-The router holds about 38 GB at its peak on this design, in the first pass,
-and releases it batch by batch (``runs/route_trial.rst``). Nothing else large
-should run beside it on a machine of 47 GB.
+The router keeps each batch of workers of its first pass in memory and
+releases it at the batch's end. At this size the last batch needs more than
+the machine's 47.2 GiB, so the detailed routing of the full netlist does not
+complete here (``runs/route_trial.rst``).
 
 7.2 Hold ECO
 ------------

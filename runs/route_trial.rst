@@ -75,7 +75,8 @@ routed share and not the thread count:
        Completing 20% with 0 violations.
        elapsed time = 00:24:14, memory = 36200.94 (MB).
 
-A watch on the process stopped it at 37.9 GB. At this rate the first pass alone would need over 100 GB. The ORFS step always
+A watch on the process stopped it at 37.9 GB. At that rate the first pass would have needed over 100 GB, but section 5
+shows that the growth does not go on. The ORFS step always
 passes ``-output_maze`` to the router, which is a debugging output, and the
 power grid puts a V1 array under every row (6.4 million V1 shapes in the
 router's region query against 0.1 million on V2). A third trial read run B's globally routed database in a
@@ -100,10 +101,10 @@ of workers in the first pass:
 
 .. code-block:: text
 
-   09:59:51  21.2 GB   Completing 10% ... memory = 17524.06 (MB)
-   10:05:51  33.9 GB
-   10:07:52   7.5 GB   Completing 20% ... memory = 34814.02 (MB)
-   10:13:22  13.2 GB   Completing 30% ... memory = 11854.90 (MB)
+   09:59:51  20.2 GiB  Completing 10% ... memory = 17524.06 (MB)
+   10:05:51  32.3 GiB
+   10:07:52   7.1 GiB  Completing 20% ... memory = 34814.02 (MB)
+   10:13:22  12.6 GiB  Completing 30% ... memory = 11854.90 (MB)
 
 The figures fit a router that keeps the workers of a batch until the whole
 batch has been routed, and frees them together, so the peak follows the batch
@@ -112,15 +113,15 @@ which is why the earlier trials never fell back and looked like a leak.
 
 The first pass ran in four batches, of about 20%, 20%, 30% and 30% of the
 workers, and the later batches were the larger ones. The resident size
-(``ps``, every five minutes) rose within each batch and fell at its end:
+(``ps``, in GiB of 1,048,576 kB) rose within each batch and fell at its end:
 
 =========== =========== ==================
 Batch       Peak seen   Time in the batch
 =========== =========== ==================
-0 to 20%    about 37 GB 13 min
-20 to 40%   37.0 GB     26 min
-40 to 70%   46.5 GB     44 min
-70 to 100%  49.0 GB     over 62 min
+0 to 20%    36.2 GiB    13 min
+20 to 40%   35.2 GiB    26 min
+40 to 70%   44.3 GiB    44 min
+70 to 100%  46.7 GiB    over 62 min
 =========== =========== ==================
 
 The kernel stopped the router in the last batch, 2 h 42 min after the step
@@ -131,8 +132,8 @@ began, with the first pass at over 90% and 42,604 violations so far:
    Out of memory: Killed process 13108 (openroad.bin) total-vm:61859244kB,
    anon-rss:49001492kB
 
-The first pass alone therefore needs more than the machine's 47 GB at this
-size (172,162 instances, 163,170 nets, 231,000 gcells of 0.57 um).
+The first pass alone therefore needs more than the machine's 47.2 GiB at
+this size (172,162 instances, 163,170 nets, 231,000 gcells of 0.57 um).
 The flow's notes for this kit give 19 GB for a flat block of 59,000 cells,
 which scales to about 55 GB here. Each 10% of the first pass took about
 12 minutes with seven threads.
@@ -143,18 +144,33 @@ which scales to about 55 GB here. Each 10% of the first pass took about
 A fifth trial repeated the fourth with jemalloc's dirty and muzzy page decay
 set to zero (``MALLOC_CONF=dirty_decay_ms:0,muzzy_decay_ms:0``), so that memory
 freed inside a batch goes back at once. The first batch's peak did not move
-(VmHWM 37,924,424 kB against 37,944,040 kB), so the memory is held by live
+(VmHWM 37,924,424 kB against 37,944,040 kB, both 36.2 GiB), so the memory is held by live
 workers and not by the allocator. The trial was stopped at 30%.
+
+A sixth trial routed run B's tree globally again with M6 as the top layer
+(``set_routing_layers -signal M2-M6``, no overflow, 1,695,567 um, M2 at 40.2%)
+and then ran the router in the same way. The first batch peaked at
+36,464,592 kB, 3.9% below the trials with M7, and the trial was stopped at
+20%.
+
+=========================== ============== =================
+Trial                       First batch    At 10% (router)
+=========================== ============== =================
+jemalloc, M2 to M7          36.2 GiB       17,524 MB
+jemalloc, no decay, M7      36.2 GiB       17,499 MB
+jemalloc, no decay, M2-M6   34.8 GiB       16,190 MB
+=========================== ============== =================
 
 7 Next trial
 ============
 
-Two changes lower the peak, and both go into the next routed run:
-
-* M6 as the top routing layer. Global routing put 1.9% of its demand on M7,
-  and every worker's routing graph still carries the M7 layer. The reserved M7
-  tracks are then free of the block's signal wires as well.
-* Fewer hold buffers. Run B carries 14,061 of them from the tree stage, and a
-  tree that is balanced at the fast corner needs fewer
-  (``runs/clock_tree_trial.rst``).
-
+None of the settings tried lowers the peak by more than 4%, and how far the
+last batch would have gone beyond the machine's memory is not known. The
+peak follows the number of cells and nets in a batch, so the next routed run
+needs a smaller netlist. Run B carries 14,061 hold buffers from the tree stage
+(run C 21,452), and a tree balanced at the fast corner as well as the slow one
+needs far fewer (``runs/clock_tree_trial.rst``). If that is not enough, the
+block must be routed as two partitions, which changes the plan's flat
+implementation. M6 as the top layer saves 3.9% and also keeps the reserved M7
+tracks free of the block's wires, but the plan routes signals up to M7, so it
+is not adopted on that gain alone.

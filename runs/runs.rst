@@ -31,7 +31,7 @@ Run C, global route global route       -60.5 ps  -5.43 ns  -24.2 ps 0           
 memory.
 
 (y) The same database routed again with seven threads and jemalloc; stopped by
-the kernel at 49.0 GB in the last batch of the first pass, with over 90% of
+the kernel at 46.7 GiB in the last batch of the first pass, with over 90% of
 the workers routed and 42,604 violations so far.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second

@@ -17,8 +17,10 @@ buffers green.
 ## Targets and results
 
 Each row names the run and commit that gave its figure. The RTL is frozen at
-commit 460d63f, whose logic equals that of commit 4504e32, on which the
-current flow run (run B) is built.
+commit 460d63f, whose logic equals that of commit 4504e32, on which runs B
+and C are built. Run C is run B's placement taken through the tree stage of
+commit 2dea7aa (SRAM clock buffers at their pins, a second hold pass) and
+global routing; it is what the committed flow gives from that placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +44,7 @@ current flow run (run B) is built.
 | Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
 | Static IR drop | at most 3% per rail | not run | |
 | Global routing | no overflow | no overflow, 26% of M2 to M7 used, 1,697,873 um | run B, `runs/route_trial.rst` |
-| Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: the router ran out of the machine's 47 GB in the last batch of its first pass (peak 49.0 GB, over 90% routed) | run B, `runs/route_trial.rst` |
+| Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: the router ran out of the machine's 47.2 GiB in the last batch of its first pass (46.7 GiB resident when stopped, over 90% routed) | run B, `runs/route_trial.rst` |
 | Hold after a second repair pass | met | +5.0 ps with 21,452 hold buffers after the tree (placement parasitics) | run C, `runs/clock_tree_trial.rst` |
 | Timing after global routing | setup and hold met | setup WNS -60.5 ps, TNS -5.43 ns; hold WNS -24.2 ps, TNS -2.27 ns (global routing parasitics, no overflow) | run C, same |
 
@@ -62,8 +64,9 @@ Closed, in this repository:
   from the specification with its reference model; all eleven runs pass, and
   they catch 26 of 30 mutants and 16 of 20 in control logic.
 - Constraints for the functional and scan shift modes, and the flow through
-  the clock tree on the planned floorplan, with scan flops and 16 stitched
-  chains; CI runs the bench, mutants and coverage, the flow through global
+  global routing on the planned floorplan, with scan flops and 16 stitched
+  chains, followed by the detailed routing, hold ECO and GDS steps that have
+  not yet completed at this size; CI runs the bench, mutants and coverage, the flow through global
   placement with its checks, and the early sign-off.
 - The project's own checks: scan shift through every chain and the four-state
   reset check of a netlist (`make scan-shift`, `make x-check`), and the
@@ -83,13 +86,19 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - Detailed routing, GDS, the power grid's drop and the full `signoff run` in
   both modes have not completed. Run B routes globally with no overflow. Its
   detailed routing reached over 90% of the first pass in 2 h 42 min and was
-  then stopped by the kernel at 49.0 GB, because the router keeps a whole
-  batch of workers in memory and the last batches are the largest
-  (`runs/route_trial.rst`). The changes for the next routed run are listed
-  there. `make signoff` is written but has not been run to its end.
+  then stopped by the kernel at 46.7 GiB of the machine's 47.2 GiB. The
+  resident size shows that the router holds a whole batch of workers at once,
+  and the last batches are the largest. A top layer of M6 and another
+  allocator setting lowered the peak by 4% at most, so the next routed run
+  needs a smaller netlist, with far fewer hold buffers, or two partitions
+  (`runs/route_trial.rst`). `make signoff` is written but has not been run to its end.
 - The hold ECO stage on the routed database (`flow/eco.tcl`, `make eco`) is
   written and its repair part was run on run B's globally routed database,
   but it has not yet run on a routed one.
+- The margins for the 880 MHz revision are kept for the SLVT share (7.1%)
+  and the channel density (at most 52.9%) in run C after the tree, but the
+  setup margin of about 40 ps is not designed in (+0.36 ps after the tree,
+  -60.5 ps at global routing).
 - Four mutants of 30 and four of the 20 control mutants survive. Most look
   equivalent or unobservable at the ports (`doc/verification.rst`), but none
   is proved so.
