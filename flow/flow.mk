@@ -22,7 +22,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 .PHONY: synth floorplan place cts route eco final cell-count flow-clean timing-report \
-        ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture \
+        route-memory ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture \
         check-targets target-cases power-sources
 
 # ------------------------------------------------------------------------------
@@ -84,6 +84,18 @@ $(eval $(call flow_stage,eco,$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
   RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run))
 $(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
   do-finish do-gds))
+
+# The router's first pass holds a whole batch of workers at once and needs
+# more than 47 GiB at this size, so the step stops early where memory and
+# swap together fall short.
+ROUTE_MEMORY_GIB ?= 64
+
+route-memory:
+	@awk -v need=$(ROUTE_MEMORY_GIB) '/^(MemTotal|SwapTotal):/ { kib += $$2 } \
+	  END { have = kib / 1048576; printf "route: %.1f GiB of memory and swap, %d GiB needed\n", have, need; \
+	        exit (have < need) }' /proc/meminfo
+
+$(FLOW_STAMPS)/route.$(ROUTE_HASH): | route-memory
 
 # ------------------------------------------------------------------------------
 # Stages
