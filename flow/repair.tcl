@@ -127,6 +127,7 @@ puts "repair: $sram_buffers SRAM clock buffers"
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 estimate_parasitics -placement
+source $::env(PROJECT_DIR)/flow/balance.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -136,10 +137,14 @@ report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -c
 # Repair
 # ------------------------------------------------------------------------------
 
+# HB2xp67 has about twice the fast-corner delay of a BUFx2 in the same area,
+# so the delay cells need fewer hold buffers. The platform bars them with
+# every other xp cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 
 # The first pass stops with hold missed (RSZ-0064). A second one, on hold
-# alone, cleared the rest on the routed block's database.
+# alone, cleared the rest on a globally routed database.
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
