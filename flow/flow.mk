@@ -46,7 +46,7 @@ FLOORPLAN_HASH := $(call flow_hash,flow/plan.tcl flow/setup.tcl flow/outline.tcl
 GPLACE_HASH    := $(call flow_hash,flow/place.tcl flow/pins.tcl flow/connect.tcl,\
                     $(call config_section,Placement); echo $(FLOORPLAN_HASH))
 PLACE_HASH     := $(GPLACE_HASH)
-CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl constraints/func.sdc,\
+CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
 ROUTE_HASH     := $(call flow_hash,/dev/null,$(call config_section,Routing); echo $(CTS_HASH))
 ECO_HASH       := $(call flow_hash,flow/eco.tcl,echo $(ROUTE_HASH))

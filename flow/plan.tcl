@@ -93,4 +93,43 @@ namespace eval plan {
   proc snap_down {value grid} {
     return [expr {floor($value / $grid + 1e-9) * $grid}]
   }
+
+  # Registers at the interface ports, by name, with their clock pins. Scan
+  # ports are off in functional mode, and each reset feeds only its own
+  # synchronizer.
+  variable port_patterns {clone_req_* clone_cpl_* axi_* copy_* reg_*}
+
+  proc port_registers {} {
+    variable port_patterns
+    set registers {}
+    foreach cell [all_registers -edge_triggered -cells] {
+      dict set registers [get_full_name $cell] $cell
+    }
+    set inputs  [get_ports -filter "direction == input" $port_patterns]
+    set outputs [get_ports -filter "direction == output" $port_patterns]
+    set found {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to $outputs -startpoints_only -flat]] {
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set name [get_full_name $cell]
+      if {[dict exists $registers $name]} {
+        dict set found $name [get_pins -of_objects $cell -filter is_register_clock]
+      }
+    }
+    return $found
+  }
+
+  # Clock pins and other inputs of an SRAM
+  proc sram_inputs {sram} {
+    set clock_pins {}
+    set data_pins  {}
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[string match *clk [get_property $pin lib_pin_name]]} {
+        lappend clock_pins $pin
+      } else {
+        lappend data_pins $pin
+      }
+    }
+    return [list $clock_pins $data_pins]
+  }
 }

@@ -132,7 +132,7 @@ set hold_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
-  set is_hold [expr {[string match hold* [$inst getName]] && [string match BUF* [$master getName]]}]
+  set is_hold [expr {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]}]
   incr hold_buffers $is_hold
   dict for {channel box} $channels {
     set area [clipped $box {*}[corners [$inst getBBox]]]
@@ -382,29 +382,12 @@ proc clock_arrival {pin scene} {
 # Port registers
 # ------------------------------------------------------------------------------
 
-# Interface ports of both clocks. Scan ports are off in functional mode, and
-# each reset feeds only its own synchronizer.
-set port_patterns {clone_req_* clone_cpl_* axi_* copy_* reg_*}
 set corner_arrival {slow late fast early}
 
 if {[llength $tree_missing]} {
   target port_skew - ps "<= 30" FAIL [join $tree_missing ", "]
 } else {
-  set registers {}
-  foreach cell [all_registers -edge_triggered -cells] {
-    dict set registers [get_full_name $cell] $cell
-  }
-  set inputs  [get_ports -filter "direction == input" $port_patterns]
-  set outputs [get_ports -filter "direction == output" $port_patterns]
-  set port_registers {}
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                      [get_fanin -to $outputs -startpoints_only -flat]] {
-    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
-    set name [get_full_name $cell]
-    if {[dict exists $registers $name]} {
-      dict set port_registers $name [get_pins -of_objects $cell -filter is_register_clock]
-    }
-  }
+  set port_registers [plan::port_registers]
 
   set arrivals {}
   set unclocked {}
@@ -456,15 +439,7 @@ if {[llength $tree_missing]} {
   set mean_advances {}
   foreach master [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] {
     foreach sram [get_cells -filter "ref_name == $master" *] {
-      set clock_pins {}
-      set data_pins  {}
-      foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
-        if {[string match *clk [get_property $pin lib_pin_name]]} {
-          lappend clock_pins $pin
-        } else {
-          lappend data_pins $pin
-        }
-      }
+      lassign [plan::sram_inputs $sram] clock_pins data_pins
       set sram_arrival {}
       foreach pin $clock_pins {
         set arrival [clock_arrival $pin fast]
