@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl    Hold repair on the routed database
+# eco.tcl    Setup and hold repair on the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,23 +29,23 @@ report_worst_slack -min
 report_tns -min
 
 # ------------------------------------------------------------------------------
-# Hold repair
+# Setup and hold repair
 # ------------------------------------------------------------------------------
 
 remove_fillers
 global_route -start_incremental
 
-# Only new cells may move in legalisation, so the rest keep their wires.
-set placed {}
-set locked {}
+set before {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+
+# HB2xp67 has about twice the fast-corner delay of a BUFx2 in the same area,
+# so the delay cells need fewer hold buffers. The platform bars them with
+# every other xp cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # repair_timing leaves some inputs with setup slack to spare, mostly on SRAMs
@@ -69,18 +69,35 @@ for {set round 0} {$round < 8} {incr round} {
   puts "eco: round $round, $inserted hold buffers at input pins"
   if {$inserted == 0} break
 }
+
+# Cells that kept their place and master are locked, so that only new and
+# resized cells move in legalisation and the rest keep their wires.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-# Nets of new or moved cells are routed again
-set changed 0
-set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
-  incr changed
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+
+# Nets of new, resized or moved cells are routed again
+set nets {}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -94,7 +111,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed new or moved cells, [dict size $nets] nets routed again"
+puts "eco: [llength [lsort -unique $changed]] new, resized or moved cells, [dict size $nets] nets routed again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
