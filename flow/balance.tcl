@@ -253,3 +253,6 @@ foreach inst [$block getInsts] {
   incr removed
 }
 puts "balance: $removed tree buffers without a load removed"
+
+# The estimate must follow the removed nets, or repair stops with EST-0104.
+estimate_parasitics -placement
