@@ -107,6 +107,18 @@ export HOLD_SLACK_MARGIN      = 5
 # 35 minutes, which would have pushed detailed routing past the day.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The router's first pass takes about two hours with twelve threads and some
+# 53 GiB at this size, and each later pass about as long again, so the stage
+# stops after the first pass and writes the routed database with the
+# violations that remain. Antenna repair after routing would start another
+# pass and is skipped with it.
+export DETAILED_ROUTE_END_ITERATION  = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
+# The routed database is written before the router's check for unrouted
+# nets, so that a run that ends there still leaves a database to read.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+
 # Hold ECO on the routed database: the buffer put in front of an input that
 # repair_timing leaves behind.
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R

@@ -114,7 +114,9 @@ dict for {name net} $nets {
 puts "eco: [llength [lsort -unique $changed]] new, resized or moved cells, [dict size $nets] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# As many passes as the route stage takes
+set passes [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $passes -verbose 1
 
 # ------------------------------------------------------------------------------
 # Fill and result

@@ -48,8 +48,8 @@ GPLACE_HASH    := $(call flow_hash,flow/place.tcl flow/pins.tcl flow/connect.tcl
 PLACE_HASH     := $(GPLACE_HASH)
 CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
-ROUTE_HASH     := $(call flow_hash,/dev/null,$(call config_section,Routing); echo $(CTS_HASH))
-ECO_HASH       := $(call flow_hash,flow/eco.tcl,echo $(ROUTE_HASH))
+ROUTE_HASH     := $(call flow_hash,flow/route_post.tcl,$(call config_section,Routing); echo $(CTS_HASH))
+ECO_HASH       := $(call flow_hash,flow/eco.tcl,echo $(ROUTE_HASH) $(SKIP_ECO))
 
 # $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
 define flow_stage
@@ -80,8 +80,19 @@ $(eval $(call flow_stage,cts,$(CTS_HASH),$(FLOW_STAMPS)/place.$(PLACE_HASH),\
   do-cts))
 $(eval $(call flow_stage,route,$(ROUTE_HASH),$(FLOW_STAMPS)/cts.$(CTS_HASH),\
   do-5_1_grt do-5_2_route do-5_3_fillcell))
+# SKIP_ECO = 1 takes the filled, routed database to the final stage as it is,
+# for a run whose ECO would not end in the time at hand.
+SKIP_ECO ?= 0
+ifeq ($(SKIP_ECO),1)
+$(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/eco.*
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	touch $@
+else
 $(eval $(call flow_stage,eco,$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
   RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run))
+endif
 $(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
   do-finish do-gds))
 
