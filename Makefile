@@ -62,11 +62,13 @@ include scripts/scan.mk
 
 # From a clean checkout: the flow to GDS, the power sources, the full sign-off
 # run, then the project's own target and netlist checks with their bad inputs.
-# Every check runs whatever the ones before it gave.
+# Every check runs whatever the ones before it gave. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final power-sources
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory target-cases || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
