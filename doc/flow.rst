@@ -24,7 +24,8 @@ Target         ORFS steps               Project files
                                         ``floorplan.tcl``, ``pdn.tcl``,
                                         ``reserve.tcl``
 ``place``      ``3_1`` to ``3_5``       ``place.tcl``, ``pins.tcl``
-``cts``        ``4_1``                  ``clock.tcl``, ``repair.tcl``
+``cts``        ``4_1``                  ``clock.tcl``, ``repair.tcl``,
+                                        ``balance.tcl``
 ``route``      ``5_1`` to ``5_3``       The Routing section of ``config.mk``
 ``eco``        ``5_4_eco``, writes      ``eco.tcl``
                ``5_route``
@@ -257,7 +258,19 @@ every leaf on the net, up to 137 ps at the fast corner, and hold repair needed
 17,449 buffers. The script then reads ``flow.sdc`` again against the built tree
 and repairs setup and hold at both corners (``SKIP_CTS_REPAIR_TIMING = 1``),
 followed by a second pass on hold alone, since the first stops with hold
-missed (RSZ-0064).
+missed (RSZ-0064). Hold repair may use the delay cells ``HB1xp67`` to
+``HB4xp67``, which the platform bars with every other xp cell. ``HB2xp67``
+gives about twice the fast-corner delay of a ``BUFx2`` in the same area, so
+fewer buffers reach the router.
+
+Between the constraints and the repair, ``flow/balance.tcl`` moves late clock
+pins one tree level up, to the net that feeds their tree buffer. A port
+register of ``clk_core`` that arrives more than 10 ps after the median of all
+port registers at the slow corner moves, or the clock gate above it where
+there is one, and a move that takes any port register more than 10 ps before
+the median is taken back. Each SRAM clock buffer moves up while its SRAM is
+clocked less than 20 ps ahead of the earliest flop that drives it at the fast
+corner, and a move that gains less than 5 ps is taken back.
 Clock wires are estimated at M5's resistance (``set_wire_rc -clock -layer
 M5``), and the tree is built of ``BUFx12_ASAP7_75t_L``.
 
@@ -276,25 +289,36 @@ On run A its hold pass still had 10 ns of hold TNS after 35 minutes, and hold
 is better mended by an ECO on the routed database, where the parasitics are
 extracted. Detailed routing and filler cells follow.
 
-The router keeps each batch of workers of its first pass in memory and
-releases it at the batch's end. At this size the last batch needs more than
-the machine's 47.2 GiB, so the detailed routing of the full netlist does not
-complete here (``runs/route_trial.rst``).
+The router keeps each batch of workers of a pass in memory and releases it at
+the batch's end. At this size the last batch of the first pass needs about 53
+GiB, more than the machine's 47.2 GiB, so the route stage first checks that
+memory and swap together hold at least 64 GiB (``make route-memory``, set by
+``ROUTE_MEMORY_GIB``). With a 40 GiB swap file on the build disk, run C's
+first pass ran to its end in 1 h 44 min (``runs/route_trial.rst``). Each later
+pass takes about as long, so the stage stops after the first one
+(``DETAILED_ROUTE_END_ITERATION = 1``, with antenna repair after routing
+skipped) and writes the routed database with the violations that remain. The
+database is also written as ``5_2_route_unchecked.odb`` before the flow's
+check for unrouted nets (``flow/route_post.tcl``).
 
-7.2 Hold ECO
-------------
+7.2 Timing ECO
+--------------
 
 ``flow/eco.tcl`` works on the filled, routed database. It extracts the
-parasitics with the platform's rules and reads them into both corners, removes
-the fillers and repairs hold at the fast corner with a margin of 5 ps, keeping
-setup at its slack. An input that still misses
-hold and has at least 40 ps of setup slack then gets a buffer
-(``ECO_HOLD_BUFFER``) in front of it, once a round for up to eight rounds. Only
-new cells may move in legalization. The wires of every net on a new or moved
-cell are removed, and the incremental global router and the detailed router
-route those nets again. Fillers are put back, and the parasitics are extracted
-once more for the report. The result is ``5_route.odb``, from which ``final``
-writes the GDS.
+parasitics with the platform's rules and reads them into both corners, and
+removes the fillers. It repairs setup at the slow corner without gate cloning,
+then hold at the fast corner with a margin of 5 ps, keeping setup at its
+slack, with the delay cells allowed. An input that still misses hold and has
+at least 40 ps of setup slack then gets a buffer (``ECO_HOLD_BUFFER``) in
+front of it, once a round for up to eight rounds. Cells that kept their place
+and master are locked during legalization, so only new and resized cells
+move. The wires of every net on a new, resized or moved cell are removed, and
+the incremental global router and the detailed router route those nets again.
+Fillers are put back, and the parasitics are extracted once more for the
+report. The result is ``5_route.odb``, from which ``final`` writes the GDS.
+The detailed router takes as many passes as the route stage. The stage has
+not yet run on a routed database. ``make final SKIP_ECO=1`` takes the filled,
+routed database to the GDS as it is, without the ECO.
 
 7.3 Timing across the hierarchy
 -------------------------------

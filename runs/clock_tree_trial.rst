@@ -201,3 +201,104 @@ also raise the router's memory. The SRAMs moved toward their target without
 reaching it, and the port skew is unchanged in kind. The tree's imbalance
 between corners (section 7) remains the cause of both. Run C is not routed in
 detail.
+
+9 Run D: delay cells for hold and moves up the tree
+===================================================
+
+Section 8 left three causes open: hold buffers that each give little delay,
+gated AXI skid buffers that reach their port registers late, and SRAMs clocked
+after the gated flops that drive them. A per-register listing of run C's tree
+(``report_arrival`` on every port register, placement parasitics) showed 818
+port registers of ``clk_core`` between 493.1 and 577.5 ps at the slow corner,
+with a median of 501.9 ps. Of the 273 registers more than 20 ps after the
+median, 234 sit below the clock gates of the AXI ``w``, ``aw`` and ``ar``
+skid buffers (540 to 552 ps), and the rest on single ungated leaves at the end
+of the tree (up to 577.5 ps).
+
+Run D took run B's placement through the tree stage with two changes. Hold
+repair may use the delay cells ``HB1xp67`` to ``HB4xp67`` (``HB2xp67`` has
+1.85 times the fast-corner delay of a ``BUFx2`` at 1.44 fF, in the same area,
+from the platform's Liberty), and ``flow/balance.tcl`` moved late clock pins
+one tree level up before repair. On run B's tree a trial of the delay cells
+alone took hold from -58.9 ps to +5.0 ps with 5,154 insertions, all of
+``HB4xp67``.
+
+``make check-targets`` read run D after the tree (placement parasitics):
+
+================================ ============ ============
+Figure                           Run C        Run D
+================================ ============ ============
+Setup WNS after repair           +0.36 ps     -1.3 ps
+Hold WNS after repair            +5.0 ps      +5.0 ps
+Hold buffers                     21,452       12,790
+Cells                            171,355      162,708
+Port skew, clk_core, slow        84.3 ps      79.4 ps
+Port skew, clk_core, fast        51.0 ps      52.3 ps
+SRAM clock advance, worst        -18.6 ps     -41.0 ps
+SRAMs ahead of every driver      5 of 17      12 of 17
+Utilization                      56.4%        56.0%
+SLVT share                       7.1%         7.5%
+================================ ============ ============
+
+The tree stage took 46 minutes with three threads and 3.6 GB. The delay cells
+cut the hold buffers by 40% and the cells by 5%. The moves did not reach their targets. The script's own reading after its
+port rounds was a spread of 50.1 ps, but ungated registers had also been moved
+from their leaves to the net above, and after repair the latest port
+registers were two of them at 567.8 ps, driven straight from the tree buffer
+``clkbuf_7_23_0_clk_core_regs``. The wire from that buffer to them was not
+examined. The
+worst SRAM is the copy queue's two-port register file, whose second clock pin
+the script left where it was. The script now moves only the clock pins of
+gates and of every SRAM clock buffer, and it has not yet been run in a tree
+stage in that form.
+
+10 Run E: the committed flow from synthesis
+===========================================
+
+Run E is the flow of commit 9055503 from synthesis on, with an empty build
+folder: synthesis to detailed placement took 16.5 minutes with fourteen
+threads, and ``make timing-report`` on ``3_place.odb`` read setup WNS +23.9
+ps, TNS 0, and hold WNS -12.7 ps (ideal clocks). The tree stage ran twice from
+that placement, with ``flow/balance.tcl`` (run E) and with it left out (run
+E0), each with three threads. Run E0 gave the same figures with seven.
+
+Two first attempts with jemalloc preloaded both stopped with a segmentation
+fault, run E inside ``report_arrival`` (``sta::ClkNetwork::clear``) and run E0
+inside ``repair_timing``; without jemalloc both ran through. The committed
+flow does not preload it, and no run since has. Run E then stopped once with EST-0104 (inconsistent
+parasitics state) at the start of repair, since the script removed a tree
+buffer without a load after its last estimate; it now estimates again after
+the removal.
+
+``flow/balance.tcl`` printed, on placement parasitics before repair: port
+spread of ``clk_core`` at the slow corner 82.6 ps, then 63.7 ps after three
+port rounds (7, 5 and 5 clock-gate pins moved, 3, 3 and 5 taken back), and
+82.0 ps after the SRAM rounds. The SRAM rounds took the worst SRAM advance at
+the fast corner from -20.2 ps to +13.4 ps in four rounds (17, 7, 4 and 1 SRAM
+clock buffers moved, 3 taken back). Why the SRAM moves brought the port spread
+back was not examined.
+
+``make check-targets`` after the tree (placement parasitics):
+
+================================ ============ ============
+Figure                           Run E0       Run E
+================================ ============ ============
+Setup WNS after repair           +0.3 ps      -2.9 ps
+Hold WNS after repair            +5.0 ps      +5.0 ps
+Hold buffers                     11,962       10,920
+Cells                            161,467      160,429
+Port skew, clk_core, slow        83.0 ps      82.0 ps
+Port skew, clk_core, fast        45.1 ps      46.4 ps
+SRAM clock advance, worst        -20.2 ps     -21.4 ps
+SRAMs ahead of every driver      10 of 17     15 of 17
+Mean SRAM advance                8.9 ps       35.8 ps
+Utilization                      55.9%        55.8%
+SLVT share                       6.8%         6.8%
+================================ ============ ============
+
+The tree stage's own log read setup +0.55 ps (E0) and +0.26 ps (E) after
+repair; the check's figure is from its own timing of the written database.
+The moves bring most SRAMs ahead of their drivers, near the plan's 30 ps on
+the mean, and cut 1,042 hold buffers. The worst SRAM after repair is
+``u_extent_walker.u_way1``, which the script had left at a positive advance
+before repair; the port skew is unchanged. Run E is the one routed.

@@ -174,3 +174,26 @@ block must be routed as two partitions, which changes the plan's flat
 implementation. M6 as the top layer saves 3.9% and also keeps the reserved M7
 tracks free of the block's wires, but the plan routes signals up to M7, so it
 is not adopted on that gain alone.
+
+8 Run C with a swap file
+========================
+
+Run C's globally routed database (``runs/clock_tree_trial.rst``, section 8)
+went to detailed routing with twelve threads, jemalloc, and a 40 GiB swap file
+on the build disk next to the machine's 47.2 GiB. Pin access took about 15
+minutes. The first pass then ran to its end in 1 h 44 min and left 54,749
+violations. Memory and swap together, read once a minute, peaked per batch at
+36.1, 42.9, 46.1 and 52.7 GiB; the router itself reported a peak of 47,189 MB.
+So the first pass at this size needs about 53 GiB, some 6 GiB more than the
+machine has, and it completes with swap.
+
+The second pass reached 10% in 9 min 47 s with 78,136 violations and then
+slowed, and the run of up to 64 passes was stopped, since it could not end
+within the working session. A restart limited to the first pass was lost when
+the machine was restarted, so run C left no routed database.
+
+The route stage now checks for at least 64 GiB of memory and swap before it
+starts (``make route-memory``) and stops after the first pass
+(``DETAILED_ROUTE_END_ITERATION = 1``), so that a routed database, with the
+violations of that pass, is written within a session. Later passes are left
+to the next runs.

@@ -25,6 +25,10 @@ Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps 0           
 Run B, second route detailed route (y)                                                   route_trial.rst
 Run C               clock tree (z)     +0.36 ps  0         +5.0 ps                          clock_tree_trial.rst
 Run C, global route global route       -60.5 ps  -5.43 ns  -24.2 ps 0                       clock_tree_trial.rst
+Run C, routed       detailed route (v)                                                   route_trial.rst
+Run D               clock tree         -1.3 ps             +5.0 ps                          clock_tree_trial.rst
+Run E0 (9055503)    clock tree (w)     +0.3 ps             +5.0 ps                          clock_tree_trial.rst
+Run E (9055503)     clock tree         -2.9 ps             +5.0 ps                          clock_tree_trial.rst
 =================== ================== ========= ========= ======== ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -33,6 +37,13 @@ memory.
 (y) The same database routed again with seven threads and jemalloc; stopped by
 the kernel at 46.7 GiB in the last batch of the first pass, with over 90% of
 the workers routed and 42,604 violations so far.
+
+(v) With a 40 GiB swap file: the first pass ended after 1 h 44 min with
+54,749 violations; the run was stopped in the second pass, and a restart was
+lost to a machine restart, so no routed database was kept.
+
+(w) Run E's placement without ``flow/balance.tcl``; not routed. Runs D, E0 and
+E read their timing with ``make check-targets`` on the tree stage's database.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its
