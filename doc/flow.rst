@@ -295,9 +295,10 @@ GiB, more than the machine's 47.2 GiB, so the route stage first checks that
 memory and swap together hold at least 64 GiB (``make route-memory``, set by
 ``ROUTE_MEMORY_GIB``). With a 40 GiB swap file on the build disk, run C's
 first pass ran to its end in 1 h 44 min (``runs/route_trial.rst``). Each later
-pass takes about as long, so the stage stops after the first one
-(``DETAILED_ROUTE_END_ITERATION = 1``, with antenna repair after routing
-skipped) and writes the routed database with the violations that remain. The
+pass takes about as long, so the stage stops after the second pass, the one
+numbered 1 (``DETAILED_ROUTE_END_ITERATION = 1``, with antenna repair after
+routing skipped), and writes the routed database with the violations that
+remain: 12,505 in run E, after 2 h 37 min. The
 database is also written as ``5_2_route_unchecked.odb`` before the flow's
 check for unrouted nets (``flow/route_post.tcl``).
 

@@ -107,11 +107,11 @@ export HOLD_SLACK_MARGIN      = 5
 # 35 minutes, which would have pushed detailed routing past the day.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The router's first pass takes about two hours with twelve threads and some
-# 53 GiB at this size, and each later pass about as long again, so the stage
-# stops after the first pass and writes the routed database with the
-# violations that remain. Antenna repair after routing would start another
-# pass and is skipped with it.
+# Each pass of the router takes an hour or more with twelve threads and more
+# memory than the machine has at this size, so the stage stops after the pass
+# numbered 1, the second, and writes the routed database with the violations
+# that remain (12,505 in run E). Antenna repair after routing would start
+# another pass and is skipped with it.
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 

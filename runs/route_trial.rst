@@ -197,3 +197,30 @@ starts (``make route-memory``) and stops after the first pass
 (``DETAILED_ROUTE_END_ITERATION = 1``), so that a routed database, with the
 violations of that pass, is written within a session. Later passes are left
 to the next runs.
+
+9 Run E: the first routed database
+==================================
+
+Run E (``runs/clock_tree_trial.rst``, section 10) went through the route stage
+of commit 9055503 with twelve threads and no preloaded allocator, beside the
+40 GiB swap file. Global routing, with the router's pin access, took 11 min 34
+s and 5.5 GB, with no overflow on any layer (26.6% of the resources used).
+The detailed router then ran two passes, not one: with
+``DETAILED_ROUTE_END_ITERATION = 1`` it stops after its pass numbered 1, so
+the stage's own comment, which speaks of the first pass alone, is wrong.
+
+=========== ============= ============ =============================
+Pass        Time          Violations   Memory at the end (router)
+=========== ============= ============ =============================
+0           1 h 05 min    75,794       44.6 GB
+1           1 h 24 min    12,505       40.9 GB
+=========== ============= ============ =============================
+
+The router reported a peak of 47,781 MB, and ``time`` a peak resident size of
+48.9 GB. ``free``, read every 20 to 25 minutes, showed the machine's memory
+full and 6 to 19 GiB of swap in use from the last batch of the first pass on.
+The step took 2 h 37 min in all, against 1 h 44 min for run C's first pass
+alone with jemalloc. Of the 12,505 violations, 3,303 are end-of-line keep-outs
+on M2, 2,011 metal spacing on M3 and 1,169 shorts, most on M2 and M3. The
+filled database (``5_3_fillcell.odb``) went on to the final stage without the
+ECO (``make signoff SKIP_ECO=1``).
