@@ -33,6 +33,13 @@ default). ``clk_reg`` runs at 5.0 ns with its first rising edge at 3.813 ns,
 so its edges drift against ``clk_core``. Both resets are driven directly at
 times chosen at least 20 ps away from either clock's edges.
 
+Transfers on the completion and copy ports are judged only once the core reset
+has acted, from the third core edge in reset on (Interface, section 3.2: the
+domain is in reset from the second rising edge after its pin falls). Before
+that a netlist's registers hold their start state. Gate simulation from random
+starts stopped every run at cycle 2 on such a transfer until the bench waited
+for it.
+
 1.2 Memory model
 ----------------
 

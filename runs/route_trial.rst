@@ -224,3 +224,11 @@ alone with jemalloc. Of the 12,505 violations, 3,303 are end-of-line keep-outs
 on M2, 2,011 metal spacing on M3 and 1,169 shorts, most on M2 and M3. The
 filled database (``5_3_fillcell.odb``) went on to the final stage without the
 ECO (``make signoff SKIP_ECO=1``).
+
+The full sign-off run on run E's GDS took 71 minutes with fourteen cores and
+ended SIGNOFF FAIL, with 19 checks passed and 9 failed; its console output is
+in ``runs/signoff_run_e.txt`` and its figures in ``runs/signoff.csv``. The
+routing check found 9,729 rule violations in 28 rules and no open net, and the
+project's own check found no shape on a reserved M7 track
+(``make check-targets`` on ``6_final.odb``). The picture of the routing layers
+is ``runs/run_e_routing.png``.

@@ -8,28 +8,29 @@ analysis before extraction, with ideal clocks up to placement and propagated
 clocks after the tree. The first two runs had eight banks and the RTL of their
 day, and the later ones six banks and the commit given. Areas are cells and
 macros; that of the six-bank placement is taken from its utilization of 52.2%
-of a 78,856 um2 core, and that of the size pass from synthesis. No run has
-finished detailed routing, so the DRC column is empty.
+of a 78,856 um2 core, and that of the size pass from synthesis. Run E is the
+first run routed in detail, and its row gives sign-off's figures.
 
-=================== ================== ========= ========= ======== ======== === ========== ====================
-Run                 Stage reached      WNS       TNS       Hold WNS Overflow DRC Area (um2) Record
-=================== ================== ========= ========= ======== ======== === ========== ====================
-First synthesis (8) synthesis                                                    51,270     first_synthesis.rst
-First placement (8) detailed placement -246.8 ps -2,429 ns -9.2 ps               56,780     first_placement.rst
-Six banks, placed   detailed placement -8.6 ps   -16.5 ps  -10.2 ps              41,160     placement_6banks.rst
-First tree          clock tree         -127.0 ps           -143.7 ps                        clock_tree_trial.rst
-Run A (1f6d611)     global route       +0.14 ps  0         -57.9 ps 0                       route_trial.rst
-Size pass (4504e32) synthesis                                                    34,880     size_pass.rst
-Run B placed        detailed placement +29.6 ps  0         -12.7 ps                         size_pass.rst
-Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps 0                       route_trial.rst
-Run B, second route detailed route (y)                                                   route_trial.rst
-Run C               clock tree (z)     +0.36 ps  0         +5.0 ps                          clock_tree_trial.rst
-Run C, global route global route       -60.5 ps  -5.43 ns  -24.2 ps 0                       clock_tree_trial.rst
-Run C, routed       detailed route (v)                                                   route_trial.rst
-Run D               clock tree         -1.3 ps             +5.0 ps                          clock_tree_trial.rst
-Run E0 (9055503)    clock tree (w)     +0.3 ps             +5.0 ps                          clock_tree_trial.rst
-Run E (9055503)     clock tree         -2.9 ps             +5.0 ps                          clock_tree_trial.rst
-=================== ================== ========= ========= ======== ======== === ========== ====================
+=================== ================== ========= ========= ========= ======== === ========== ====================
+Run                 Stage reached      WNS       TNS       Hold WNS  Overflow DRC Area (um2) Record
+=================== ================== ========= ========= ========= ======== === ========== ====================
+First synthesis (8) synthesis                                                     51,270     first_synthesis.rst
+First placement (8) detailed placement -246.8 ps -2,429 ns -9.2 ps                56,780     first_placement.rst
+Six banks, placed   detailed placement -8.6 ps   -16.5 ps  -10.2 ps               41,160     placement_6banks.rst
+First tree          clock tree         -127.0 ps           -143.7 ps                         clock_tree_trial.rst
+Run A (1f6d611)     global route       +0.14 ps  0         -57.9 ps  0                       route_trial.rst
+Size pass (4504e32) synthesis                                                     34,880     size_pass.rst
+Run B placed        detailed placement +29.6 ps  0         -12.7 ps                          size_pass.rst
+Run B (4504e32)     detailed route (x) +0.73 ps  0         -58.2 ps  0                       route_trial.rst
+Run B, second route detailed route (y)                                                       route_trial.rst
+Run C               clock tree (z)     +0.36 ps  0         +5.0 ps                           clock_tree_trial.rst
+Run C, global route global route       -60.5 ps  -5.43 ns  -24.2 ps  0                       clock_tree_trial.rst
+Run C, routed       detailed route (v)                                                       route_trial.rst
+Run D               clock tree         -1.3 ps             +5.0 ps                           clock_tree_trial.rst
+Run E0 (9055503)    clock tree (w)     +0.3 ps             +5.0 ps                           clock_tree_trial.rst
+Run E (9055503)     clock tree         -2.9 ps             +5.0 ps                           clock_tree_trial.rst
+Run E, routed       GDS, sign-off (u)  -141.9 ps -8.76 ns  -29.0 ps  0        (u) 40,558     route_trial.rst
+=================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
 memory.
@@ -44,6 +45,12 @@ lost to a machine restart, so no routed database was kept.
 
 (w) Run E's placement without ``flow/balance.tcl``; not routed. Runs D, E0 and
 E read their timing with ``make check-targets`` on the tree stage's database.
+
+(u) Sign-off's own timing with extracted parasitics: setup at the slow
+corner, hold at the fast one. The router left 12,505 violations after two
+passes, which sign-off reads as 493 shorts and 245 DRC markers beyond a stock
+block's. The area is that of ``make check-targets`` after the tree, cells and
+macros. The sign-off run's verdict and figures are in ``runs/signoff.csv``.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

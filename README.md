@@ -9,48 +9,57 @@ copy DMA as copy descriptors. It is one flat ASAP7 block with 17 SRAM macros at
 this bank count, one AXI4 master, a request port, a completion port, a copy
 port and a register port on its own clock.
 
-![Layout after the clock tree](runs/clock_tree_6banks.png)
+![Routing layers of run E](runs/run_e_routing.png)
 
-Run B after the clock tree: macros red, flops orange, other logic blue,
-buffers green.
+Run E's final GDS, routing layers only (`make gds-picture`): M2 blue, M3 red,
+M4 green, M5 orange, M6 cyan, M7 violet.
 
 ## Targets and results
 
 Each row names the run and commit that gave its figure. The RTL is frozen at
-commit 460d63f, whose logic equals that of commit 4504e32, on which runs B
-and C are built. Run C is run B's placement taken through the tree stage of
-commit 2dea7aa (SRAM clock buffers at their pins, a second hold pass) and
-global routing; it is what the committed flow gives from that placement.
+commit 460d63f, whose logic equals that of commit 4504e32. Run E is the flow
+of commit 9055503 from synthesis to GDS on an empty build folder, without the
+timing ECO (`make signoff SKIP_ECO=1 SIGNOFF_FLAGS=--record`); its sign-off
+run is the first full one, in both modes. Commit 0a31a27 changed the bench
+after that run (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | 133,097 logic cells (145,116 cells); size check passes | sign-off size check on the synthesis of commit 4504e32 |
+| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | size check passes | run E, sign-off size check |
 | SRAM macros | 21 at 8 banks | 17 at 6 banks | same |
 | Outline at RTL freeze | 52% utilization, about 1.5:1 | core 330.318 x 220.320 um (1.50:1, 52.0%), die 334.638 x 224.640 um | floorplan of commit 4504e32, `runs/size_pass.rst` |
-| Clock, slow corner, placed | 850 MHz (1.176 ns); placed WNS no worse than -60 ps | WNS +29.6 ps, TNS 0 after detailed placement, ideal clocks, scan flops, 35 ps uncertainty, 5% derates | run B, `make timing-report` on `3_place.odb` |
-| Clock, slow corner, after the tree | 850 MHz | setup WNS +0.73 ps after the clock tree and setup repair, placement parasitics | run B, clock tree stage, `runs/clock_tree_trial.rst` |
-| Hold, fast corner | 8 ps uncertainty, met | WNS -58.2 ps, TNS -43.9 ns after hold repair (open) | same |
-| Skew at port registers | 30 ps | 77.1 ps (slow), 47.3 ps (fast) on clk_core, 2.1 ps on clk_reg (open) | `make check-targets` on run B after the clock tree |
-| SRAM clock ahead of its driving flops | about 30 ps early | -36.0 ps at the worst SRAM; 2 of 17 ahead (open) | same |
-| SLVT share | at most 25% (15% in the base revision) | 7.4% of cells after the clock tree | same |
-| Channel density | at most 65% | 42.6% to 51.2% after the clock tree | same |
-| Reserved M7 tracks | every third track over the block | 1,743 of 5,229 tracks blocked, no shape on them before routing | floorplan check of run B |
-| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | testbench workload run, commit 565b22d |
-| Back-to-back updates of one line | at most 1.0 cycle (`bench_line_update_cycles`) | 1.00 | same |
+| Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, TNS 0, ideal clocks | run E, `make timing-report` on `3_place.odb` |
+| Clock, slow corner, after the tree | 850 MHz | setup WNS -2.9 ps, hold WNS +5.0 ps, placement parasitics | run E, `make check-targets` on `4_cts.odb` |
+| Sign-off setup, func, slow | met | WNS -141.9 ps, 471 of 73,769 endpoints, TNS -8.76 ns (open) | run E, sign-off slack |
+| Sign-off hold | met at every corner, both modes | WNS -16.2 ps (slow), -24.9 ps (typical), -29.0 ps (fast); 8, 67 and 308 endpoints (open) | same |
+| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off: 62.5 ps on clk_core, slow corner, 8 of 843 over (open); after the tree 82.0 ps slow, 46.4 ps fast (project's check) | run E, sign-off clocks and `make check-targets` on `4_cts.odb` |
+| SRAM clock ahead of its driving flops | about 30 ps early | worst -21.4 ps; 15 of 17 ahead, mean 35.8 ps (open) | run E, `make check-targets` on `4_cts.odb` |
+| Clock slew | 60 ps (typical) | 178.0 ps at 113 of 35,723 clock pins (open) | run E, sign-off clocks |
+| Signal slew | 0.32 ns | 167 pins over at the slow corner, worst 0.570 ns (open) | run E, sign-off electrical |
+| SLVT share | at most 25% (15% in the base revision) | 6.8% of cells after the tree | run E, `make check-targets` |
+| Channel density | at most 65% | 42.5% to 53.4% after the tree | same |
+| Hold buffers | as few as hold needs | 10,920 after the tree | same |
+| Global routing | no overflow | no overflow, 26.6% of the resources | run E, `runs/route_trial.rst` |
+| Detailed routing | clean | 12,505 violations after two passes (open) | run E, same |
+| DRC | no class beyond a stock block's | 8 rules beyond a stock block's, 245 markers on 157 of 782 windows (open) | run E, sign-off drc |
+| LVS (connectivity) | clean | 493 shorts (open) | run E, sign-off lvs |
+| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | run E, sign-off bench |
+| Back-to-back updates of one line | at most 1.0 cycle | 1.00 | same |
 | All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
-| Testbench | every run passes, under 40 s together | 11 of 11 pass, 35.1 s of simulation | sign-off function groups, commit 565b22d |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30) and 80% (16 of 20) | same |
-| Port budgets, derates, exceptions | the locked limits, both modes | early sign-off passes on the placed database | `signoff run --early`, run B |
-| Static IR drop | at most 3% per rail | not run | |
-| Global routing | no overflow | no overflow, 26% of M2 to M7 used, 1,697,873 um | run B, `runs/route_trial.rst` |
-| Detailed routing, DRC, LVS, sign-off timing | clean, every mode and corner | not reached: the router ran out of the machine's 47.2 GiB in the last batch of its first pass (46.7 GiB resident when stopped, over 90% routed) | run B, `runs/route_trial.rst` |
-| Hold after a second repair pass | met | +5.0 ps with 21,452 hold buffers after the tree (placement parasitics) | run C, `runs/clock_tree_trial.rst` |
-| Timing after global routing | setup and hold met | setup WNS -60.5 ps, TNS -5.43 ns; hold WNS -24.2 ps, TNS -2.27 ns (global routing parasitics, no overflow) | run C, same |
+| Testbench | every run passes, under 40 s together | 11 of 11 pass | same |
+| Gate simulation | every run, synthesised and final netlists, random starts | 0 of 22 in run E; 22 of 22 with the bench of commit 0a31a27 on the same netlists | run E, sign-off gatesim; separate gatesim run |
+| Coverage | 90% of lines and branches | passes (3 of 3) | run E, sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | passes (2 of 2) | same |
+| Static IR drop | at most 3% per rail | 2.15% on VDD, 2.87% on VSS, worst at `u_intake.u_queue.u_macro` | run E, sign-off ir |
+| Power | report | 121.9 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E, sign-off power |
+| Routing rules | no violation | 9,729 in 28 rules, 0 of 159,564 nets open (open) | run E, sign-off routing |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, 9 fail (gatesim, rtl, structure, routing, drc, lvs, slack, clocks, electrical), 6 not applicable | run E, `runs/signoff.csv` |
 
 ## Status
 
-The design is **not signed off**. What is closed and what is open:
+The design is **not signed off**. Run E's full sign-off run, in both modes,
+ended SIGNOFF FAIL: 19 checks pass and 9 fail. The failures
+of that run now stand in `signoff/pending`, except gate simulation (below). What is closed and what is open:
 
 Closed, in this repository:
 
@@ -59,52 +68,67 @@ Closed, in this repository:
   outcome where requests meet, the integration notes, and the review table.
 - The two Murphi models of the refcount bank (`make model`), with both
   deadlock cases of the review; they pass in about a minute.
-- The RTL of every unit at full size, frozen at commit 460d63f after a size
-  pass that brought sign-off's size check to a pass, and the testbench written
-  from the specification with its reference model; all eleven runs pass, and
-  they catch 26 of 30 mutants and 16 of 20 in control logic.
-- Constraints for the functional and scan shift modes, and the flow through
-  global routing on the planned floorplan, with scan flops and 16 stitched
-  chains, followed by the detailed routing, hold ECO and GDS steps that have
-  not yet completed at this size; CI runs the bench, mutants and coverage, the flow through global
-  placement with its checks, and the early sign-off.
-- The project's own checks: scan shift through every chain and the four-state
-  reset check of a netlist (`make scan-shift`, `make x-check`), and the
-  targets that sign-off does not measure (`make check-targets`), each with bad
-  inputs in `tests/cases`.
+- The RTL of every unit at full size, frozen at commit 460d63f, and the
+  testbench written from the specification with its reference model; all
+  eleven runs pass, and the mutant and coverage checks pass.
+- Constraints for the functional and scan shift modes, and the flow from
+  synthesis to GDS at full size: scan flops and 16 stitched chains, the clock
+  tree with the SRAM clock buffers moved up the tree (`flow/balance.tcl`),
+  global routing with no overflow, two passes of detailed routing, fill and
+  GDS (run E). The route stage needs 64 GiB of memory and swap together
+  (`make route-memory`); run E ran beside a 40 GiB swap file, and the step
+  took 2 h 37 min with twelve threads.
+- Sign-off's checks that pass on run E: lock, size, design, placement, grid,
+  equiv, bench, coverage, mutants, crossings, parasitics, corners, macros,
+  constrained, exceptions, sdc, power, ir and goals.
+- The project's own checks: scan shift through every chain and the
+  four-state reset check of a netlist (`make scan-shift`, `make x-check`), and
+  the targets that sign-off does not measure (`make check-targets`), each with
+  bad inputs in `tests/cases`. SIGNOFF_OWN_CHECKS
+- CI runs the bench, mutants and coverage, the flow through global placement
+  with its checks, and the early sign-off.
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Hold at the fast corner: the tree is balanced at the slow corner, and
-  gated subtrees that meet there lie up to 72 ps apart at the fast corner. In
-  run B the tree stage's repair stops at -58 ps. A second hold pass closes
-  hold after the tree (run C) and on run B's globally routed database, but
-  with 5,000 to 7,400 more buffers, and run C still misses hold by 24.2 ps
-  and setup by 60.5 ps with global routing parasitics. The skew at the port registers (84 ps in
-  run C) and the SRAM clock advance (-18.6 ps in run C) miss their targets for
-  the same reason (`runs/clock_tree_trial.rst`).
-- Detailed routing, GDS, the power grid's drop and the full `signoff run` in
-  both modes have not completed. Run B routes globally with no overflow. Its
-  detailed routing reached over 90% of the first pass in 2 h 42 min and was
-  then stopped by the kernel at 46.7 GiB of the machine's 47.2 GiB. The
-  resident size shows that the router holds a whole batch of workers at once,
-  and the last batches are the largest. A top layer of M6 and another
-  allocator setting lowered the peak by 4% at most, so the next routed run
-  needs a smaller netlist, with far fewer hold buffers, or two partitions
-  (`runs/route_trial.rst`). `make signoff` is written but has not been run to its end.
-- The hold ECO stage on the routed database (`flow/eco.tcl`, `make eco`) is
-  written and its repair part was run on run B's globally routed database,
-  but it has not yet run on a routed one.
-- The margins for the 880 MHz revision are kept for the SLVT share (7.1%)
-  and the channel density (at most 52.9%) in run C after the tree, but the
-  setup margin of about 40 ps is not designed in (+0.36 ps after the tree,
-  -60.5 ps at global routing).
+- Timing at sign-off: setup misses by 141.9 ps at the slow corner (471
+  endpoints), hold by 16 to 29 ps (8 to 308 endpoints by corner), 167 pins
+  break the slew limit and 113 clock pins the clock slew limit. The timing
+  ECO (`flow/eco.tcl`) that is to mend these on the routed database has not
+  yet run on one; run E went to the GDS without it.
+- Routing: 12,505 violations remain after the router's two passes. Sign-off
+  reads 9,729 rule violations in 28 rules (routing, no net open), 493 shorts
+  (lvs) and 245 markers in 8 rules beyond a stock block's (drc, on 157 of 782
+  windows). More passes take over an hour
+  each here.
+- Structure: 38 constant outputs (the low AXI4 address bits, the top bits of
+  the burst lengths and the write strobes, which the specification fixes) and
+  2 unread inputs (bit 0 of RRESP and BRESP, which the specification ignores)
+  are not yet listed under `[[allow]]` with their reasons.
+- RTL against the final netlist (sign-off rtl): 1 output (`axi_arlen[0]`),
+  18,448 register next states, 1 reset and 647 macro inputs differ; 325 RTL
+  registers and 311 netlist registers have no partner. The synthesised and
+  final netlists are equal (equiv passes). The cause is not examined yet.
+- Gate simulation failed in run E's sign-off run: every run from a random
+  start stopped at cycle 2, because the bench judged the completion port
+  before the core reset had acted. Commit 0a31a27 makes the bench wait for
+  the third core edge in reset, as the specification's reset section gives,
+  and a separate gatesim run then passed 22 of 22 on run E's netlists; the
+  full sign-off run has not been repeated with that bench.
+- Clock targets: skew at the port registers (62.5 ps against sign-off's
+  58.8 ps; 82.0 ps against the project's 30 ps after the tree) and the SRAM
+  clock advance (worst -21.4 ps, 15 of 17 SRAMs ahead).
+- The margins for the 880 MHz revision are kept for the SLVT share (6.8%) and
+  the channel density (at most 53.4%), but the setup margin of about 40 ps is
+  not designed in.
+- The route stage needs more memory than the machine has: run E's router
+  peaked at 47.8 GB beside up to 19 GiB of swap in use.
 - Four mutants of 30 and four of the 20 control mutants survive. Most look
   equivalent or unobservable at the ports (`doc/verification.rst`), but none
   is proved so.
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
+
 
 ## Layout of the repository
 
