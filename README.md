@@ -50,6 +50,9 @@ after that run (see Status).
 | Gate simulation | every run, synthesised and final netlists, random starts | 0 of 22 in run E; 22 of 22 with the bench of commit 0a31a27 on the same netlists | run E, sign-off gatesim; separate gatesim run |
 | Coverage | 90% of lines and branches | passes (3 of 3) | run E, sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | passes (2 of 2) | same |
+| Reserved M7 tracks | every third track over the block, no shape on them | 1,742 tracks blocked; no wire, via, strap or pin on them | run E, `make check-targets` on `6_final.odb` |
+| Port skew and SRAM advance, routed | 30 ps; about 30 ps early | 60.5 ps (slow) and 34.0 ps (fast) on clk_core; SRAM worst -17.8 ps, 13 of 17 ahead (open) | same, extracted |
+| Setup margin, project's own reading | goal 40 ps | +105.8 ps at the slow corner, against sign-off's -141.9 ps; the difference is not examined | same |
 | Static IR drop | at most 3% per rail | 2.15% on VDD, 2.87% on VSS, worst at `u_intake.u_queue.u_macro` | run E, sign-off ir |
 | Power | report | 121.9 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E, sign-off power |
 | Routing rules | no violation | 9,729 in 28 rules, 0 of 159,564 nets open (open) | run E, sign-off routing |
@@ -84,7 +87,9 @@ Closed, in this repository:
 - The project's own checks: scan shift through every chain and the
   four-state reset check of a netlist (`make scan-shift`, `make x-check`), and
   the targets that sign-off does not measure (`make check-targets`), each with
-  bad inputs in `tests/cases`. SIGNOFF_OWN_CHECKS
+  bad inputs in `tests/cases`. On run E's final database `make check-targets`
+  ran (three targets missed, above); the bad-input cases, scan shift and
+  the four-state check were not run on run E's netlists in this pass.
 - CI runs the bench, mutants and coverage, the flow through global placement
   with its checks, and the early sign-off.
 
