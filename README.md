@@ -88,8 +88,10 @@ Closed, in this repository:
   four-state reset check of a netlist (`make scan-shift`, `make x-check`), and
   the targets that sign-off does not measure (`make check-targets`), each with
   bad inputs in `tests/cases`. On run E's final database `make check-targets`
-  ran (three targets missed, above); the bad-input cases, scan shift and
-  the four-state check were not run on run E's netlists in this pass.
+  ran (three targets missed, above), and its seven bad inputs each failed as
+  expected; scan shift through all 16 chains (35,721 scan flops) and the
+  four-state reset check passed on run E's final netlist. The netlist checks'
+  own bad inputs had not finished when these figures were taken.
 - CI runs the bench, mutants and coverage, the flow through global placement
   with its checks, and the early sign-off.
 
