@@ -54,6 +54,37 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout database"
 
 # ------------------------------------------------------------------------------
+# Fixed and ignored port bits
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every burst starts on a 16-byte beat (Clone engine: ports and registers, section 2.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+          "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]"]
+reason = "no burst is longer than four beats (Clone engine: ports and registers, section 2.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_wstrb"]
+reason = "every write beat has all 16 strobes set (Clone engine: ports and registers, section 2.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["clone_cpl_data[18]", "clone_cpl_data[19]"]
+reason = "the completion status takes the values 0 to 3 only (Clone engine: ports and registers, section 4.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "OKAY and EXOKAY are both success and SLVERR and DECERR both errors, so only bit 1 of a response is read (Clone engine: ports and registers, section 2.4)"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
