@@ -355,8 +355,15 @@ foreach clock [all_clocks] {
 if {[llength $tree_missing] == 0} {
   set_propagated_clock [all_clocks]
   if {$routed >= 0.9 * $signals} {
+    # Coupling counts in full only once the SPEF is read back
+    source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file rootname $::env(CHECK_SUMMARY)].spef
+    write_spef $spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
     set parasitics "extracted"
   } else {
     estimate_parasitics -placement
