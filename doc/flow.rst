@@ -305,21 +305,37 @@ check for unrouted nets (``flow/route_post.tcl``).
 7.2 Timing ECO
 --------------
 
-``flow/eco.tcl`` works on the filled, routed database. It extracts the
-parasitics with the platform's rules and reads them into both corners, and
-removes the fillers. It repairs setup at the slow corner without gate cloning,
-then hold at the fast corner with a margin of 5 ps, keeping setup at its
-slack, with the delay cells allowed. An input that still misses hold and has
-at least 40 ps of setup slack then gets a buffer (``ECO_HOLD_BUFFER``) in
-front of it, once a round for up to eight rounds. Cells that kept their place
-and master are locked during legalization, so only new and resized cells
-move. The wires of every net on a new, resized or moved cell are removed, and
-the incremental global router and the detailed router route those nets again.
-Fillers are put back, and the parasitics are extracted once more for the
-report. The result is ``5_route.odb``, from which ``final`` writes the GDS.
-The detailed router takes as many passes as the route stage. The stage has
-not yet run on a routed database. ``make final SKIP_ECO=1`` takes the filled,
-routed database to the GDS as it is, without the ECO.
+The ECO stage works on the filled, routed database in three sessions. The
+first (``flow/extract.tcl``) extracts the parasitics with the platform's
+rules and the kit's via resistances from the platform's RC file
+(``flow/cut_resistance.tcl``) and writes a SPEF. Extraction rewrites the wires
+and drops the router's patches, so that session never writes the database.
+The second (``flow/eco.tcl``) reads the SPEF into both corners, and its
+timing then equals sign-off's. Read in the session without a SPEF, the same
+extraction leaves coupling out, and run E's final database read +105.8 ps of
+setup slack where sign-off reads -141.9 ps.
+
+The second session removes the fillers and repairs, in this order, the slew
+and capacitance of signal nets (``repair_design``), clock pins whose slew at
+the slow corner exceeds ``ECO_CLOCK_SLEW_LIMIT``, setup at the slow corner
+with a margin of ``ECO_SETUP_MARGIN`` and every violating endpoint, and hold
+at the fast corner with a margin of 5 ps and the delay cells allowed. A clock
+pin over the slew limit is grouped with the others of its net within
+``ECO_CLOCK_GROUP_UM`` and each group gets a tree buffer at its center. An
+input that still misses hold and has at least 40 ps of setup slack gets a
+buffer (``ECO_HOLD_BUFFER``) in front of it, once a round for up to eight
+rounds. Cells that kept their place and master are locked during
+legalization, so only new and resized cells move. The wires of every net on a
+new, resized or moved cell are removed, the incremental global router routes
+those nets, and the database is written with its guides.
+
+The third session (``flow/eco_route.tcl``) runs the detailed router, which
+routes the whole block again from the guides, for ``ECO_ROUTE_END_ITERATION``
+passes, and puts the fillers back. The router runs alone because beside the
+second session's timing graph and parasitics it needs about 10 GB more than
+the machine has. The result is ``5_route.odb``, from which ``final`` writes
+the GDS. ``make final SKIP_ECO=1`` takes the filled, routed database to the
+GDS as it is, without the ECO.
 
 7.3 Timing across the hierarchy
 -------------------------------

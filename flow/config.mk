@@ -119,6 +119,23 @@ export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 # nets, so that a run that ends there still leaves a database to read.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
-# Hold ECO on the routed database: the buffer put in front of an input that
-# repair_timing leaves behind.
-export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# ------------------------------------------------------------------------------
+# Timing ECO
+# ------------------------------------------------------------------------------
+
+# Clock pins over this slew at the slow corner, in ps, get a tree buffer
+# beside them. Sign-off judges 60 ps at the typical corner, and wire-bound
+# leaves read about the same there as at the slow one.
+export ECO_CLOCK_SLEW_LIMIT = 50
+export ECO_CLOCK_GROUP_UM   = 15
+
+# Setup margin over the extracted timing. The ECO's new wires are estimated
+# from global routing until they are extracted again.
+export ECO_SETUP_MARGIN     = 10
+
+# The buffer put in front of an input that repair_timing leaves short of hold
+export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
+
+# The router routes the whole block again from the guides, and its passes are
+# numbered from 0. Two passes take about as long as the route stage's two.
+export ECO_ROUTE_END_ITERATION = 1

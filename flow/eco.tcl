@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl    Setup and hold repair on the routed database
+# eco.tcl    Slew, setup and hold repair on the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,20 +12,15 @@ set block [ord::get_db_block]
 # Timing of the routed design
 # ------------------------------------------------------------------------------
 
-# One extraction, read into each corner
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# Extracted in a session of its own (extract.tcl), which keeps the router's
+# patches in this one
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
-
-extract_routed 5_4_eco_before
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_tns -min
 
 # ------------------------------------------------------------------------------
@@ -40,13 +35,68 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+# Slew and capacitance of the signal nets, with the routed loads
+repair_design -verbose
+
+# Clock pins over the clock slew limit
+#
+# Some leaf nets of the gated trees and of the clock gates' own tree run
+# 70 um or more from their buffer, and their far pins see up to 184 ps of slew
+# at the slow corner (sign-off's limit is 60 ps at the typical one). Each
+# group of such pins within a few rows gets a tree buffer of its own beside it.
+set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set slew_limit   $::env(ECO_CLOCK_SLEW_LIMIT)
+set group_span   [expr {$::env(ECO_CLOCK_GROUP_UM) * [$block getDbUnitsPerMicron]}]
+set over {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net_name pins} $over {
+  set groups {}
+  foreach pin $pins {
+    set xy [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] x0 y0 members
+      if {abs([lindex $xy 0] - $x0) + abs([lindex $xy 1] - $y0) <= $group_span} {
+        lset groups $i [list $x0 $y0 [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list {*}$xy [list $pin]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set x 0
+    set y 0
+    foreach pin $members {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set n [llength $members]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $members \
+      -location [list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]] \
+      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
+    incr clock_buffers
+  }
+}
+puts "eco: [dict size $over] clock nets over $slew_limit ps, $clock_buffers clock buffers added"
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
 
 # HB2xp67 has about twice the fast-corner delay of a BUFx2 in the same area,
 # so the delay cells need fewer hold buffers. The platform bars them with
 # every other xp cell.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # repair_timing leaves some inputs with setup slack to spare, mostly on SRAMs
 # (RSZ-0064). A buffer is put in front of each such pin, one a round, while
@@ -69,6 +119,19 @@ for {set round 0} {$round < 8} {incr round} {
   puts "eco: round $round, $inserted hold buffers at input pins"
   if {$inserted == 0} break
 }
+
+puts "eco: after repair, new wires estimated"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+set still 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $slew_limit} {
+    incr still
+  }
+}
+puts "eco: $still clock pins over $slew_limit ps after repair"
 
 # Cells that kept their place and master are locked, so that only new and
 # resized cells move in legalisation and the rest keep their wires.
@@ -114,23 +177,9 @@ dict for {name net} $nets {
 puts "eco: [llength [lsort -unique $changed]] new, resized or moved cells, [dict size $nets] nets routed again"
 
 global_route -end_incremental
-# As many passes as the route stage takes
-set passes [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $passes -verbose 1
 
-# ------------------------------------------------------------------------------
-# Fill and result
-# ------------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_routed 5_4_eco_after
-puts "eco: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# The router runs in a session of its own (eco_route.tcl). Beside this one's
+# timing graph and parasitics it would need some 10 GB more than the machine
+# has, and run E's ECO pass went into swap at a third of the route stage's pace.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_repaired.sdc

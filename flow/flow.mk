@@ -33,7 +33,8 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # stamp is named by the hash of its scripts, of its section of config.mk and
 # of the stamp before it.
 flow_hash      = $(firstword $(shell { cat $(1); $(2); } | sha256sum))
-config_section = awk '/^\# [A-Z]/ { on = /^\# ($(1))$$/ } on' flow/config.mk
+# A section runs from its ruled title to the next one.
+config_section = awk 'ruled && /^\# [A-Z]/ { on = /^\# ($(1))$$/ } { ruled = /^\# -+$$/ } on' flow/config.mk
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -49,7 +50,8 @@ PLACE_HASH     := $(GPLACE_HASH)
 CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
 ROUTE_HASH     := $(call flow_hash,flow/route_post.tcl,$(call config_section,Routing); echo $(CTS_HASH))
-ECO_HASH       := $(call flow_hash,flow/eco.tcl,echo $(ROUTE_HASH) $(SKIP_ECO))
+ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,\
+                    $(call config_section,Timing ECO); echo $(ROUTE_HASH) $(SKIP_ECO))
 
 # $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
 define flow_stage
@@ -90,8 +92,12 @@ $(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 else
-$(eval $(call flow_stage,eco,$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH),\
-  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run))
+$(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/eco.*
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	touch $@
 endif
 $(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
   do-finish do-gds))

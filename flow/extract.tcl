@@ -1,0 +1,14 @@
+# ==============================================================================
+# extract.tcl    Parasitics of the routed database for the ECO
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
+
+# The extraction rewrites the wires and drops the router's patches, so this
+# session writes only the SPEF and never the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
