@@ -1,0 +1,145 @@
+===============================
+Run record: first timing ECO
+===============================
+
+1 Why the flow's timing disagreed with sign-off's
+=================================================
+
+Sign-off read run E's final database at -141.9 ps of setup slack (func, slow
+corner) and -29.0 ps of hold slack (fast corner). The project's own target
+check read +105.8 ps of setup slack on the same database. Both sessions ran
+the same extraction (OpenRCX with the platform's rules). The difference lay
+in how the result reached the timer, as a side-by-side report of one path
+showed. The project's check used the parasitics in the session that extracted
+them, and sign-off writes a SPEF and reads it back.
+
+.. code-block:: text
+
+   project's check, in-session extraction
+        Cap     Slew     Delay      Time   Description
+     5.8085  15.1496   26.5306  234.7281 ^ clkbuf_2_0_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+     4.6468  14.0024   26.5285  316.8823 ^ clkbuf_7_28__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+                               343.2366 ^ g_bank[2].u_refcount_bank.pre_pending[0]$_DFF_P_/CLK
+
+   sign-off, SPEF read back
+    25.8068   0.0385    0.0414    0.3641 ^ clkbuf_2_0_0_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+     7.9278   0.0227    0.0915    0.5564 ^ clkbuf_7_28__f_clk_core_regs/Y (BUFx12_ASAP7_75t_L)
+                                  0.5900 ^ g_bank[2].u_refcount_bank.pre_pending[0]$_DFF_P_/CLK
+
+In the session the loads held little more than the pin capacitance, so the
+coupling capacitance of the extraction was not counted. Sign-off also gives
+the cut layers the kit's via resistances, which the technology LEF lacks.
+With both (``flow/cut_resistance.tcl``, a SPEF read into each corner), the
+ECO's first report equals sign-off's to the picosecond, and the target check
+reads -141.9 ps on run E's final database.
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max -141.93
+   worst slack min -29.03
+   tns max -8759.61
+   tns min -2569.58
+
+The register tree reaches the flops about 200 ps after the clock gates of the
+in-flight table's entries, which hang on the macro tree. Setup at those gates'
+enables (a clock gating check) was the worst path, from
+``pre_pending[0]`` of bank 2 through the table's match logic. Every step of
+the flow before sign-off had read these paths with far less clock latency, so
+the tree stage's repair never saw them.
+
+2 The ECO
+=========
+
+``flow/eco.tcl`` repaired run E's filled, routed database with the extracted
+parasitics, in the order of the stage's description (the flow document,
+section 7.2).
+
+================================= ==========================================
+Step                              Result
+================================= ==========================================
+Signal slew and capacitance       30 nets, 28 buffers, 1 cell resized
+Clock pins over 50 ps (slow)      40 nets, 58 tree buffers
+Setup, 10 ps margin               652 endpoints, 281 cells resized (29 up,
+                                  252 to a faster Vt), 7 pin swaps
+Hold, 5 ps margin                 1,170 endpoints, 1,162 hold buffers
+Cells new, resized or moved       1,506 of about 160,000
+Nets routed again                 3,218
+================================= ==========================================
+
+With the new wires estimated, before routing, the session read:
+
+.. code-block:: text
+
+   eco: after repair, new wires estimated
+   worst slack max 10.04
+   worst slack min 5.00
+   tns max 0.00
+   tns min 0.00
+   eco: 0 clock pins over 50 ps after repair
+
+The extraction session took 2 minutes and the repair session 8.5 minutes, the latter with fourteen threads.
+
+3 Routing after the ECO
+=======================
+
+The first attempt routed in the same session as the repair. Its router held
+46 GB at a tenth of the first pass, beside the timing graph and two corners of
+parasitics, and the machine went into swap; it was stopped. The router moved
+to a session of its own (``flow/eco_route.tcl``). There, with the old signal
+wires still in the database, the router held 49 GB at a tenth of the first
+pass (19 GB in the route stage, whose database had no detailed wires), and
+that attempt was stopped too. The session now removes the signal wires and
+routes every net from its guides, as the route stage does.
+
+With twelve threads, beside the 40 GiB swap file, the router's two passes
+went as below, against run E's route stage.
+
+=========== ============================ ============================
+Pass        Run E (route stage)          Run E1 (ECO)
+=========== ============================ ============================
+0           1 h 05 min, 75,794           1 h 22 min, 76,933
+1           1 h 24 min, 12,505           1 h 55 min, 12,342
+=========== ============================ ============================
+
+The figure after each pass is the router's count of violations. The router
+peaked at 47,732 MB (48.9 GB resident), and up to 19 GiB of swap was in use during the second
+pass, which ran about 1.4 times as long as run E's.
+
+4 Run E1 after routing
+======================
+
+The final stage took the ECO's routed database to GDS (run E1). Its timing
+was read in a session of the project's own, with the extraction of section 1
+(kit's via resistances, SPEF read into both corners, ``constraints/func.sdc``),
+and with ``make check-targets``. Sign-off has not read run E1.
+
+=============================== ====================== ======================
+Figure                          Run E (sign-off)       Run E1 (own reading)
+=============================== ====================== ======================
+Setup WNS, slow                 -141.9 ps              -27.5 ps
+Setup TNS                       -8.76 ns               -67.7 ps
+Setup endpoints violating       471                    6
+Hold WNS                        -29.0 ps (fast)        -19.4 ps (slow)
+Hold endpoints violating        308 (fast)             70
+Clock pins over 60 ps (slow)    113 (typical)          0, worst 50.0 ps
+Signal pins over 0.32 ns (slow) 167                    60, worst 0.530 ns
+Router violations               12,505                 12,342
+Cells                           160,429                161,677
+SLVT share                      6.8%                   6.9%
+Hold buffers                    10,920                 12,082
+=============================== ====================== ======================
+
+The repair read the ECO's new wires as estimates, and after routing 6 setup
+and 70 hold endpoints miss; their cause has not been read path by path. The worst slew pins sit on the
+nets into bit 126 of the fill and beat data registers. A second round on run
+E1 (the ECO repeated on its routed database) is the next step, and each round
+costs about 3.5 hours of routing at this size.
+
+5 Not run
+=========
+
+Sign-off's own run on run E1, and the remaining four bad inputs of the target
+check with the new extraction, were not run in the time at hand. The flow's
+own IR report at the final stage uses the stock sources and is not the
+sign-off figure.
