@@ -344,6 +344,27 @@ The block is implemented flat, with no hardened partition, so sign-off's
 timing of the final database is already the flat timing of the whole block,
 and no separate flat timing run is needed.
 
+7.4 The 880 MHz revision
+------------------------
+
+The 880 MHz revision is made from the base revision's final database by timing
+ECO rounds only, so its logic, clock tree, pins, outline, macros and power grid
+stay those of the 850 MHz sign-off. Its sign-off configuration
+(``signoff/clone_engine_880.toml``) reads ``constraints/func_880.sdc`` and
+``constraints/shift_880.sdc``, which differ from the base constraints only in
+the clk_core period of 1,136 ps and the crossing bound that follows it, and
+holds them to limits of its own with 34 ps of setup uncertainty, 1 ps under the
+constraints' 35 ps. Its ``[frozen]`` table compares the final database with
+the base revision's, and keeps the logic, clock tree, pins, pin order and
+outline and every shape on M8, V8 and M9, which carry only the grid.
+``scripts/check_frozen.tcl`` (``make check-frozen``) covers what no
+``[frozen]`` item names, and fails on any macro whose location, orientation or
+placement status differs and on any VDD or VSS shape, on any layer, that is
+missing or added. ``make frozen-cases`` runs it on a database with one SRAM
+moved by a site and on one with an M5 strap removed, and each must fail. Run
+E1 against run E, before and after the first timing ECO, compared 17 macros
+and 188,501 supply shapes and found no difference.
+
 8 Checks
 ========
 
@@ -477,3 +498,48 @@ Case                                   Edit
 ``targets_late_sram_clock.tcl``        Twelve buffers ahead of the walker tag SRAM
                                        clock
 ====================================== ==========================================
+
+10 Hand-off views
+=================
+
+``make views`` writes the views of one revision that chip integration
+receives into ``build/views/<revision>/`` (``VIEWS_REVISION``, ``base`` unless
+set), from the database ``VIEWS_ODB`` and the GDS ``VIEWS_GDS``, which default
+to the flow's ``6_final.odb`` and ``6_final.gds``, so ``make final`` must have
+run first. The functional and shift constraints are named by
+``VIEWS_SDC_FUNC`` and ``VIEWS_SDC_SHIFT``, each a list of files read in
+order, which the 880 MHz revision sets to its own constraints. Like the flow's
+stages, the views are rebuilt when the content of the database, GDS,
+constraints or scripts, or of the Libraries and corners section of
+``config.mk``, changes, and every text view opens with a comment line that
+names its generator and database. Each timing model is written in an OpenROAD
+session of its own with only its corner loaded, from the functional
+constraints without ``set_driving_cell``, because ``write_timing_model`` counts
+the clock port's driving cell into every arc. The SRAM macros have a Liberty
+view at the typical corner only, which every corner reads, and ASAP7 has one
+set of extraction rules, so macro timing is typical in all three models and
+one SPEF, extracted with the kit's via resistances as in section 7.2, serves
+all three corners.
+
+The views are listed below, with the script in ``flow/`` that writes each.
+
+========================== ====================== ==============================================
+File                       Script                 Content
+========================== ====================== ==============================================
+``clone_engine.gds``       ``views.mk``           The flow's GDS, copied
+``clone_engine.lef``       ``views_physical.tcl`` Abstract with the pins of section 4.3 on M4
+                                                  and M5 at the block edge and the M9 supply
+                                                  straps. Every layer is obstructed except M7
+                                                  on the reserved tracks of section 4.4, which
+                                                  stay open with the layer's spacing either side.
+``clone_engine.v``         ``views_physical.tcl`` Netlist without physical-only cells
+``clone_engine.spef``      ``views_physical.tcl`` Parasitics of every routed net, the same at
+                                                  every corner
+``clone_engine_slow.lib``  ``views_model.tcl``    Timing model, slow corner (SS libraries)
+``clone_engine_typ.lib``   ``views_model.tcl``    Timing model, typical corner (TT libraries)
+``clone_engine_fast.lib``  ``views_model.tcl``    Timing model, fast corner (FF libraries)
+``clone_engine_func.sdc``  ``views_sdc.tcl``      Functional constraints, with the port delays
+                                                  referred to a register clock pin of the routed
+                                                  tree, so that no script is needed to read them
+``clone_engine_shift.sdc`` ``views_sdc.tcl``      Scan shift constraints, written the same way
+========================== ====================== ==============================================
