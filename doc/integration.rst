@@ -5,187 +5,315 @@ Clone engine: integration
 1 Block
 =======
 
-``clone_engine`` is delivered as one hardened block with its GDS, LEF, Liberty,
-netlist, SPEF and SDC. Its die is about 291 x 195 um around a core of about 287
-x 191 um. The outline is set from the netlist at RTL freeze and is then fixed
-for both revisions. The block routes signals on M1 to M7 and uses M8 and M9 for
-power only. The ports and registers are specified in *Clone engine: ports and
-registers*, and the floorplan in *Clone engine plan*.
+``clone_engine`` is delivered as one flat hardened block on ASAP7, with 17
+SRAM macros and about 160,000 placed cells. Its die is 334.314 x 224.640 um,
+and the core stands 2.16 um inside it on every side (329.994 x 220.320 um), as
+read from run E1's final database. The outline, the pins and the power grid are
+the same in both revisions. Signals route on M2 to M7, and M8 and M9 carry only
+the power grid. The top must place the block unrotated (R0), and it routes
+nothing over the block except on the reserved M7 tracks of section 7.
 
-2 Pins and neighbours
-=====================
+The neighbours are listed below.
 
-The pins lie on the upper part of three edges, above the bank columns. The
-south edge has no pins. The groups are listed below with their neighbours and
-external delays.
+============= ============================== ===================================
+Edge          Neighbour                      Ports
+============= ============================== ===================================
+West          Command processor              Requests, completions, register
+                                             port
+West          Chip clocks, resets, test      ``clk_core``, ``clk_reg``,
+              controller                     ``rst_core_n``, ``rst_reg_n``,
+                                             ``scan_en``, ``scan_in``
+North         Fabric router, two tiles away  AXI4 master
+East          Copy DMA                       Copy descriptors
+East          Test controller                ``scan_out``
+============= ============================== ===================================
 
-========= =================================== ====================== ===================
-Edge      Ports                               Neighbour              External delay
-========= =================================== ====================== ===================
-West      ``clone_req_*``, ``clone_cpl_*``    Command processor      40% of ``clk_core``
-West      ``reg_*``                           Command processor      2.25 ns of
-                                                                     ``clk_reg``
-West      ``clk_core``, ``clk_reg``,          Chip clocks and resets None
-          ``rst_core_n``, ``rst_reg_n``
-West      ``scan_en``, ``scan_in``            Test controller        50% of 10 ns
-North     ``axi_*``                           Fabric router, two     50% of ``clk_core``
-                                              tiles away
-East      ``copy_*``                          Copy DMA               45% of ``clk_core``
-East      ``scan_out``                        Test controller        50% of 10 ns
-========= =================================== ====================== ===================
+The ports and registers are specified in *Clone engine: ports and registers*,
+and the floorplan in *Clone engine plan*, section 7.
 
-Every data port is registered at the boundary. The external delays are counted
-from the mean clock arrival at the block's port registers, which lie within 30
-ps of that mean. The block expects a ``BUFx4_ASAP7_75t_R`` driving each input,
-10 fF on each ``axi_*`` output (the wire to the first repeater toward the
-fabric router) and 5 fF on the others. In the 880 MHz revision the same
-percentages apply to the shorter period.
+2 Pins
+======
+
+The pins lie on the west and east edges beside the north band and near the
+middle of the north edge. The south edge, along the bank columns, has none. The
+groups are listed below, read from run E1's final
+database. A span runs from the first to the last pin centre, measured along the
+edge from the block's south-west corner (y on the west and east edges, x on the
+north edge).
+
+========= =========================== ===== ====== =====================
+Edge      Group                       Pins  Layer  Span (um)
+========= =========================== ===== ====== =====================
+West      ``reg_*``                   73    M4     114.156 to 125.196
+West      ``clone_cpl_*``             34    M4     114.252 to 154.860
+West      ``clk_reg``                 1     M4     121.068
+West      ``rst_reg_n``               1     M4     124.332
+West      ``scan_in[15:0]``           16    M4     124.428 to 198.636
+West      ``rst_core_n``              1     M4     154.188
+West      ``clone_req_*``             130   M4     154.476 to 169.356
+West      ``clk_core``                1     M4     167.052
+West      ``scan_en``                 1     M4     217.164
+North     ``axi_ar*``                 62    M5     127.308 to 182.412
+North     ``axi_w*``                  147   M5     127.404 to 182.316
+North     ``axi_aw*``                 62    M5     127.500 to 202.956
+North     ``axi_b*``                  8     M5     173.196 to 192.012
+North     ``axi_r*``                  137   M5     191.916 to 207.084
+East      ``scan_out[15:0]``          16    M4     114.156 to 195.564
+East      ``copy_*``                  130   M4     145.164 to 161.868
+========= =========================== ===== ====== =====================
+
+The west edge holds 258 pins, the north edge 416 and the east edge 146. The
+groups of one edge interleave, because the pin placer ordered them within the
+band after placement. Every pin is a minimum-width shape, 0.024 um wide and
+0.084 um deep, on the layer given. No pin lies on M7. The exact position of
+every pin is in the LEF abstract (section 10).
+
+The supply pins are the M9 straps, 1.6 um wide over the core height, 33 of
+each net. VDD straps are centred at x = 8.16 + 10k um and VSS straps at
+x = 3.16 + 10k um.
 
 3 Clocks
 ========
 
-``clk_core`` runs at 850 MHz, and at 880 MHz in the faster revision.
-``clk_reg`` runs at 200 MHz and has no phase relation to ``clk_core``. The chip
-must declare the two clocks asynchronous. The block's own crossing is
-constrained and checked inside the block (section 5), and no chip-level path
-crosses between them through the block. In scan shift both clocks run at 100
-MHz.
+``clk_core`` runs at 850 MHz (1.176 ns), and at 880 MHz (1.136 ns) in the
+faster revision. ``clk_reg`` runs at 200 MHz (5.0 ns) with no phase relation
+to ``clk_core``, and the chip must declare the two clocks asynchronous. The
+only crossing is the register port's, which is synchronized and constrained
+inside the block, and no chip-level path crosses between the clocks through the
+block. In scan shift both clocks run at 100 MHz.
 
-4 Resets
-========
+3.1 Clock latency at the port registers
+---------------------------------------
 
-4.1 The core reset and the AXI4 link
-------------------------------------
+The clock arrival at the port registers was measured on run E1, the routed
+database after the first timing ECO (*Run record: first timing ECO*, section
+4), with its extraction. Run E1 is an open run that sign-off has not read, and
+its figures may change with later ECO rounds. Each corner was read in a
+session of its own, with only that corner's libraries loaded, the SPEF read
+back, the functional constraints and every clock propagated. The port
+registers are those that a port of the group reaches through logic alone, or
+that reach such a port, as in *Clone engine: implementation flow*, section 9.
+The arrivals in picoseconds from the clock pin are listed below, late at the
+slow corner and early at the fast corner.
 
-``rst_core_n`` is also the ARESETn of the AXI4 link. The chip must connect the
-fabric router's reset for this link to the same net, so that both ends reset
-together. Transactions outstanding at a reset are abandoned on both ends. A
-fabric that kept running would deliver responses to IDs that the engine reuses
-after the reset, and their data would be taken as fills or descriptors.
+================================== ===== ====== ====== ====== ====== ====== ======
+Port registers                     Count Slow   Slow   Slow   Fast   Fast   Fast
+                                         min    mean   max    min    mean   max
+================================== ===== ====== ====== ====== ====== ====== ======
+``clk_core``, all groups           818   470.8  504.2  588.4  255.2  273.3  330.5
+``clone_req_*``, ``clone_cpl_*``   171   484.0  500.4  588.4  261.1  270.9  330.5
+``axi_*``                          517   470.8  511.3  588.3  255.2  277.6  330.2
+``copy_*``                         131   477.8  481.2  545.8  257.2  259.5  295.8
+``clk_reg``, ``reg_*``             74    68.7   69.4   70.0   34.1   34.7   35.2
+================================== ===== ====== ====== ====== ====== ====== ======
 
-The engine's AXI4 valids and readies (``axi_awvalid``, ``axi_wvalid``,
-``axi_arvalid``, ``axi_bready``, ``axi_rready``) fall as soon as ``rst_core_n``
-falls, through the asynchronous clear of the reset synchronizer and one gate,
-without waiting for a clock edge. Their fall is not timed to ``clk_core``, and
-the block's constraints bound it to one ``clk_core`` period after the pin. The
-fabric is in reset on the same pin at that moment and must not act on them. The
-engine ignores the fabric's valids and readies from the same moment.
+The spread on ``clk_core`` is 117.5 ps at the slow corner and 75.3 ps at the
+fast corner, against the plan's target of 30 ps, and 1.4 ps and 1.1 ps on
+``clk_reg``. The figures include the constraints' 5% derates. The early
+arrival at the slow corner spans 411.9 to 518.2 ps (mean 439.3 ps), and the
+late arrival at the fast corner 290.3 to 375.2 ps (mean 312.2 ps).
 
-On release, the AXI4 gates open at the second or third rising edge of
-``clk_core`` after the pin rises, and no AXI4 valid rises before the fourth
-edge. The fabric must have left reset by then, or keep its readies low while in
-reset, because a request that it took while in reset would be lost. The chip
-must hold ``rst_core_n`` low for at least 5 ``clk_core`` cycles with the clock
-running, or for the fabric's own minimum if that is longer.
+The external delays of section 4 count from the mean arrival over all
+registers of the clock, taken midway between early and late. On run E1 that
+is 495.9 ps (slow) and 306.7 ps (fast) on ``clk_core``, and 64.1 ps and 37.5
+ps on ``clk_reg``. The top aligns the neighbours' clocks with this mean. The
+spread of the port registers around it counts against the block's own share of
+each port path, not against the neighbour's.
 
-4.2 The other core ports
-------------------------
+4 Port timing
+=============
+
+Every data port is registered at the boundary. The external delays below are
+the specification's. Each counts from the mean clock arrival of section 3.1,
+and the minimum external delay of every port is 0. An input must therefore not
+change before the block's mean clock arrival, and an output does not change
+before it. The delays of each revision are listed below in picoseconds.
+
+================================== =========== ============= =============
+Item                               Clock       850 MHz       880 MHz
+================================== =========== ============= =============
+``clk_core`` period                            1,176         1,136
+``clone_req_*``, ``clone_cpl_*``   clk_core    470.4 (40%)   454.4 (40%)
+``axi_*``                          clk_core    588.0 (50%)   568.0 (50%)
+``copy_*``                         clk_core    529.2 (45%)   511.2 (45%)
+``reg_*``                          clk_reg     2,250         2,250
+``rst_core_n``                     clk_core    588.0 (50%)   568.0 (50%)
+``rst_reg_n``                      clk_reg     2,500 (50%)   2,500 (50%)
+``scan_*``, shift mode at 10 ns    both        5,000 (50%)   5,000 (50%)
+Setup uncertainty                              35            34
+Hold uncertainty                               8             8
+================================== =========== ============= =============
+
+The two resets are asynchronous. Each path from a reset pin is bounded to one
+period of its own clock from the pin and has no hold check. The 880 MHz
+revision's constraints keep 35 ps of setup uncertainty, 1 ps above its
+specified 34 ps.
+
+The block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
+included, 10 fF on every ``axi_*`` output (the wire to the first repeater
+toward the fabric router) and 5 fF on every other output. A different driver
+or load must be timed at the top with the block's views.
+
+5 Resets and the register port
+==============================
+
+Both resets are asynchronous and active low, and may assert and release at any
+time, alone or together. Each passes two flip-flops into its own domain, on
+both edges. With the domain's clock running, ``rst_core_n`` must stay low for
+at least 5 ``clk_core`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg``
+cycles. What each reset clears and the edges at which the ports change are
+given in *Clone engine: ports and registers*, section 3.2, and the derivation of
+the lengths in *Clone engine plan*, section 5.4.
+
+5.1 Core reset and the AXI4 link
+--------------------------------
+
+``rst_core_n`` is also ARESETn of the AXI4 link. The chip must connect the
+fabric router's reset for this link to the same net, and hold it low for the
+fabric's own minimum if that is longer than 5 cycles. The engine's AXI4 valids
+and readies fall as soon as the pin falls, through the asynchronous clear of
+the reset synchronizer and one gate, and the constraints bound that path to one
+``clk_core`` period. On release the AXI4 gates open at the second or third
+rising edge after the pin rises, and no AXI4 valid rises before the fourth. The
+fabric must have left reset by then, or keep its readies low until it has.
+Transactions outstanding at the reset are abandoned on both ends.
 
 ``clone_req_ready``, ``clone_cpl_valid`` and ``copy_valid`` change only on a
-rising edge of ``clk_core``. They fall at the second edge after ``rst_core_n``
-falls and may rise again from the second or third edge after it rises. The
-command processor and the copy DMA keep running through the engine's reset and
-see these signals change only at their clock edges.
+rising edge of ``clk_core``. They fall at the second edge after the pin falls,
+and may rise again from the second or third edge after it rises. A completion
+or copy descriptor that is offered when the reset asserts is withdrawn without
+a transfer, and the command processor and the copy DMA must accept that valid
+falling. A request offered during the reset is not taken and stays with the
+command processor.
 
-A completion or copy descriptor that is offered when the reset asserts is
-withdrawn without a transfer. This is the one case in which a valid falls
-before its transfer, and both neighbours must accept it. A request that the
-command processor offers during the reset is not taken, and stays with it.
+A core reset alone abandons every request, line update, cached line and
+descriptor, every AXI4 transaction, the registers and the sequence number.
+Increments still held in the bank caches are lost, so the software must write
+FLUSH and wait for FLUSH_BUSY to fall before ``rst_core_n`` is asserted. The
+register port is not reset. An access that the core reset cut takes place
+about 15 ``clk_core`` cycles after the core leaves reset, against the
+registers' reset values, and then completes.
 
-4.3 The register port reset
----------------------------
+5.2 Register port reset and handshake
+-------------------------------------
 
-``rst_reg_n`` resets only the register port's side of the handshake. The chip
-must hold it low for at least 4 ``clk_reg`` cycles with the clock running. An
-access cut by it gets no ``reg_ack``. If its request had already reached the
-core domain, the access still takes place there, so the register master must
-treat a cut write as possibly done and repeat it. ``reg_ack`` changes only on a
-rising edge of ``clk_reg``.
+``rst_reg_n`` alone returns the register port to idle. The access that it cut
+gets no ``reg_ack``. If its request had already reached the core domain the
+access still takes place there, so the register master treats a cut write as
+possibly done and repeats it. The registers and the rest of the engine are not
+affected.
 
-A core reset alone leaves the register port waiting. The access that it cut
-takes place about 15 ``clk_core`` cycles after the core leaves reset, against
-the registers' reset values, and then completes.
-
-5 Register port crossing
-========================
-
-The register port is a request and acknowledge handshake on ``clk_reg``,
-described in section 2.5 of *Clone engine: ports and registers*. The access
-crosses into ``clk_core`` inside the block as a four-phase exchange of two
-levels, each through a two-flop synchronizer. Address, write data and read data
-are held stable by their sender and sampled only after the synchronized level
-changes, and every path between the domains is bounded to one ``clk_core``
-period.
-
-An access takes about four cycles of each clock, about 25 ns, and its length
-varies by up to one cycle of each clock with their phase. The register master
-must not assume a fixed latency, and must keep ``reg_write``, ``reg_addr`` and
-``reg_wdata`` stable until ``reg_ack``.
+An access starts when ``reg_req`` rises, or in the cycle after a ``reg_ack``
+while ``reg_req`` stays high. ``reg_write``, ``reg_addr`` and ``reg_wdata``
+must stay unchanged until the cycle in which ``reg_ack`` is high, and
+``reg_rdata`` is valid in that cycle. ``reg_req`` must not fall before
+``reg_ack`` except through ``rst_reg_n``. Inside the block the access crosses
+into ``clk_core`` as a four-phase exchange of a request and an acknowledge
+level, each through a two-flop synchronizer. It takes about four cycles of
+each clock, about 25 ns, and varies by up to one cycle of each clock with their
+phase, so the register master must not assume a fixed latency. The port is
+specified in *Clone engine: ports and registers*, section 2.5.
 
 6 Power
 =======
 
-6.1 Bumps and supply points
----------------------------
+6.1 Bumps and supply hook-up
+----------------------------
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. The chip's bumps
-feed M9 directly over the block. Each rail's bumps lie on a 50 um square grid,
-VSS offset from VDD by 25 um, with 16 um pads. The block's supply pins are its
-M9 straps, 1.6 um wide, with one of each net every 10 um and VSS 5 um from VDD.
-Every pad therefore covers at least one strap of its own net wherever the bump
-grid falls, and the block needs no alignment to it. The pads must connect only
-to the straps of their own net.
+feed the block's M9 straps directly over the block. The block's IR analysis
+assumed the bump pattern below, with every pad connected only to the straps of
+its own net.
 
-The block owns M8 and M9 inside its outline. The chip routes no signal on them
-over the block.
+- Each rail's bumps lie on a 50 um square grid, and the VSS grid is offset from
+  the VDD grid by 25 um in x and in y.
+- VDD bumps sit at (18 + 50i, 8 + 50j) um and VSS bumps at (43 + 50i, 33 + 50j)
+  um from the block's origin, with 16 um pads.
+- The supply points are on M9, on each strap of the pad's net under every pad
+  that lies wholly inside the outline, at the pad's centre and 6 um to either
+  side along the strap where the strap runs.
 
-The block's own IR analysis takes its supply points at the M9 under each pad
-that lies wholly inside the outline, for an assumed grid with VDD bumps at (18
-+ 50i, 8 + 50j) um and VSS bumps at (43 + 50i, 33 + 50j) um from the block's
-origin. The chip repeats the analysis with its real bump positions.
+On run E1's outline that gives 35 VDD and 24 VSS pads, with 98 VDD and 72 VSS
+supply points. With a strap of each net every 10 um, a 16 um pad covers at
+least one strap of its own net wherever the bump grid falls, so the block needs
+no alignment to it. The chip repeats the analysis with its own bump positions.
 
-6.2 IR drop
------------
+6.2 IR drop and power
+---------------------
 
-The block's limit is a static drop of 3% on each rail, 21 mV at 0.7 V, counted
-from the M9 under the bump pads to every cell and macro pin. The drops of the
-levels add, and the limit is shared out between them. The drop in the package,
-at the bumps and in any chip wiring above M9 is not part of the block's 21 mV
-and must come out of the chip's own share of its budget.
+The specification's limit is a static drop of 3% on each rail (21 mV at 0.7 V)
+from the M9 under the pads to every cell and macro pin. It is the block's part
+of the chip's supply budget. The drop in the package, at the bumps and in any
+chip wiring above M9 belongs to the chip's part. Run E's sign-off figures at
+the typical corner are listed below.
 
-The block's IR analysis uses the workload run's power, with each macro counted
-at the figures below, added to what its Liberty states. The block's grid is
-sized for a total of 150 mW.
+========================== ============ ====================================
+Figure                     Run E        Limit
+========================== ============ ====================================
+Static drop, VDD           2.15%        3%
+Static drop, VSS           2.87%        3%
+Power on the workload      121.9 mW     None, the grid is sized for 150 mW
+Power in the macros        94.4 mW      None
+========================== ============ ====================================
 
-===================== ======= ===============
-Macro                 Count   mW each
-===================== ======= ===============
-``fakeram_256x128``   8       4.0
-``fakeram_256x64``    3       2.5
-``fakeram7_128x64``   8       2.5
-``fakeregfile_64x64`` 2       1.0
-Total                 21      61.5 (all)
-===================== ======= ===============
+The worst drop lies near ``u_intake.u_queue.u_macro``, the intake queue at the
+west end of the north band. The VSS drop is 0.13 points (0.9 mV) below the
+limit, so a bump pattern that puts fewer VSS pads over the block than the
+assumed one, or puts them farther from that macro, can exceed it.
 
-7 Reserved M7 tracks
-====================
+The analysis counts each macro at the figures below, added to what its Liberty
+states.
 
-Every third M7 track over the block is kept for the flash-channel buses that
-the chip runs across it from north to south. M7 is vertical with a 0.064 um
-pitch, and its first track lies 0.016 um from the block's west edge. The
-reserved tracks are numbers 0, 3, 6 and so on, at 0.016 + 0.192k um from the
-west edge. No block shape lies on them, power included, and the block has no
-pin on M7.
+===================== ======= ======== ===========
+Macro                 Count   mW each  mW
+===================== ======= ======== ===========
+``fakeram_256x128``   6       4.0      24.0
+``fakeram_256x64``    3       2.5      7.5
+``fakeram7_128x64``   6       2.5      15.0
+``fakeregfile_64x64`` 2       1.0      2.0
+Total                 17               48.5
+===================== ======= ======== ===========
 
-The chip must place the block so that these tracks coincide with its bus
+7 Reserved M7 tracks and flash-channel routes
+=============================================
+
+7.1 Reserved tracks
+-------------------
+
+M7 is vertical, with a pitch of 0.064 um and its first track 0.016 um from the
+block's west edge, which gives 5,224 tracks over the die. Every third track is
+reserved for the top, starting with the first, at x = 0.016 + 0.192k um for k
+= 0 to 1,741. Run E's target check counts 1,742 reserved tracks, each with a
+routing blockage 0.032 um wide over the full die height, and no wire, via,
+supply strap or pin of the block within 0.048 um of a track's centre. The
+block's own M7 wires, signal and power, may lie on the tracks on either side at
+the minimum spacing of 0.032 um. Its M7 supply straps are single
+minimum-width wires on its own tracks, one of each net every 3.84 um, and its
+M6 and M8 straps lie below and above the reserved tracks.
+
+The chip must place the block so that these tracks coincide with its own M7
 tracks, that is with the block's west edge on a 0.192 um step of the chip's M7
-grid. This alignment is exact, whereas the bumps need none (section 6.1).
+grid. The alignment must be exact, whereas the bumps need none (section 6.1).
+A mirror about the vertical axis moves the tracks off the chip's grid, because
+the die width is not a whole number of M7 pitches.
 
-The block's own M7 wires, signal and power, may lie on the tracks on either
-side of a reserved track at minimum spacing. The block's timing is signed off
-without the bus wires. The coupling between the buses and those wires is left
-to the chip's timing and signal-integrity analysis. The block's M6 and M8 power
-straps lie below and above the buses.
+7.2 Flash-channel routes
+------------------------
+
+The top runs its flash-channel buses across the block from north to south on
+the reserved tracks. On each reserved track it may route one minimum-width M7
+wire over the full die height. It must not route on the block's own M7 tracks,
+on any other layer over the block, or with a wider wire, and it must not place
+a via to M6 or M8 inside the outline. The bump connections of section 6.1 are
+the only other shapes of the top over the block. No cell of the top can stand
+inside the outline, so each bus crosses the 224.640 um height without a
+repeater.
+
+The top must not expect shielding. The tracks beside each bus may carry the
+block's signal and clock wires and its M7 supply straps at minimum spacing. The
+block's timing is signed off without the bus wires, and the coupling between
+the buses and the block's wires is left to the chip's timing and
+signal-integrity analysis, with the block's SPEF and the chip's bus wires.
 
 8 Scan
 ======
@@ -196,28 +324,50 @@ The block has 16 scan chains, 15 on ``clk_core`` and one (bit 15) on
 flip-flops have only an inverted output. In shift mode ``scan_en`` is high,
 both clocks run at 100 MHz and both resets are held high. In functional mode
 the chip holds ``scan_en`` low. The two flip-flops of the AXI4 reset
-synchronizer are not on any chain.
+synchronizer are on no chain.
 
-9 Software rules
-================
+9 The two revisions
+===================
 
-The rules below are for the software that drives the engine. Each follows from
-*Clone engine: ports and registers*.
+The 880 MHz revision is made from the 850 MHz revision's final database by
+timing ECO rounds only. What differs is listed below.
 
-- Flush before a core reset. Completed increments may still be only in the bank
-  caches, and a core reset drops them. Software writes FLUSH and waits for
-  FLUSH_BUSY to fall before it asserts ``rst_core_n``.
-- Write INVALIDATE after every change to a map. A descriptor changed without it
-  may still be used.
-- Do not read or write refcount memory, from software or any other agent, while
-  the engine holds lines, that is before a flush has ended.
-- Change the base, shift and size registers only while IDLE is high.
-- After an error, clear it with CLEAR_ERROR, read the captured line, flush, and
-  then repair the captured line in memory.
-- Clear the destination entries of unmapped source blocks, for which the engine
-  writes nothing.
-- After a core reset the sequence number, the ring indices and every register
-  are back at their reset values. Requests that had no final completion are
-  abandoned and must be sent again. Their copy descriptors that had already
-  left may have been carried out, and are sent again with the request.
-- Repeat a register write that a register port reset cut short.
+=============================== ========================= =========================
+Item                            850 MHz revision          880 MHz revision
+=============================== ========================= =========================
+``clk_core`` period             1.176 ns                  1.136 ns
+``clk_core`` port budgets       Section 4, 850 MHz        Section 4, 880 MHz
+Setup uncertainty               35 ps                     34 ps
+Hold uncertainty                8 ps                      8 ps
+Instances added or changed      Not limited               At most 3%, all rounds
+SLVT share of cells             Under 15%                 At most 25%
+=============================== ========================= =========================
+
+The ECO rounds resize cells, swap their Vt within the SLVT cap and add
+buffers, and they add no flip-flop. The RTL and the logic are frozen, and every
+round is proved equivalent to the frozen RTL. The macros and their placement,
+the clock tree, the power grid, the pins and their order, and the outline are
+frozen too. The top therefore
+keeps the same LEF abstract, pin connections, bump hook-up, reserved tracks
+and clock balancing for both revisions, and takes the other views of section
+10 anew. ``clk_reg``, the register port budget and the scan timing do not
+change.
+
+10 Hand-off views
+=================
+
+The block is delivered with the views below, one set for each revision.
+``make views`` writes them.
+
+======================= ======================================================
+View                    Content
+======================= ======================================================
+GDS                     The block's layout, for the chip's merge and checks
+LEF abstract            Outline, pins and supply pins
+Liberty                 Timing model of the ports at the slow, typical and
+                        fast corners
+Netlist                 The final Verilog netlist, for flat timing and gate
+                        simulation
+SPEF                    The extracted parasitics of the final database
+SDC                     The constraints of each mode, ``func`` and ``shift``
+======================= ======================================================
