@@ -205,7 +205,8 @@ queue sends one descriptor every two cycles.
 
 The AXI4 master (``axi_master``) has one round-robin arbiter for reads and one
 for writes. Every valid, ready and data signal at the AXI4 port leaves or
-enters through a register, and every valid/ready pair has a skid register.
+enters through a register, and every valid/ready pair has a skid register
+except the write response channel, whose ready is held high outside reset.
 The sources and the transactions that they issue are listed below.
 
 =================== ======== ======= ===================== =====================

@@ -21,7 +21,9 @@ default; section 10 gives what changes with 7 or 8 banks.
 =======
 
 Every port is registered at the block boundary. Every valid/ready pair has a
-skid buffer, so no input reaches more than one register level. A transfer
+skid buffer, so no input reaches more than one register level. The AXI4 write
+response channel is the exception: ``axi_bready`` is high outside reset, so a
+response passes a plain register. A transfer
 takes place on a rising edge of its clock where valid and ready are both high.
 A valid, once high, stays high with its data unchanged until the transfer.
 

@@ -230,7 +230,8 @@ cycles into its two-port macro and sends one every two cycles.
 The master arbitrates round-robin among walker reads, bank fills, bank
 write-backs and record writes, with up to 32 reads and 32 writes outstanding.
 Every AXI4 output is registered, and every input passes a register with a skid
-buffer. Read data is broadcast to the banks and the walker with its ID.
+buffer, except the write responses, which are always taken and pass a plain
+register. Read data is broadcast to the banks and the walker with its ID.
 Write-back data gathers through a register and a 2:1 multiplexer at the top of
 each bank channel and a 4:1 multiplexer at the master, which is one arbiter
 placed as three levels.

@@ -464,8 +464,8 @@ module axi_master
   // ===========================================================================
   // Write responses, routed by ID
   // ===========================================================================
-  // Responses are always taken, so the skid register never fills and
-  // axi_bready stays high outside reset.
+  // Responses are always taken, so they pass a plain register stage. A skid
+  // register could never fill, and axi_bready stays high outside reset.
   typedef struct packed {
     logic [3:0]  id;
     logic        error;
@@ -474,21 +474,30 @@ module axi_master
   response_t  b_in;
   response_t  b_out;
   logic       b_valid;
+  logic       b_clk;
 
-  assign b_in.id    = axi_bid;
-  assign b_in.error = axi_bresp[1];
+  assign axi_bready  = 1'b1;
+  assign b_in.id     = axi_bid;
+  assign b_in.error  = axi_bresp[1];
 
-  skid_buffer #(.WIDTH($bits(response_t))) u_b_buffer (
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= axi_bvalid;
+    end
+  end
+
+  clock_gate u_b_gate (
     .clk          (clk),
-    .rst          (rst),
+    .enable       (axi_bvalid),
     .test_enable  (test_enable),
-    .in_valid     (axi_bvalid),
-    .in_ready     (axi_bready),
-    .in_data      (b_in),
-    .out_valid    (b_valid),
-    .out_ready    (1'b1),
-    .out_data     (b_out)
+    .gated_clk    (b_clk)
   );
+
+  always_ff @(posedge b_clk) begin
+    b_out <= b_in;
+  end
 
   assign rec_b_valid  = b_valid & (b_out.id == ID_RECORD);
   assign write_error  = b_out.error;
