@@ -22,6 +22,10 @@ help:
 	@echo "make x-check     control outputs after reset, four-state, on NETLIST"
 	@echo "make ci          everything that CI runs"
 	@echo "make signoff     every level to GDS, then the full sign-off run"
+	@echo "make views       hand-off views of the final database (VIEWS_REVISION=base or 880)"
+	@echo "make check-frozen  macros and grid of the 880 MHz revision against the base"
+	@echo "make run-pictures  placement, router markers, congestion and clock arrival pictures"
+	@echo "make correlation stage-by-stage slack of the worst endpoints against extraction"
 
 # ------------------------------------------------------------------------------
 # Function
@@ -54,21 +58,28 @@ ci-function: function
 
 include model/model.mk
 include flow/flow.mk
+include flow/frozen.mk
+include flow/views.mk
+include flow/pictures.mk
+include flow/correlation.mk
 include scripts/scan.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: the flow to GDS, the power sources, the full sign-off
-# run, then the project's own target and netlist checks with their bad inputs.
+# From a clean checkout: the flow to GDS in both revisions, the power sources,
+# the full sign-off run of each, then the project's own target and netlist checks with their bad inputs.
 # Every check runs whatever the ones before it gave. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final power-sources
+signoff: final final-880 power-sources
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/clone_engine_880.toml -j $(CORES) --out build/signoff/full_880 || status=1; \
+	$(MAKE) --no-print-directory check-frozen || status=1; \
+	$(MAKE) --no-print-directory frozen-cases || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	$(MAKE) --no-print-directory target-cases || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

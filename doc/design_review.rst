@@ -231,3 +231,63 @@ reviews.
      - The ``set_conflict`` run, whose lines of one set lie 128 x
        ``NUM_BANKS`` lines apart and so share a set with every bank count.
        No run fills every set of a bank.
+
+5 Closure findings
+==================
+
+The findings below came from the first routed runs and their sign-off, and
+each names the run that shows it and whether it is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - The tree builder hangs the 683 clock gates on a tree of their own, so
+       a gate's clock pin is reached about 90 ps before the flops below it
+       and about 200 ps before the register tree's flops that drive its
+       enable. The enable paths of the in-flight tables' entry gates then
+       miss setup by up to 141.9 ps at sign-off (run E), and the gated
+       subtrees are not balanced at the fast corner.
+     - Serious
+     - Open. The ECO's setup repair took the worst gating check to
+       -27.5 ps (run E1). A designed tree, with each gate placed on the
+       register tree at a set level, is not yet built.
+     - Runs E and E1, sign-off slack; ``runs/run_e1_pictures.rst`` (clock
+       arrival by sink type).
+   * - 17
+     - The flow's estimates read setup +23.9 ps after placement and
+       -2.9 ps after the tree, where sign-off reads -141.9 ps on the routed
+       block, a gap of about 140 to 165 ps on the worst paths. The tree
+       stage read the worst gating check as met.
+     - Serious
+     - Signal wires are estimated with values fitted to extraction, and
+       setup after the tree is repaired with a 40 ps margin (*Clone engine:
+       flow*, section 7). Not yet tried in a run.
+     - ``runs/correlation_run_e.rst`` (run E, 260 endpoints per stage); the
+       next full run repeats it.
+   * - 18
+     - The route stage stops after the router's second pass with 12,505
+       violations (run E), which sign-off reads as 9,729 rule violations,
+       493 shorts and 245 DRC markers. Each pass takes more than an hour and
+       about 47 GB with swap.
+     - Serious
+     - Open. The violations follow cell density and gather around the
+       clock gates (``runs/run_e1_pictures.rst``); the cause is not yet
+       removed.
+     - Runs E and E1, sign-off routing, drc and lvs.
+   * - 19
+     - The first timing ECO removed every signal wire and routed the whole
+       block again from its guides, 3 h 27 min for 1,506 changed cells (run
+       E1). With the old wires kept, a plain detailed route still rips up
+       every net in its first passes.
+     - Serious
+     - The ECO's router session is stepped by hand: the nets that the round
+       changed are routed alone, every other wire is kept, and passes around
+       violations follow (*Clone engine: flow*, section 7.2).
+     - Run E2, ``runs/timing_eco.rst``.

@@ -271,8 +271,17 @@ there is one, and a move that takes any port register more than 10 ps before
 the median is taken back. Each SRAM clock buffer moves up while its SRAM is
 clocked less than 20 ps ahead of the earliest flop that drives it at the fast
 corner, and a move that gains less than 5 ps is taken back.
-Clock wires are estimated at M5's resistance (``set_wire_rc -clock -layer
-M5``), and the tree is built of ``BUFx12_ASAP7_75t_L``.
+The tree is built of ``BUFx12_ASAP7_75t_L``.
+
+Wire parasitics before routing are estimated with values fitted to run E's
+extraction (``flow/setup.tcl``, ``runs/correlation_run_e.rst``). Signal wires
+take 60 ohm/um and 0.188 fF/um, vias included, in place of the platform's
+layer values, which read the tree stage 53 ps optimistic on the 260 worst
+endpoints. Clock wires keep M5's values (``set_wire_rc -clock -layer M5``),
+which give the tree latency that extraction reads, although three quarters of
+the clock wire lies on M2 to M4. The fitted estimate still reads 38 ps
+optimistic at the 95th percentile, so setup after the tree is repaired with a
+margin of 40 ps (``SETUP_SLACK_MARGIN``).
 
 The hold margin of repair is 5 ps. A scan link from one flop's QN to the next
 flop's SI has about 12 ps of hold slack at the fast corner with no skew, so the
@@ -352,9 +361,8 @@ ECO rounds only, so its logic, clock tree, pins, outline, macros and power grid
 stay those of the 850 MHz sign-off. Its sign-off configuration
 (``signoff/clone_engine_880.toml``) reads ``constraints/func_880.sdc`` and
 ``constraints/shift_880.sdc``, which differ from the base constraints only in
-the clk_core period of 1,136 ps and the crossing bound that follows it, and
-holds them to limits of its own with 34 ps of setup uncertainty, 1 ps under the
-constraints' 35 ps. Its ``[frozen]`` table compares the final database with
+the clk_core period of 1,136 ps, the crossing bound that follows it and the
+34 ps setup uncertainty of clk_core, and holds them to limits of its own. Its ``[frozen]`` table compares the final database with
 the base revision's, and keeps the logic, clock tree, pins, pin order and
 outline and every shape on M8, V8 and M9, which carry only the grid.
 ``scripts/check_frozen.tcl`` (``make check-frozen``) covers what no

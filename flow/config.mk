@@ -55,8 +55,16 @@ export SKIP_REPORT_METRICS = 1
 # ------------------------------------------------------------------------------
 
 export ABC_CLOCK_PERIOD_IN_PS = 1176
-export ADDER_MAP_FILE     =
-export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE         =
+
+# The three settings below keep each RTL flop under its own name, so that the
+# sign-off rtl check finds a partner for it.
+# FSM extraction would recode the state registers one-hot
+export SYNTH_ARGS             = -noabc -nofsm
+# Arrays become word registers before the memory passes widen their ports
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_read.tcl
+# Bit-level opt would merge flops and tie them by their undefined start value
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -92,7 +100,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/repair.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export SETUP_SLACK_MARGIN     = 0
+# With the fitted wire estimate the tree stage still reads 38 ps optimistic
+# at the 95th percentile of run E's worst endpoints.
+export SETUP_SLACK_MARGIN     = 40
 
 # A direct scan link has about 12 ps of hold slack at the fast corner with no
 # skew, so a larger margin puts a buffer on nearly every link.
@@ -136,6 +146,17 @@ export ECO_SETUP_MARGIN     = 10
 # The buffer put in front of an input that repair_timing leaves short of hold
 export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
-# The router routes the whole block again from the guides, and its passes are
-# numbered from 0. Two passes take about as long as the route stage's two.
-export ECO_ROUTE_END_ITERATION = 1
+# Rounds on the routed database. Each routes the nets that it changed, keeps
+# every other wire, and then runs the router's passes around violations.
+export ECO_ROUNDS           = 2
+export ECO_ROUTE_PASSES     = 6
+export ECO_CLOCK_REPAIR     = 1
+
+# ------------------------------------------------------------------------------
+# 880 MHz revision
+# ------------------------------------------------------------------------------
+
+# Rounds of the same repair under the 880 MHz constraints, on the base
+# revision's routed database. The clock tree is frozen, so no tree buffer is
+# added.
+export REV880_ROUNDS        = 2

@@ -3,7 +3,11 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+}
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -15,7 +19,7 @@ set block [ord::get_db_block]
 # Extracted in a session of its own (extract.tcl), which keeps the router's
 # patches in this one
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_ROUND)_before.spef
 }
 puts "eco: before repair"
 report_worst_slack -max
@@ -44,51 +48,54 @@ repair_design -verbose
 # 70 um or more from their buffer, and their far pins see up to 184 ps of slew
 # at the slow corner (sign-off's limit is 60 ps at the typical one). Each
 # group of such pins within a few rows gets a tree buffer of its own beside it.
-set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
-set slew_limit   $::env(ECO_CLOCK_SLEW_LIMIT)
-set group_span   [expr {$::env(ECO_CLOCK_GROUP_UM) * [$block getDbUnitsPerMicron]}]
-set over {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $slew_limit} {
-    dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
+# The 880 MHz rounds leave the clock tree as it is.
 set clock_buffers 0
-dict for {net_name pins} $over {
-  set groups {}
-  foreach pin $pins {
-    set xy [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] x0 y0 members
-      if {abs([lindex $xy 0] - $x0) + abs([lindex $xy 1] - $y0) <= $group_span} {
-        lset groups $i [list $x0 $y0 [concat $members [list $pin]]]
-        set placed 1
-        break
+if {$::env(ECO_CLOCK_REPAIR)} {
+  set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+  set slew_limit   $::env(ECO_CLOCK_SLEW_LIMIT)
+  set group_span   [expr {$::env(ECO_CLOCK_GROUP_UM) * [$block getDbUnitsPerMicron]}]
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $slew_limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net_name pins} $over {
+    set groups {}
+    foreach pin $pins {
+      set xy [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] x0 y0 members
+        if {abs([lindex $xy 0] - $x0) + abs([lindex $xy 1] - $y0) <= $group_span} {
+          lset groups $i [list $x0 $y0 [concat $members [list $pin]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list {*}$xy [list $pin]]
       }
     }
-    if {!$placed} {
-      lappend groups [list {*}$xy [list $pin]]
+    foreach group $groups {
+      set members [lindex $group 2]
+      set x 0
+      set y 0
+      foreach pin $members {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set n [llength $members]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $members \
+        -location [list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]] \
+        -buffer_name $::env(ECO_ROUND)_clock_$clock_buffers -net_name $::env(ECO_ROUND)_clock_net_$clock_buffers
+      incr clock_buffers
     }
   }
-  foreach group $groups {
-    set members [lindex $group 2]
-    set x 0
-    set y 0
-    foreach pin $members {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set n [llength $members]
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $members \
-      -location [list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]] \
-      -buffer_name eco_clock_$clock_buffers -net_name eco_clock_net_$clock_buffers
-    incr clock_buffers
-  }
+  puts "eco: [dict size $over] clock nets over $slew_limit ps, $clock_buffers clock buffers added"
 }
-puts "eco: [dict size $over] clock nets over $slew_limit ps, $clock_buffers clock buffers added"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
 
@@ -112,7 +119,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {[get_property $pin slack_max] < 40.0} continue
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net $net -load_pins $pin \
-      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+      -buffer_name $::env(ECO_ROUND)_hold_$mended -net_name $::env(ECO_ROUND)_hold_net_$mended
     incr inserted
     incr mended
   }
@@ -127,11 +134,11 @@ report_tns
 report_tns -min
 set still 0
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $slew_limit} {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_LIMIT)} {
     incr still
   }
 }
-puts "eco: $still clock pins over $slew_limit ps after repair"
+puts "eco: $still clock pins over $::env(ECO_CLOCK_SLEW_LIMIT) ps after repair"
 
 # Cells that kept their place and master are locked, so that only new and
 # resized cells move in legalisation and the rest keep their wires.
@@ -181,5 +188,5 @@ global_route -end_incremental
 # The router runs in a session of its own (eco_route.tcl). Beside this one's
 # timing graph and parasitics it would need some 10 GB more than the machine
 # has, and run E's ECO pass went into swap at a third of the route stage's pace.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_repaired.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_ROUND)_repaired.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_ROUND)_repaired.sdc

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 
 source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
 
@@ -11,4 +11,4 @@ source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
 # session writes only the SPEF and never the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_ROUND)_before.spef

@@ -21,7 +21,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
-.PHONY: synth floorplan place cts route eco final cell-count flow-clean timing-report \
+.PHONY: synth floorplan place cts route eco final final-880 cell-count flow-clean timing-report \
         route-memory ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture \
         check-targets target-cases power-sources
 
@@ -38,7 +38,7 @@ config_section = awk 'ruled && /^\# [A-Z]/ { on = /^\# ($(1))$$/ } { ruled = /^\
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-SYNTH_HASH     := $(call flow_hash,$(RTL_FILES) design.json,\
+SYNTH_HASH     := $(call flow_hash,$(RTL_FILES) design.json flow/synth_read.tcl flow/synth.tcl,\
                     $(call config_section,Sources and constraints|Libraries and corners|Synthesis); \
                     echo '$(FLOW_DONT_USE) $(NUM_BANKS)')
 SDC_HASH       := $(call flow_hash,flow/flow.sdc constraints/func.sdc,echo $(SYNTH_HASH))
@@ -52,6 +52,8 @@ CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.t
 ROUTE_HASH     := $(call flow_hash,flow/route_post.tcl,$(call config_section,Routing); echo $(CTS_HASH))
 ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,\
                     $(call config_section,Timing ECO); echo $(ROUTE_HASH) $(SKIP_ECO))
+REV880_HASH    := $(call flow_hash,flow/flow_880.sdc constraints/func_880.sdc,\
+                    $(call config_section,880 MHz revision); echo $(ECO_HASH))
 
 # $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
 define flow_stage
@@ -94,13 +96,51 @@ $(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 else
 $(FLOW_STAMPS)/eco.$(ECO_HASH): | $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco.*
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route run
+	$(call eco_rounds,$(ECO_ROUNDS),5_3_fillcell,5_1_grt,$(FLOW_RESULTS),)
 	touch $@
 endif
 $(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
   do-finish do-gds))
+
+# ------------------------------------------------------------------------------
+# Timing ECO rounds
+# ------------------------------------------------------------------------------
+
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+ECO_ROUNDS    := $(call config_value,ECO_ROUNDS)
+REV880_ROUNDS := $(call config_value,REV880_ROUNDS)
+
+# $(1) rounds, $(2) database and $(3) SDC to start from, $(4) results folder,
+# $(5) settings of the revision. Round N writes 5_4_ecoN_*, and the last
+# round's database becomes 5_route.odb.
+define eco_rounds
+	input=$(2); sdc=$(3); \
+	for round in $$(seq 1 $(1)); do \
+	  for step in extract eco eco_route; do \
+	    $(ORFS) $(5) RUN_SCRIPT=$(CURDIR)/flow/$$step.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
+	      ECO_ROUND=5_4_eco$$round ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc run; \
+	  done; \
+	  input=5_4_eco$${round}_route; sdc=$$input; \
+	done; \
+	cp $(4)/$$input.odb $(4)/5_route.odb; \
+	cp $(4)/$$sdc.sdc $(4)/5_route.sdc
+endef
+
+# The 880 MHz revision starts from the base revision's routed database and is
+# finished in a flow variant of its own.
+REV880_RESULTS := $(FLOW_WORK)/results/asap7/clone_engine/880
+REV880_ORFS    := FLOW_VARIANT=880 ECO_SDC=$(CURDIR)/flow/flow_880.sdc ECO_CLOCK_REPAIR=0
+
+$(FLOW_STAMPS)/880.$(REV880_HASH): | $(FLOW_STAMPS)/final.$(ECO_HASH)
+	rm -f $(FLOW_STAMPS)/880.*
+	mkdir -p $(REV880_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(REV880_RESULTS)/5_3_fillcell.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(REV880_RESULTS)/5_1_grt.sdc
+	$(call eco_rounds,$(REV880_ROUNDS),5_3_fillcell,5_1_grt,$(REV880_RESULTS),$(REV880_ORFS))
+	$(ORFS) $(REV880_ORFS) do-finish do-gds
+	touch $@
+
+final-880: $(FLOW_STAMPS)/880.$(REV880_HASH)
 
 # The router's first pass holds a whole batch of workers at once and needs
 # more than 47 GiB at this size, so the step stops early where memory and

@@ -42,6 +42,12 @@ set channel_width [plan::snap [expr {($core_width - $banks * $plan::column_width
 set core_width    [expr {$banks * $plan::column_width + $channels * $channel_width}]
 set core_height   [plan::snap [expr {$core_area / $core_width}] $plan::row_grid]
 
+puts [format "outline: this netlist alone would give core %.3f x %.3f um, channel %.3f um" \
+  $core_width $core_height $channel_width]
+set channel_width $plan::frozen_channel
+set core_width    [expr {$banks * $plan::column_width + $channels * $channel_width}]
+set core_height   $plan::frozen_height
+
 set margin $plan::core_margin
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set ::env(DIE_AREA)  [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]

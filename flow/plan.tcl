@@ -15,6 +15,11 @@ namespace eval plan {
   variable row_height      0.27
   variable row_grid        2.16     ;# rows and M4 tracks line up every 2.16 um
 
+  # The outline was set from the scan netlist at RTL freeze (commit 460d63f)
+  # and holds for both revisions, whatever later synthesis settings give.
+  variable frozen_channel  76.626   ;# bank channel width
+  variable frozen_height   220.320  ;# core height
+
   # ----------------------------------------------------------------------------
   # Bank columns and north band
   # ----------------------------------------------------------------------------
