@@ -30,7 +30,7 @@ Run D               clock tree         -1.3 ps             +5.0 ps              
 Run E0 (9055503)    clock tree (w)     +0.3 ps             +5.0 ps                           clock_tree_trial.rst
 Run E (9055503)     clock tree         -2.9 ps             +5.0 ps                           clock_tree_trial.rst
 Run E, routed       GDS, sign-off (u)  -141.9 ps -8.76 ns  -29.0 ps  0        (u) 40,558     route_trial.rst
-Run E1 (4a5b0a1)    GDS, ECO (t)       -27.5 ps  -67.7 ps  -19.4 ps  0        (t) 40,693     timing_eco.rst
+Run E1 (4a5b0a1)    GDS, sign-off (t)  -27.5 ps  -67.7 ps  -19.4 ps  0        249 40,693     timing_eco.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -53,10 +53,13 @@ passes, which sign-off reads as 493 shorts and 245 DRC markers beyond a stock
 block's. The area is that of ``make check-targets`` after the tree, cells and
 macros. The sign-off run's verdict and figures are in ``runs/signoff.csv``.
 
-(t) Run E's routed database after the first timing ECO, read by the
-project's own timing session with extracted parasitics as sign-off reads them
-(``runs/timing_eco.rst``); sign-off has not read it. The router left 12,342
-violations after two passes. The area is that of ``make check-targets``.
+(t) Run E's routed database after the first timing ECO, read by sign-off in
+both modes (``runs/signoff_run_e1.txt``): SIGNOFF FAIL, 21 checks pass, and
+slack, electrical, routing, drc, lvs and rtl stay open. The project's own
+timing session read the same setup and hold. The router left 12,342
+violations after two passes, which sign-off reads as 9,649 rule violations,
+481 shorts and 249 DRC markers beyond a stock block's. The area is that of
+``make check-targets``.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

@@ -136,10 +136,62 @@ nets into bit 126 of the fill and beat data registers. A second round on run
 E1 (the ECO repeated on its routed database) is the next step, and each round
 costs about 3.5 hours of routing at this size.
 
-5 Not run
+5 Sign-off of run E1
+====================
+
+Sign-off read run E1 in both modes (``runs/signoff_run_e1.txt``) and ended
+SIGNOFF FAIL with 21 checks passed. Its setup and hold equal the project's own
+reading, which confirms the extraction of section 1. Clock slew and port skew
+now pass sign-off's bars, and gate simulation passes with the corrected bench.
+The figures are compared with run E's below.
+
+=============================== ====================== ======================
+Figure (sign-off)               Run E                  Run E1
+=============================== ====================== ======================
+Setup WNS, func, slow           -141.9 ps              -27.5 ps
+Hold WNS, slow, typical, fast   -16.2, -24.9, -29.0 ps -11.0, -15.0, -19.4 ps
+Hold endpoints, fast            308                    69
+Slew pins over 0.32 ns, slow    167                    50
+Capacitance pins over limit     none                   2 (28 fF at wire37070)
+Port skew clk_core, slow        62.5 ps                57.3 ps (bar 58.8 ps)
+Clock slew, typical             178.0 ps               44.9 ps
+Routing rule violations         9,729                  9,649
+Shorts (lvs)                    493                    481
+DRC markers beyond stock        245                    249
+Gate simulation                 0 of 22                22 of 22
+=============================== ====================== ======================
+
+6 Second round (run E2)
+=======================
+
+The second round ran the ECO again on run E1's routed database, with the
+round structure of commit 23cac4e: extraction, repair, and a router session
+that keeps every wire the repair did not remove. It read -27.51 / -19.37 ps
+before repair, found 12 slew violations (10 buffers in 12 nets), resized 35
+cells (32 by Vt) and inserted 353 hold buffers, and ended at +10.08 / +5.00 ps
+with the new wires estimated. 401 cells were new, resized or moved, and 856
+nets lost their wires.
+
+The router was stepped by hand: one pass that rips up only nets without
+wires, then passes around violations. Its lines are below.
+
+::
+
+  [INFO DRT-0267] cpu time = 01:35:38, elapsed time = 00:08:30, memory = 2510.50 (MB)   (pin access)
+  [INFO DRT-0267] cpu time = 12:07:06, elapsed time = 01:10:32, memory = 43406.07 (MB), peak = 47041.07 (MB)
+  eco_route: changed nets routed, 16209 violations, 4232 s
+
+The pass that routes only the changed nets still visits every worker of the
+die, and took 1 h 11 min and 47 GB with twelve threads, against 1 h 22 min
+for the first pass of a full route. Its cost is the workers' set-up over the
+whole block, not the 856 nets. It counted 16,209 violations against the
+12,342 that run E1's last full pass left; the count was not split into old and
+new wires. The passes around violations then take about four
+minutes per tenth of the die on the first of them.
+
+7 Not run
 =========
 
-Sign-off's own run on run E1, and the remaining four bad inputs of the target
-check with the new extraction, were not run in the time at hand. The flow's
-own IR report at the final stage uses the stock sources and is not the
-sign-off figure.
+Four of the seven bad inputs of the target check were not run again with the
+new extraction. The flow's own IR report at the final stage uses the stock
+sources and is not the sign-off figure.
