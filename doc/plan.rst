@@ -669,6 +669,58 @@ The chains are stitched by placement from west to east. A load takes about
 1,700 shift cycles, 17 us at 100 MHz. The two ``reset_sync`` flip-flops are not
 scan flip-flops. No chain ends on a synchronizer's first stage.
 
+9.4 Clock plan
+--------------
+
+Runs E and E1 left the tree's structure to the tree builder, which put the
+683 clock gates on a tree of their own. At the slow corner of run E1 a gate's
+clock pin was reached at a median of 441 ps, its flip-flops at 528 ps and the
+ungated flip-flops at 534 ps, so every gating check lost about 90 ps to the
+gate and the buffers below it (``runs/run_e1_pictures.rst``). The plan below
+replaces that structure and is judged on extracted clock nets before signal
+routing.
+
+The tree is built of ``BUFx12_ASAP7_75t_L`` in the levels listed below.
+
+======= ================================= ===============================
+Level   Driver                            Drives
+======= ================================= ===============================
+0       ``clk_core`` port                 root buffer at the band center
+1       root buffer                       one trunk buffer per channel and
+                                          per band region
+2       trunk buffer                      leaf buffers
+3       leaf buffer                       flip-flops, clock gates, SRAM
+                                          clock buffers
+4       clock gate, or a buffer           its flip-flops
+======= ================================= ===============================
+
+Trunk nets run on M5 and M6 with a rule of double width and spacing, and leaf
+nets on M2 to M4 with the default rule. Clock wires are estimated at M5's
+values before routing, which give the tree latency that extraction reads.
+
+Every clock gate hangs on a leaf buffer of the register tree (level 3) and
+drives its flip-flops directly, with no buffer below it. A gate is placed at
+the center of its flip-flops before the tree is built. A gate with more than
+32 flip-flops, or whose flip-flops spread over more than 30 um, is cloned, and
+each copy takes the flip-flops nearest to it. The gate's own delay is then
+all that a gating check loses against an ungated flip-flop.
+Ungated flip-flops hang one buffer below a leaf buffer, at level 4 like the
+gated ones, so that both arrive together.
+
+The SRAM clock pins hang one level above the flip-flops that drive them
+(section 9.1), about 30 ps ahead. The 843 port registers of ``clk_core`` are
+placed on leaf buffers of their own at one level, so that their arrivals lie
+within 30 ps of each other at both corners. The tree is balanced at the fast
+corner as well as the slow one, and the scan chains are stitched within each
+gate's group of flip-flops where the placement allows, since scan links
+between groups clocked at different times are the main source of run E's hold
+buffers.
+
+The targets of the tree are: port-register skew at most 30 ps at both
+corners, clock slew at most 60 ps at every pin, every SRAM ahead of all its
+drivers, no gating check worse than the flip-flops' own setup, and at most
+5,460 hold buffers, half of run E's 10,920.
+
 10 Sizes and margins
 ====================
 
