@@ -25,6 +25,7 @@ help:
 	@echo "make views       hand-off views of the final database (VIEWS_REVISION=base or 880)"
 	@echo "make check-frozen  macros and grid of the 880 MHz revision against the base"
 	@echo "make run-pictures  placement, router markers, congestion and clock arrival pictures"
+	@echo "make mutant-proofs equivalence proofs of surviving mutants"
 	@echo "make correlation stage-by-stage slack of the worst endpoints against extraction"
 
 # ------------------------------------------------------------------------------
@@ -63,6 +64,7 @@ include flow/views.mk
 include flow/pictures.mk
 include flow/correlation.mk
 include scripts/scan.mk
+include tb/proofs.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

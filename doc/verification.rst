@@ -177,7 +177,15 @@ Run                 Content                                      Section   Findi
                     cycles, at each of 8 ``clk_reg`` offsets,
                     with core traffic running on
 ``reset_both``      Both resets falling together, each at its    3.2       4
-                    own minimum, at 24 ``clk_core`` offsets
+                    own minimum, at 24 ``clk_core`` offsets;
+                    then a write of RING_SIZE held by a core
+                    reset and abandoned by a register port
+                    reset, whose lines turn to a write of
+                    MAP_SHIFT with the pin, with the core pin
+                    rising 2.5 to 14.5 ns before the register
+                    pin falls; MAP_SHIFT must keep its reset
+                    value, and RING_SIZE takes the abandoned
+                    write or none
 ``set_conflict``    Six rounds of three or five lines of one     6.3, 9    1
                     set in every bank within one request, with
                     fresh partial masks and counters near
@@ -208,7 +216,11 @@ Run                 Content                                      Section   Findi
                     failing, with WB_ERROR_ADDR and
                     WB_ERROR_DATA checked; a failed descriptor
                     read, line fill and record write; requests
-                    refused while ERROR is high
+                    refused while ERROR is high; a descriptor
+                    cached in way 1 of walker set 47 before a
+                    failed read of another group must be read
+                    again after a third group installs in way
+                    0 of that set
 ``invalidate``      A descriptor read held in the slave while    8.2
                     the map changes and INVALIDATE is written,
                     for a demand read, a prefetch and a cached
@@ -231,7 +243,11 @@ Run                 Content                                      Section   Findi
                     behind a fill that waits for a write-back
                     buffer, after the hold queue search has
                     passed the older one, over counters at
-                    0xFFFE; memory compare after each
+                    0xFFFE; in every bank, two updates of a
+                    line held in slots 1 and 0 behind its
+                    write-back, after which the older misses
+                    and the younger must follow it into the
+                    new FILL entry; memory compare after each
 =================== ============================================ ========= =========
 
 5 Measurements
@@ -272,30 +288,93 @@ new split.
 6.1 Surviving mutants
 ---------------------
 
-Sign-off's mutants check on the frozen RTL catches 26 of 30 mutants and 16 of
-20 in control logic. The survivors below were replayed against the bench one
-by one, and none is proved equivalent.
+In run E, sign-off's mutants check caught 26 of 30 mutants and 16 of 20 in
+control logic. Each survivor was then reproduced by hand in a copy of the RTL
+and run against the bench, and each is settled as listed below.
 
-========== ===================================== ==========================================
-Mutant     Change                                Reading
-========== ===================================== ==========================================
-1          Intake ``empty`` without              The term is redundant: the allocated count
-           ``~low_pending``                      is never 0 while a low word is pending
-6          Walker ``install_way`` stuck at 1     After INVALIDATE the first install into an
-                                                 odd set goes to way 1 anyway; only a failed
-                                                 descriptor burst could show it
-27         In-flight entry FILL step WRITTEN     Entry 0 is always the first free entry and
-           taken as always                       never VICTIM or WB in the runs
-30         Bit 3 of a bank's same-line mask      Used only in the cycle after a held update
-           stuck at 0                            of the same line; not reached
-92         Fill pick without the FILL test       Step READY occurs only in FILL
-94         Register port ``start`` inverted      Re-samples pins that the requester holds
-                                                 until ``reg_ack``
-95         Hold-queue link of slot 0 in bank 5   An unlinked younger update still waits
-           not made                              behind the older one
-108        B1 LRU update on ``!b2.way``          B2's way is busy, so the same victim
-           stuck                                 results
-========== ===================================== ==========================================
+========== ============================================ ==============================================
+Mutant     Change                                       Outcome
+========== ============================================ ==============================================
+1          Intake ``empty`` without ``~low_pending``    Proved equivalent (section 6.2)
+6          Way 1 valid bit of walker set 47 set by      Caught by ``errors``, which finds a cached
+           every install into that set                  descriptor used after a failed read
+27         Bank 3 frees entry 0 at held count 0         Proof undecided (section 6.2). A FILL entry
+           without testing FILL and WRITTEN             reaches count 0 only in WRITTEN or FAILED
+30         Bank 2 leaves slot 3 out of the same-line    Open, no run fails on it
+           mask in the cycle after a held update of
+           the same line
+92         Bank 0 picks entry 3 for a fill without      Proof undecided (section 6.2). Step READY
+           testing FILL                                 occurs only in FILL
+94         Register port ``start`` inverted as the      Caught by ``reset_both``, where MAP_SHIFT
+           load condition of ``xfer_addr``              takes the abandoned write's data
+95         Bank 5 keeps the old link of slot 0 when a   Caught by ``writeback_stall``, where the bank
+           re-entered miss links its line's updates     never returns to IDLE
+108        Bank 3 takes the B1 LRU bit as 1 behind a    Proved equivalent (section 6.2)
+           hit in the same set
+========== ============================================ ==============================================
+
+Mutant 30 changes only an update that reaches B1 in the cycle after an update
+of its line was held. An input update is then held behind the slot taken in
+the cycle before, which itself waits for slot 3, so the arrival order is
+kept. A re-entered update that misses leaves slot 3 unlinked and uncounted,
+and the update in slot 3 is linked and counted when it is held again, or
+passes without a decrement after the fill. A proof would need two copies of
+the bank and was not attempted.
+
+Sign-off's mutants check with the runs of section 4 on the RTL of run E
+catches 27 of 30 mutants and 18 of 20 in control logic. The draw is that of
+run E, with mutants 19 and 20 set aside by sign-off's RAM rule. The survivors
+are mutants 1, 27, 30, 92 and 108, which sign-off counts as survivors whatever
+the proofs below give.
+
+6.2 Proofs of equivalence
+-------------------------
+
+The proofs are in ``tb/proofs`` and run with ``make mutant-proofs``. Two
+methods are used. For mutants 1, 27 and 92, a checker bound into the unit forms
+the mutated expression beside the original one and asserts that the two are
+equal in every state reachable from reset, so the mutant's flops and outputs
+follow the original's in every cycle. SymbiYosys proves this with ``abc
+pdr``. For mutant 108, Yosys pairs the flops of an original and a mutated copy
+of the bank by name and proves every pair and every output equal from equal
+flops (``equiv_simple`` and ``equiv_induct``). The signals that the mutant
+changes only while no miss allocates are left unpaired
+(``tb/proofs/lru_way.blacklist``).
+
+In both methods the flops behind clock gates become flops with an enable of
+ENA or SE (``tb/proofs/ungate.py``), and ``test_enable`` is held at 0, as in
+functional mode. SRAM read data is a free input, shared by both copies in the
+second method, whose SRAM pins are compared. The RTL's own simulation checks
+are left out. The intake has free inputs. The refcount bank has free inputs
+except for the rules of its interface, which are assumed: an update only
+against a credit, a fill beat or write response only while one is
+outstanding, and ``flush_start`` only while the bank is idle.
+
+The proofs and their outcomes are listed below.
+
+==================== ======== ================================= ==============================
+Proof                Mutant   Top                               Outcome
+==================== ======== ================================= ==============================
+``intake_empty``     1        ``intake``                        Proved
+``lru_way``          108      ``refcount_bank``, bank 3         4,760 pairs proved, 0 unproved
+``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided after 30 and 40 min
+``table_free_test``  27       ``refcount_bank``, bank 3         Undecided after 30 and 40 min
+==================== ======== ================================= ==============================
+
+The two undecided proofs have their own target, ``table-proofs``, and fail
+when ``PROOF_TIME`` (1,800 s) runs out. For mutant 92, k-induction to depth 7 with
+helper invariants over the victim, write-back and fill paths and the held
+counts did not close either. ``make proof-cases`` runs the two bad inputs below, each of
+which must fail with its evidence.
+
+================================================ =============================================
+Case                                             Failure
+================================================ =============================================
+``tests/cases/proof_intake_empty_differs.sv``    Intake ``empty`` without ``~output_valid``,
+                                                 a counterexample from ``abc pdr``
+``lru_pre`` in ``tb/proofs.mk``                  Bank 3's B1 LRU bit inverted outside the
+                                                 B2 hit, 17 pairs unproved
+================================================ =============================================
 
 7 Netlist simulations
 =====================
