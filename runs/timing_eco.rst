@@ -186,8 +186,38 @@ die, and took 1 h 11 min and 47 GB with twelve threads, against 1 h 22 min
 for the first pass of a full route. Its cost is the workers' set-up over the
 whole block, not the 856 nets. It counted 16,209 violations against the
 12,342 that run E1's last full pass left; the count was not split into old and
-new wires. The passes around violations then take about four
-minutes per tenth of the die on the first of them.
+new wires. The passes around violations then brought the block to none, as
+the lines below show.
+
+::
+
+  eco_route: pass 0, 16209 to 1463 violations, 4905 s
+  eco_route: pass 1, 1463 to 57 violations, 992 s
+  eco_route: pass 2, 57 to 14 violations, 170 s
+  eco_route: pass 3, 14 to 14 violations, 122 s
+  eco_route: pass 4, 14 to 0 violations, 1332 s
+  Elapsed (wall clock) time (h:mm:ss or m:ss): 3:26:12
+  Maximum resident set size (kbytes): 48170052
+
+The router's passes, their time and their memory are listed below.
+
+=============================== ============ ============ ============
+Pass                            Time         Memory (MB)  Violations
+=============================== ============ ============ ============
+Pin access                      8 min 30 s   2,511
+Changed nets only               1 h 11 min   47,041 peak  16,209
+Around violations, 0            1 h 22 min   36,626       1,463
+Around violations, 1            16 min 32 s  38,159       57
+Around violations, 2            2 min 49 s   38,139       14
+Around violations, 3            2 min 01 s   38,269       14
+Around violations, 4            22 min 12 s  39,986       0
+=============================== ============ ============ ============
+
+This is the first routed database of the block with no router violation.
+The whole session took 3 h 26 min, as long as run E1's full reroute, and its
+cost lay in the first two passes, which visit the whole die. From the third
+pass on the router worked only around violations, and those passes took 2 to
+22 minutes.
 
 7 Not run
 =========

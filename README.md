@@ -102,15 +102,16 @@ Open:
   before extraction saw those checks (`runs/correlation_run_e.rst`). A designed
   clock tree is not yet built. The fitted wire estimate and the 40 ps setup
   margin after the tree (commit 23cac4e) have not been through a run.
-- Routing does not converge: the route stage stops after the router's second
-  pass, and sign-off reads 9,649 rule violations, 481 shorts and 249 DRC
-  markers on run E1. The violations follow cell density and gather around the
+- The route stage stops after the router's second pass, and sign-off reads
+  9,649 rule violations, 481 shorts and 249 DRC markers on run E1. The ECO
+  round's passes around violations reached none on run E2. The violations follow cell density and gather around the
   clock gates (`runs/run_e1_pictures.rst`).
-- The ECO's router: a pass that routes only the changed nets still takes
-  1 h 11 min and 47 GB at this size, about what a full pass takes, because it
-  visits every worker of the die (run E2, `runs/timing_eco.rst`). Run E2, the
-  second round on run E1, was still in its passes around violations at this
-  commit.
+- Run E2, the second ECO round on run E1 (401 cells new, resized or moved,
+  856 nets rerouted), ended with no router violation, the block's first
+  routed database so: the pass that routes only the changed nets took
+  1 h 11 min and 47 GB, since it visits every worker of the die, and five
+  passes around violations took 16,209 violations to 0 in 2 h 15 min
+  (`runs/timing_eco.rst`). Sign-off has not read run E2 at this commit.
 - The synthesis settings that pass sign-off's rtl check are in the flow, but
   no layout run has them, so the final netlist of run E1 still fails rtl.
   With them three flops whose value is always 1 are kept
@@ -119,8 +120,10 @@ Open:
   clock advance (-15.8 ps) on run E1.
 - The 880 MHz revision: its configuration, constraints, frozen checks and
   round scripts exist, but no round has run, so it has no figures.
-- Four mutants of 30 and four of 20 in control logic survive in sign-off's
-  draw; their tests and proofs are listed in `doc/verification.rst`.
+- Mutants: with the bench phases of commit eff8eec sign-off catches 27 of 30
+  and 18 of 20 in control logic. Of the survivors, 1 and 108 are proved
+  equivalent (`make mutant-proofs`), the proofs of 27 and 92 are undecided,
+  and 30 has neither a test nor a proof.
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
