@@ -21,7 +21,10 @@ commit 9055503 from synthesis to GDS on an empty build folder, without the
 timing ECO (`make signoff SKIP_ECO=1 SIGNOFF_FLAGS=--record`), with the RTL of
 commit 460d63f. Run E1 is run E's routed database after the first timing ECO
 of commit 4a5b0a1 (`runs/timing_eco.rst`), taken to GDS and read by a full
-sign-off run in both modes (`runs/signoff_run_e1.txt`). Commit 9e585bb
+sign-off run in both modes (`runs/signoff_run_e1.txt`). Run E2 is run E1's
+routed database after the second ECO round, with the round scripts of commit
+23cac4e, taken to GDS and read by sign-off's timing, electrical and layout
+checks (`runs/signoff_run_e2.txt`). Commit 9e585bb
 changed the synthesis settings and the AXI4 write response register, and
 commit 23cac4e the wire estimate, the outline and the ECO's router; no layout
 run has these yet.
@@ -33,18 +36,18 @@ run has these yet.
 | Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | core 330.318 x 220.320 um, die 334.638 x 224.640 um at RTL freeze, now fixed in `flow/plan.tcl`; runs E and E1 had a die of 334.314 x 224.640 um (75,100 um2, goal passes) | floorplan of commit 4504e32; run E1, sign-off goals |
 | Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, ideal clocks; 149 ps optimistic against extraction on the worst endpoints | run E, `runs/correlation_run_e.rst` |
 | Clock, slow corner, after the tree | 850 MHz | setup WNS -2.9 ps; 53 ps optimistic against extraction, the worst gating check read as met | same |
-| Sign-off setup, func, slow | met | WNS -27.5 ps, 6 of 73,769 endpoints, TNS -67.7 ps (open); run E -141.9 ps | run E1, sign-off slack |
-| Sign-off hold | met at every corner, both modes | -11.0 ps (slow), -15.0 ps (typical), -19.4 ps (fast); 11, 16 and 69 endpoints (open) | same |
-| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off: 57.3 ps slow, 50.1 ps typical, passes; project's check 117.5 ps slow, 75.3 ps fast (open) | run E1, sign-off clocks and `make check-targets` |
-| SRAM clock ahead of its driving flops | about 30 ps early | worst -15.8 ps, 16 of 17 ahead (open) | run E1, `make check-targets` |
+| Sign-off setup, func, slow | met | WNS -13.5 ps, 1 of 73,769 endpoints (open); run E1 -27.5 ps, run E -141.9 ps | run E2, sign-off slack |
+| Sign-off hold | met at every corner, both modes | met at every corner in both modes; run E1 -19.4 ps (fast, 69 endpoints) | run E2, sign-off slack |
+| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off: 57.3 ps slow, 50.1 ps typical, passes (run E1); project's check 116.3 ps slow, 74.6 ps fast (open) | run E1, sign-off clocks; run E2, `make check-targets` |
+| SRAM clock ahead of its driving flops | about 30 ps early | worst -15.5 ps, 16 of 17 ahead (open) | run E2, `make check-targets` |
 | Clock slew | 60 ps (typical) | 44.9 ps, none over | run E1, sign-off clocks |
-| Signal slew and capacitance | 0.32 ns; Liberty limits | 50 pins over 0.32 ns at the slow corner, worst 0.530 ns; 2 pins over capacitance, 28 fF (open) | run E1, sign-off electrical |
-| SLVT share | at most 25% (15% in the base revision) | 6.9% of cells | run E1, `make check-targets` |
-| Hold buffers | as few as hold needs | 12,082 (run E1); 10,920 after the tree (run E) | runs E and E1, `make check-targets` |
+| Signal slew and capacitance | 0.32 ns; Liberty limits | 19 pins over 0.32 ns at the slow corner, worst 0.392 ns, 2 at typical and fast; capacitance passes (open) | run E2, sign-off electrical |
+| SLVT share | at most 25% (15% in the base revision) | 6.9% of 162,040 cells | run E2, `make check-targets` |
+| Hold buffers | as few as hold needs | 12,435 (run E2); 10,920 after the tree (run E) | runs E and E2, `make check-targets` |
 | Global routing | no overflow | no overflow | run E, `runs/route_trial.rst` |
-| Detailed routing | clean | 12,342 violations after two passes (router's count); 9,649 rule violations, 0 of 160,812 nets open (sign-off) (open) | run E1, sign-off routing |
+| Detailed routing | clean | no violation by the router's count after the ECO round's passes (run E2); 9,649 rule violations by sign-off on run E1 | run E2, `runs/timing_eco.rst`; run E1, sign-off routing |
 | DRC | no class beyond a stock block's | 249 markers in 9 rules beyond a stock block's on 157 of 782 windows (open) | run E1, sign-off drc |
-| LVS (connectivity) | clean | 481 shorts (open) | run E1, sign-off lvs |
+| LVS (connectivity) | clean | passes, no short (481 on run E1) | run E2, sign-off lvs |
 | RTL against the final netlist | equal | 18,448 next states, 1 reset, 647 macro inputs, 1 output differ (open); a netlist synthesized with the settings of commit 9e585bb passes all six items | run E1, sign-off rtl; trial synthesis, `signoff --only rtl` |
 | Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | run E1, sign-off bench |
 | Back-to-back updates of one line | at most 1.0 cycle | 1.00 | same |
@@ -54,17 +57,19 @@ run has these yet.
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | same |
 | Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 | same |
 | Reserved M7 tracks | every third track over the block, no shape on them | 1,742 tracks blocked; no wire, via, strap or pin on them | run E, `make check-targets` |
-| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | -27.5 ps | run E1, sign-off slack |
+| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | -13.5 ps | run E2, sign-off slack |
 | Static IR drop | at most 3% per rail | 2.15% on VDD, 2.87% on VSS, worst at `u_intake.u_queue.u_macro` | run E1, sign-off ir |
 | Power | report | 121.9 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E1, sign-off power |
-| Sign-off verdict, 850 MHz | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; slack, electrical, routing, drc, lvs and rtl open; record fails, since run E1 was not a recorded `make signoff` run | run E1, `runs/signoff_run_e1.txt` |
+| Sign-off verdict, 850 MHz | SIGNOFF PASS | run E1: SIGNOFF FAIL, 21 checks pass; slack, electrical, routing, drc, lvs and rtl open; record fails, since run E1 was not a recorded `make signoff` run. Run E2: slack, electrical, lvs, clocks, drc and routing read so far (`runs/signoff_run_e2.txt`) | runs E1 and E2 |
 | Sign-off verdict, 880 MHz | SIGNOFF PASS | not run: the rounds are scripted (`make final-880`) but have not run | none |
 
 ## Status
 
 The design is **not signed off**, in either revision. The best routed
-database is run E1, whose sign-off run ended SIGNOFF FAIL with 21 checks
-passed. Every check that fails is in `signoff/pending` with its figure and
+database is run E2, the second ECO round on run E1: routed with no router
+violation, LVS clean, hold met everywhere, and setup 13.5 ps short at one
+endpoint. Sign-off has read its timing, electrical and layout checks; the
+last full sign-off run is run E1's, SIGNOFF FAIL with 21 checks passed. Every check that fails is in `signoff/pending` with its figure and
 cause.
 
 Closed, in this repository:
@@ -96,7 +101,7 @@ Closed, in this repository:
 
 Open:
 
-- Setup (-27.5 ps) and hold (-19.4 ps) on run E1. The worst setup paths are
+- Setup on run E2 (-13.5 ps, one endpoint; hold is met). The worst setup paths are
   the clock-gating checks of the in-flight tables' entry gates: the tree
   builder clocks the 683 gates about 90 ps before their flops, and no stage
   before extraction saw those checks (`runs/correlation_run_e.rst`). A designed
