@@ -9,9 +9,9 @@ copy DMA as copy descriptors. It is one flat ASAP7 block with 17 SRAM macros at
 this bank count, one AXI4 master, a request port, a completion port, a copy
 port and a register port on its own clock.
 
-![Routing layers of run E](runs/run_e_routing.png)
+![Routing layers of run E2](runs/run_e2_routing.png)
 
-Run E's final GDS, routing layers only (`make gds-picture`): M2 blue, M3 red,
+Run E2's final GDS, routing layers only (`make gds-picture`): M2 blue, M3 red,
 M4 green, M5 orange, M6 cyan, M7 violet.
 
 ## Targets and results
