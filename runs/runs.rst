@@ -31,7 +31,7 @@ Run E0 (9055503)    clock tree (w)     +0.3 ps             +5.0 ps              
 Run E (9055503)     clock tree         -2.9 ps             +5.0 ps                           clock_tree_trial.rst
 Run E, routed       GDS, sign-off (u)  -141.9 ps -8.76 ns  -29.0 ps  0        (u) 40,558     route_trial.rst
 Run E1 (4a5b0a1)    GDS, sign-off (t)  -27.5 ps  -67.7 ps  -19.4 ps  0        249 40,693     timing_eco.rst
-Run E2 (23cac4e)    GDS, sign-off (s)  -13.5 ps  -13.5 ps  met       0        (s) 40,730     timing_eco.rst
+Run E2 (23cac4e)    GDS, sign-off (s)  -13.5 ps  -13.5 ps  met       0        0   40,730     timing_eco.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -65,8 +65,8 @@ violations after two passes, which sign-off reads as 9,649 rule violations,
 (s) Run E1's routed database after the second ECO round, whose router
 routed the 856 changed nets and then worked around violations until none was
 left. Sign-off's slack, electrical, clocks, lvs, drc and routing checks read
-it (``runs/signoff_run_e2.txt``): hold met everywhere and LVS clean. The DRC
-column is in that file. The area is that of ``make check-targets``.
+it (``runs/signoff_run_e2.txt``): hold met everywhere, and the routing, DRC
+and LVS checks pass. The area is that of ``make check-targets``.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

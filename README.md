@@ -45,8 +45,8 @@ run has these yet.
 | SLVT share | at most 25% (15% in the base revision) | 6.9% of 162,040 cells | run E2, `make check-targets` |
 | Hold buffers | as few as hold needs | 12,435 (run E2); 10,920 after the tree (run E) | runs E and E2, `make check-targets` |
 | Global routing | no overflow | no overflow | run E, `runs/route_trial.rst` |
-| Detailed routing | clean | no violation by the router's count after the ECO round's passes (run E2); 9,649 rule violations by sign-off on run E1 | run E2, `runs/timing_eco.rst`; run E1, sign-off routing |
-| DRC | no class beyond a stock block's | 249 markers in 9 rules beyond a stock block's on 157 of 782 windows (open) | run E1, sign-off drc |
+| Detailed routing | clean | passes: no rule violation, no net open (run E1: 9,649 rule violations) | run E2, sign-off routing |
+| DRC | no class beyond a stock block's | passes: no marker beyond a stock block's on 157 of 782 windows (run E1: 249) | run E2, sign-off drc |
 | LVS (connectivity) | clean | passes, no short (481 on run E1) | run E2, sign-off lvs |
 | RTL against the final netlist | equal | 18,448 next states, 1 reset, 647 macro inputs, 1 output differ (open); a netlist synthesized with the settings of commit 9e585bb passes all six items | run E1, sign-off rtl; trial synthesis, `signoff --only rtl` |
 | Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | run E1, sign-off bench |
@@ -67,8 +67,8 @@ run has these yet.
 
 The design is **not signed off**, in either revision. The best routed
 database is run E2, the second ECO round on run E1: routed with no router
-violation, LVS clean, hold met everywhere, and setup 13.5 ps short at one
-endpoint. Sign-off has read its timing, electrical and layout checks; the
+violation, and sign-off's routing, DRC and LVS checks pass on it. Hold is
+met everywhere, and setup is 13.5 ps short at one endpoint. Sign-off has read its timing, electrical and layout checks; the
 last full sign-off run is run E1's, SIGNOFF FAIL with 21 checks passed. Every check that fails is in `signoff/pending` with its figure and
 cause.
 
@@ -107,9 +107,11 @@ Open:
   before extraction saw those checks (`runs/correlation_run_e.rst`). A designed
   clock tree is not yet built. The fitted wire estimate and the 40 ps setup
   margin after the tree (commit 23cac4e) have not been through a run.
-- The route stage stops after the router's second pass, and sign-off reads
-  9,649 rule violations, 481 shorts and 249 DRC markers on run E1. The ECO
-  round's passes around violations reached none on run E2. The violations follow cell density and gather around the
+- The route stage itself still stops after the router's second pass (12,505
+  violations in run E); only the ECO round's passes around violations took
+  the block to none (run E2). The route stage does not yet run to
+  convergence, and the violations' cause (density around the clock gates)
+  is not removed. The violations follow cell density and gather around the
   clock gates (`runs/run_e1_pictures.rst`).
 - Run E2, the second ECO round on run E1 (401 cells new, resized or moved,
   856 nets rerouted), ended with no router violation, the block's first
