@@ -277,10 +277,12 @@ each names the run that shows it and whether it is fixed.
        493 shorts and 245 DRC markers. Each pass takes more than an hour and
        about 47 GB with swap.
      - Serious
-     - Open. The violations follow cell density and gather around the
-       clock gates (``runs/run_e1_pictures.rst``); the cause is not yet
-       removed.
-     - Runs E and E1, sign-off routing, drc and lvs.
+     - Open for the route stage. The violations follow cell density and
+       gather around the clock gates (``runs/run_e1_pictures.rst``); the
+       cause is not yet removed. The ECO round's passes around violations
+       took run E2 to none.
+     - Runs E and E1, sign-off routing, drc and lvs; run E2, where they
+       pass.
    * - 19
      - The first timing ECO removed every signal wire and routed the whole
        block again from its guides, 3 h 27 min for 1,506 changed cells (run
@@ -290,4 +292,6 @@ each names the run that shows it and whether it is fixed.
      - The ECO's router session is stepped by hand: the nets that the round
        changed are routed alone, every other wire is kept, and passes around
        violations follow (*Clone engine: flow*, section 7.2).
-     - Run E2, ``runs/timing_eco.rst``.
+     - Run E2 (``runs/timing_eco.rst``): the changed nets alone took
+       1 h 11 min and 47 GB, since the router still visits every worker,
+       so the round is not yet cheaper than a full route.

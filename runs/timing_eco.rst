@@ -219,8 +219,35 @@ cost lay in the first two passes, which visit the whole die. From the third
 pass on the router worked only around violations, and those passes took 2 to
 22 minutes.
 
-7 Not run
+7 Sign-off of run E2
+====================
+
+Sign-off read run E2's final database in two partial runs
+(``runs/signoff_run_e2.txt``). The figures are compared with run E1's below.
+
+=============================== ====================== ======================
+Figure (sign-off)               Run E1                 Run E2
+=============================== ====================== ======================
+Setup WNS, func, slow           -27.5 ps, 6 endpoints  -13.5 ps, 1 endpoint
+Hold WNS, every corner          -19.4 ps (fast)        met
+Slew pins over 0.32 ns, slow    50                     19, worst 0.392 ns
+Capacitance pins over limit     2                      none
+Routing rule violations         9,649                  none
+Shorts (lvs)                    481                    none
+DRC markers beyond stock        249                    none
+=============================== ====================== ======================
+
+The one setup miss runs from the read data of bank 2's tag SRAM into the
+enable of in-flight entry 11's clock gate, a gating check of the kind that
+section 1 describes. The slew pins left sit on the nets that repair_design
+did not take up.
+
+8 Not run
 =========
+
+The full sign-off run of run E2 (bench, gate simulation, rtl, power, IR and
+the rest) was not run in the time at hand; those checks do not depend on the
+second round's changes except gate simulation, power and IR.
 
 Four of the seven bad inputs of the target check were not run again with the
 new extraction. The flow's own IR report at the final stage uses the stock
