@@ -38,7 +38,7 @@ run has these yet.
 | Clock, slow corner, after the tree | 850 MHz | setup WNS -2.9 ps; 53 ps optimistic against extraction, the worst gating check read as met | same |
 | Sign-off setup, func, slow | met | WNS -13.5 ps, 1 of 73,769 endpoints (open); run E1 -27.5 ps, run E -141.9 ps | run E2, sign-off slack |
 | Sign-off hold | met at every corner, both modes | met at every corner in both modes; run E1 -19.4 ps (fast, 69 endpoints) | run E2, sign-off slack |
-| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off: 57.3 ps slow, 50.1 ps typical, passes (run E1); project's check 116.3 ps slow, 74.6 ps fast (open) | run E1, sign-off clocks; run E2, `make check-targets` |
+| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off's clocks check passes; project's check 116.3 ps slow, 74.6 ps fast (open) | run E2, sign-off clocks and `make check-targets` |
 | SRAM clock ahead of its driving flops | about 30 ps early | worst -15.5 ps, 16 of 17 ahead (open) | run E2, `make check-targets` |
 | Clock slew | 60 ps (typical) | 44.9 ps, none over | run E1, sign-off clocks |
 | Signal slew and capacitance | 0.32 ns; Liberty limits | 19 pins over 0.32 ns at the slow corner, worst 0.392 ns, 2 at typical and fast; capacitance passes (open) | run E2, sign-off electrical |
@@ -60,7 +60,7 @@ run has these yet.
 | Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | -13.5 ps | run E2, sign-off slack |
 | Static IR drop | at most 3% per rail | 2.15% on VDD, 2.87% on VSS, worst at `u_intake.u_queue.u_macro` | run E1, sign-off ir |
 | Power | report | 121.9 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E1, sign-off power |
-| Sign-off verdict, 850 MHz | SIGNOFF PASS | run E1: SIGNOFF FAIL, 21 checks pass; slack, electrical, routing, drc, lvs and rtl open; record fails, since run E1 was not a recorded `make signoff` run. Run E2: slack, electrical, lvs, clocks, drc and routing read so far (`runs/signoff_run_e2.txt`) | runs E1 and E2 |
+| Sign-off verdict, 850 MHz | SIGNOFF PASS | run E1: SIGNOFF FAIL, 21 checks pass; slack, electrical, routing, drc, lvs and rtl open; record fails, since run E1 was not a recorded `make signoff` run. Run E2, partial runs: routing, drc, lvs and clocks pass, slack and electrical open, hold slack +2.4 ps (`runs/signoff_run_e2.txt`) | runs E1 and E2 |
 | Sign-off verdict, 880 MHz | SIGNOFF PASS | not run: the rounds are scripted (`make final-880`) but have not run | none |
 
 ## Status
