@@ -40,7 +40,7 @@ run has these yet.
 | Sign-off hold | met at every corner, both modes | met at every corner in both modes; run E1 -19.4 ps (fast, 69 endpoints) | run E2, sign-off slack |
 | Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off's clocks check passes; project's check 116.3 ps slow, 74.6 ps fast (open) | run E2, sign-off clocks and `make check-targets` |
 | SRAM clock ahead of its driving flops | about 30 ps early | worst -15.5 ps, 16 of 17 ahead (open) | run E2, `make check-targets` |
-| Clock slew | 60 ps (typical) | 44.9 ps, none over | run E1, sign-off clocks |
+| Clock slew | 60 ps (typical) | 45.1 ps, none over; port skew 57.4 ps on sign-off's bar | run E2, sign-off clocks |
 | Signal slew and capacitance | 0.32 ns; Liberty limits | 19 pins over 0.32 ns at the slow corner, worst 0.392 ns, 2 at typical and fast; capacitance passes (open) | run E2, sign-off electrical |
 | SLVT share | at most 25% (15% in the base revision) | 6.9% of 162,040 cells | run E2, `make check-targets` |
 | Hold buffers | as few as hold needs | 12,435 (run E2); 10,920 after the tree (run E) | runs E and E2, `make check-targets` |
