@@ -88,8 +88,8 @@ Closed, in this repository:
   the flow from synthesis to GDS at full size with the timing ECO in rounds.
 - Sign-off's checks that pass on run E1: lock, size, structure, design,
   placement, grid, equiv, bench, coverage, mutants, gatesim, crossings, power,
-  ir, parasitics, corners, constrained, sdc, macros, clocks (once its stale
-  pending row is gone) and goals.
+  ir, parasitics, corners, constrained, sdc, macros, clocks and goals; on
+  run E2 also routing, drc and lvs, with hold met at every corner.
 - The project's own checks with their bad inputs: scan shift through every
   chain, the four-state reset check, the target check, and the frozen check of
   the 880 MHz revision (macros and supply shapes; run E1 against run E, 17
