@@ -92,6 +92,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# Sign-off's extraction read slews up to 0.392 ns on run E2 at pins that the
+# ECO's repair, with the flow's own extraction, held under 0.32 ns. Every
+# repair_design of the flow keeps a quarter of the limit in hand.
+export SLEW_MARGIN         = 25
+
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
@@ -146,17 +151,26 @@ export ECO_SETUP_MARGIN     = 10
 # The buffer put in front of an input that repair_timing leaves short of hold
 export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
-# Rounds on the routed database. Each routes the nets that it changed, keeps
-# every other wire, and then runs the router's passes around violations.
-export ECO_ROUNDS           = 2
+# Rounds on the routed database, by kind. A repair round routes the nets that
+# it changed, keeps every other wire, and then runs the router's passes
+# around violations. A vt round only swaps threshold flavors.
+export ECO_ROUNDS           = repair repair vt
 export ECO_ROUTE_PASSES     = 6
 export ECO_CLOCK_REPAIR     = 1
+
+# Threshold swaps. Cells of paths under the setup margin go to SLVT, and those
+# on a path left under the hold margin at the fast corner go back. The base
+# revision keeps the plan's 40 ps for the 880 MHz raise.
+export ECO_VT_SETUP_MARGIN  = 40
+export ECO_VT_HOLD_MARGIN   = 3
+export ECO_VT_PASSES        = 6
+export ECO_VT_SLEW_PS       = 250
 
 # ------------------------------------------------------------------------------
 # 880 MHz revision
 # ------------------------------------------------------------------------------
 
-# Rounds of the same repair under the 880 MHz constraints, on the base
-# revision's routed database. The clock tree is frozen, so no tree buffer is
-# added.
-export REV880_ROUNDS        = 2
+# Rounds under the 880 MHz constraints, on the base revision's routed
+# database. The clock tree is frozen, so no tree buffer is added.
+export REV880_ROUNDS        = vt
+export REV880_SETUP_MARGIN  = 5

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # Slew and capacitance of the signal nets, with the routed loads
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # Clock pins over the clock slew limit
 #

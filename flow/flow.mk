@@ -50,7 +50,7 @@ PLACE_HASH     := $(GPLACE_HASH)
 CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
 ROUTE_HASH     := $(call flow_hash,flow/route_post.tcl,$(call config_section,Routing); echo $(CTS_HASH))
-ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,\
+ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl,\
                     $(call config_section,Timing ECO); echo $(ROUTE_HASH) $(SKIP_ECO))
 REV880_HASH    := $(call flow_hash,flow/flow_880.sdc constraints/func_880.sdc,\
                     $(call config_section,880 MHz revision); echo $(ECO_HASH))
@@ -110,15 +110,23 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 ECO_ROUNDS    := $(call config_value,ECO_ROUNDS)
 REV880_ROUNDS := $(call config_value,REV880_ROUNDS)
 
-# $(1) rounds, $(2) database and $(3) SDC to start from, $(4) results folder,
-# $(5) settings of the revision. Round N writes 5_4_ecoN_*, and the last
-# round's database becomes 5_route.odb.
+# $(1) kinds of the rounds in order, $(2) database and $(3) SDC to start
+# from, $(4) results folder, $(5) settings of the revision. A repair round
+# resizes and buffers and routes the nets it changed, a vt round only swaps
+# threshold flavors and keeps every wire. Round N writes 5_4_ecoN_*, and the
+# last round's database becomes 5_route.odb.
 define eco_rounds
-	input=$(2); sdc=$(3); \
-	for round in $$(seq 1 $(1)); do \
-	  for step in extract eco eco_route; do \
+	input=$(2); sdc=$(3); round=0; \
+	for kind in $(1); do \
+	  round=$$((round + 1)); \
+	  case $$kind in \
+	    vt)     steps="extract eco_vt" ;; \
+	    repair) steps="extract eco eco_route" ;; \
+	    *)      echo "eco: unknown round kind $$kind"; exit 1 ;; \
+	  esac; \
+	  for step in $$steps; do \
 	    $(ORFS) $(5) RUN_SCRIPT=$(CURDIR)/flow/$$step.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
-	      ECO_ROUND=5_4_eco$$round ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc run; \
+	      ECO_ROUND=5_4_eco$$round ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc run || exit 1; \
 	  done; \
 	  input=5_4_eco$${round}_route; sdc=$$input; \
 	done; \
@@ -129,7 +137,8 @@ endef
 # The 880 MHz revision starts from the base revision's routed database and is
 # finished in a flow variant of its own.
 REV880_RESULTS := $(FLOW_WORK)/results/asap7/clone_engine/880
-REV880_ORFS    := FLOW_VARIANT=880 ECO_SDC=$(CURDIR)/flow/flow_880.sdc ECO_CLOCK_REPAIR=0
+REV880_ORFS    := FLOW_VARIANT=880 ECO_SDC=$(CURDIR)/flow/flow_880.sdc ECO_CLOCK_REPAIR=0 \
+                  ECO_VT_SETUP_MARGIN=$(call config_value,REV880_SETUP_MARGIN)
 
 $(FLOW_STAMPS)/880.$(REV880_HASH): | $(FLOW_STAMPS)/final.$(ECO_HASH)
 	rm -f $(FLOW_STAMPS)/880.*
