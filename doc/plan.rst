@@ -676,50 +676,75 @@ Runs E and E1 left the tree's structure to the tree builder, which put the
 683 clock gates on a tree of their own. At the slow corner of run E1 a gate's
 clock pin was reached at a median of 441 ps, its flip-flops at 528 ps and the
 ungated flip-flops at 534 ps, so every gating check lost about 90 ps to the
-gate and the buffers below it (``runs/run_e1_pictures.rst``). The plan below
-replaces that structure and is judged on extracted clock nets before signal
-routing.
+gate and the buffers below it (*Run record: pictures of run E1*, section 5).
+The plan below replaces that structure. The ``clk_core`` tree is built by the
+flow's own script ahead of the tree builder, which builds only the tree of
+``clk_reg``, because the builder puts clock gates on a tree apart from the
+flip-flops and cannot take gates and buffers as the sinks of one balanced
+tree.
 
-The tree is built of ``BUFx12_ASAP7_75t_L`` in the levels listed below.
+The tree has the levels listed below. Level 1 is the root.
 
-======= ================================= ===============================
-Level   Driver                            Drives
-======= ================================= ===============================
-0       ``clk_core`` port                 root buffer at the band center
-1       root buffer                       one trunk buffer per channel and
-                                          per band region
-2       trunk buffer                      leaf buffers
-3       leaf buffer                       flip-flops, clock gates, SRAM
-                                          clock buffers
-4       clock gate, or a buffer           its flip-flops
-======= ================================= ===============================
+=========== ================================= ==================================
+Level       Driver                            Drives
+=========== ================================= ==================================
+0           ``clk_core`` port                 three repeaters and the root buffer
+1 to 9      trunk buffer, ``BUFx12``          two trunk buffers, or the leaves
+                                              below the last split
+8           trunk buffer, ``BUFx12``          also the SRAM clock buffers
+10          leaf buffer, ``HB2xp67`` to       clock gates and branch buffers
+            ``BUFx16f``
+11          clock gate or branch buffer       its flip-flops
+=========== ================================= ==================================
 
-Trunk nets run on M5 and M6 with a rule of double width and spacing, and leaf
-nets on M2 to M4 with the default rule. Clock wires are estimated at M5's
-values before routing, which give the tree latency that extraction reads.
+The trunk is a binary tree. Each split halves the gates and branch buffers at
+their median across the longer side of their region, so that every leaf lies
+at the same depth, and each trunk buffer stands on the line between its two
+loads where a delay model gives both the same delay to their sinks (a
+zero-skew merge). The model fits each cell's slow-corner Liberty delay and
+transition to its load, and takes the wires at M5's values. Each level is
+legalized before the level above is placed over it, because legalizing the
+whole tree at the end moved its cells far enough to add 18 ps of port skew
+(trial G). A trunk of one buffer per channel and band region, with nets of
+100 to 200 um, does not serve. A 150 um wire on M5 alone has about 37 ps of
+delay, and a first build of that shape read 111 ps of port skew at the slow
+corner. Trunk nets longer than 40 um have a rule of double width and spacing
+on M5 and M6, and leaf nets the default rule. Clock wires are estimated at
+M5's values before routing, which give the tree latency that extraction
+reads.
 
-Every clock gate hangs on a leaf buffer of the register tree (level 3) and
-drives its flip-flops directly, with no buffer below it. A gate is placed at
-the center of its flip-flops before the tree is built. A gate with more than
-32 flip-flops, or whose flip-flops spread over more than 30 um, is cloned, and
-each copy takes the flip-flops nearest to it. The gate's own delay is then
-all that a gating check loses against an ungated flip-flop.
-Ungated flip-flops hang one buffer below a leaf buffer, at level 4 like the
-gated ones, so that both arrive together.
+A clock gate drives its flip-flops directly and is placed at their center. A
+gate with more than 16 flip-flops, whose flip-flops spread over more than 20 um
+(the longer side of their box), or whose flip-flops and wire load it with more
+than 14 fF, is cloned, and each copy takes one group of flip-flops. Groups of 32
+flip-flops over 30 um, the figures first planned, do not hold. ``ICGx5``, the
+strongest gate with a 2 fF clock pin, sees about 35 fF there and switches
+with a transition of 87 ps at the slow corner, and a first build with gates
+sized by their flip-flop count had 23,965 clock pins over 60 ps. Ungated
+flip-flops are grouped in the same way under branch buffers. Gates
+(``ICGx1`` to ``ICGx5``) and branch buffers (``HB2xp67``, ``HB3xp67``,
+``BUFx2`` to ``BUFx6f``) are sized to a delay of 38 ps at the slow corner,
+and leaf buffers so that a leaf and its gates reach the delay that 98 in 100
+leaves reach with ``BUFx12``. The 683 gates of run E then become about 2,800.
 
-The SRAM clock pins hang one level above the flip-flops that drive them
-(section 9.1), about 30 ps ahead. The 843 port registers of ``clk_core`` are
-placed on leaf buffers of their own at one level, so that their arrivals lie
-within 30 ps of each other at both corners. The tree is balanced at the fast
-corner as well as the slow one, and the scan chains are stitched within each
-gate's group of flip-flops where the placement allows, since scan links
-between groups clocked at different times are the main source of run E's hold
-buffers.
+The SRAM clock pins are each driven by a buffer beside the pin, fed from the
+trunk level two above the leaves, so that an SRAM sees the edge a leaf and a
+gate ahead of its flip-flops, about 25 ps at the fast corner (section 9.1).
+The port registers of ``clk_core`` (818 by the flow's query of the ports'
+fan-in and fan-out) have gates, branch buffers and leaves of their own below
+the last split. A gate or branch buffer whose port registers arrive more than
+8 ps before the median of all port registers at the slow corner is fed
+through a delay cell sized to that median. The tree is balanced by the model
+at the slow corner and checked at the fast one. The scan chains keep their
+placement order. Trial G met the hold buffer target without stitching them
+within each gate's group.
 
 The targets of the tree are: port-register skew at most 30 ps at both
 corners, clock slew at most 60 ps at every pin, every SRAM ahead of all its
 drivers, no gating check worse than the flip-flops' own setup, and at most
-5,460 hold buffers, half of run E's 10,920.
+5,460 hold buffers, half of run E's 10,920. The tree is judged on extracted
+clock nets before signal routing, and trial G was judged on placement
+estimates only (*Run record: trial G, designed clock tree*).
 
 10 Sizes and margins
 ====================

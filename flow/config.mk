@@ -101,7 +101,11 @@ export SLEW_MARGIN         = 25
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
+# clock.tcl builds the whole clk_core tree, so the tree builder is given
+# clk_reg alone. CTS_ARGS replaces the stock arguments, which are repeated.
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
+export CTS_ARGS               = -clk_nets clk_reg -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/repair.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
