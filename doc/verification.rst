@@ -300,9 +300,9 @@ Mutant     Change                                       Outcome
            every install into that set                  descriptor used after a failed read
 27         Bank 3 frees entry 0 at held count 0         Proof undecided (section 6.2). A FILL entry
            without testing FILL and WRITTEN             reaches count 0 only in WRITTEN or FAILED
-30         Bank 2 leaves slot 3 out of the same-line    Open, no run fails on it
-           mask in the cycle after a held update of
-           the same line
+30         Bank 2 leaves slot 3 out of the same-line    Caught by ``writeback_stall``, where an update
+           mask in the cycle after a held update of     of a retried miss whose fill fails is applied
+           the same line                                instead of coming back saturated
 92         Bank 0 picks entry 3 for a fill without      Proof undecided (section 6.2). Step READY
            testing FILL                                 occurs only in FILL
 94         Register port ``start`` inverted as the      Caught by ``reset_both``, where MAP_SHIFT
@@ -313,18 +313,25 @@ Mutant     Change                                       Outcome
            hit in the same set
 ========== ============================================ ==============================================
 
-Mutant 30 changes only an update that reaches B1 in the cycle after an update
-of its line was held. An input update is then held behind the slot taken in
-the cycle before, which itself waits for slot 3, so the arrival order is
-kept. A re-entered update that misses leaves slot 3 unlinked and uncounted,
-and the update in slot 3 is linked and counted when it is held again, or
-passes without a decrement after the fill. A proof would need two copies of
-the bank and was not attempted.
+Mutant 30 takes effect only in the cycle after a newly held update of the
+same line, and there bit 3 of the mask comes from the held slot alone. When
+slot 3 holds an update that missed with no way to evict, the new entry's held
+count then ends one short. That is masked while the entry's last held update
+passes as a tag hit, and shows when the fill fails, since that update then
+misses and is filled and applied. The phase ``retried_miss_count`` of
+``writeback_stall`` builds that case in every bank. With fills held, lines A
+and B miss in one set, a second update of A is held, and line D misses with
+no way free, so it waits unlinked in slot 3. Once A's entry is freed, D misses
+again, and bursts of four updates of D are sent from 6 cycles before to 5
+cycles after the fills are released, 36 rounds in all. D's fill fails, so
+every update of D must come back saturated. Only a few of the rounds meet the
+one cycle that the mutant needs, so the kill depends on the bench's timing,
+and the mutants check must be run again after any change ahead of this phase.
 
-Sign-off's mutants check with the runs of section 4 on the RTL of run E
-catches 27 of 30 mutants and 18 of 20 in control logic. The draw is that of
+Sign-off's mutants check with the runs of section 4, on the RTL of commit
+9e585bb, catches 28 of 30 mutants and 18 of 20 in control logic. The draw is that of
 run E, with mutants 19 and 20 set aside by sign-off's RAM rule. The survivors
-are mutants 1, 27, 30, 92 and 108, which sign-off counts as survivors whatever
+are mutants 1, 27, 92 and 108, which sign-off counts as survivors whatever
 the proofs below give.
 
 6.2 Proofs of equivalence
@@ -364,7 +371,15 @@ Proof                Mutant   Top                               Outcome
 The two undecided proofs have their own target, ``table-proofs``, and fail
 when ``PROOF_TIME`` (1,800 s) runs out. For mutant 92, k-induction to depth 7 with
 helper invariants over the victim, write-back and fill paths and the held
-counts did not close either. ``make proof-cases`` runs the two bad inputs below, each of
+counts did not close either. A second attempt with SymbiYosys's k-induction
+(smtbmc with yices, depth 3) added invariants one counterexample at a time,
+over the victim order list, the write-back buffers, the fill path and the
+FILL entries. Induction then needed each FILL entry's held count to equal its
+linked hold queue slots, and that is false in the environment, though not in
+the design, because the tag SRAM's read data is a free input there: a VICTIM
+entry can take a FILL entry's key, and an update then links to both. A sound
+proof of 27 and 92 needs a model of the tag SRAM in the environment, which
+was not written. ``make proof-cases`` runs the two bad inputs below, each of
 which must fail with its evidence.
 
 ================================================ =============================================
