@@ -338,13 +338,33 @@ legalization, so only new and resized cells move. The wires of every net on a
 new, resized or moved cell are removed, the incremental global router routes
 those nets, and the database is written with its guides.
 
-The third session (``flow/eco_route.tcl``) runs the detailed router, which
-routes the whole block again from the guides, for ``ECO_ROUTE_END_ITERATION``
-passes, and puts the fillers back. The router runs alone because beside the
-second session's timing graph and parasitics it needs about 10 GB more than
-the machine has. The result is ``5_route.odb``, from which ``final`` writes
-the GDS. ``make final SKIP_ECO=1`` takes the filled, routed database to the
-GDS as it is, without the ECO.
+The third session (``flow/eco_route.tcl``) runs the detailed router stepped
+by hand. Its first pass routes only the nets without wires and keeps every
+other wire, and the passes after it work around violations until none is left
+or ``ECO_ROUTE_PASSES`` have run. It then puts the fillers back. The router
+runs alone because beside the second session's timing graph and parasitics it
+needs about 10 GB more than the machine has. The first pass still visits every
+worker of the die, so a repair round costs about as much routing time as a
+full route (3 h 26 min for run E2, ``runs/timing_eco.rst``).
+
+A threshold round (``flow/eco_vt.tcl``) changes no pin shape and needs no
+router. It reads the same SPEF and swaps cells to their SLVT flavor, which
+has the same layout apart from the implant, in two steps. The drivers of nets
+whose slew exceeds ``ECO_VT_SLEW_PS`` at any pin go first, since sign-off's
+extraction reads those slews up to a fifth higher. Then every cell on a path
+with less setup slack than ``ECO_VT_SETUP_MARGIN`` is swapped, pass by pass,
+and after each pass a swapped cell on a path with less than
+``ECO_VT_HOLD_MARGIN`` of hold slack at the fast corner goes back to its
+flavor and stays there. Clock tree cells, clock gates and macros are never
+swapped. The round writes the routed database as it is.
+
+``ECO_ROUNDS`` lists the rounds by kind. The base revision runs two repair
+rounds and then a threshold round with the plan's 40 ps of setup margin
+(*Clone engine plan*, section 11), so that the 880 MHz revision starts close
+to its own period.
+The result is ``5_route.odb``, from which ``final`` writes the GDS.
+``make final SKIP_ECO=1`` takes the filled, routed database to the GDS as it
+is, without the ECO.
 
 7.3 Timing across the hierarchy
 -------------------------------
@@ -365,6 +385,9 @@ the clk_core period of 1,136 ps, the crossing bound that follows it and the
 34 ps setup uncertainty of clk_core, and holds them to limits of its own. Its ``[frozen]`` table compares the final database with
 the base revision's, and keeps the logic, clock tree, pins, pin order and
 outline and every shape on M8, V8 and M9, which carry only the grid.
+Its rounds (``REV880_ROUNDS``) are threshold rounds under ``flow/flow_880.sdc``
+with a setup margin of ``REV880_SETUP_MARGIN``, so they add, move and reroute
+nothing.
 ``scripts/check_frozen.tcl`` (``make check-frozen``) covers what no
 ``[frozen]`` item names, and fails on any macro whose location, orientation or
 placement status differs and on any VDD or VSS shape, on any layer, that is

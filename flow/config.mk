@@ -92,9 +92,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
-# Sign-off's extraction read slews up to 0.392 ns on run E2 at pins that the
-# ECO's repair, with the flow's own extraction, held under 0.32 ns. Every
-# repair_design of the flow keeps a quarter of the limit in hand.
+# Sign-off read slews up to 0.392 ns on run E2 at pins that the ECO's repair
+# had held under 0.32 ns with its new wires estimated. Every repair_design of
+# the flow keeps a quarter of the limit in hand.
 export SLEW_MARGIN         = 25
 
 # ------------------------------------------------------------------------------
@@ -157,10 +157,12 @@ export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
 # Rounds on the routed database, by kind. A repair round routes the nets that
 # it changed, keeps every other wire, and then runs the router's passes
-# around violations. A vt round only swaps threshold flavors.
-export ECO_ROUNDS           = repair repair vt
+# around violations. A slew round does the same for slew and capacitance
+# alone, and a vt round only swaps threshold flavors.
+export ECO_ROUNDS           = repair repair vt slew
 export ECO_ROUTE_PASSES     = 6
 export ECO_CLOCK_REPAIR     = 1
+export ECO_TIMING_REPAIR    = 1
 
 # Threshold swaps. Cells of paths under the setup margin go to SLVT, and those
 # on a path left under the hold margin at the fast corner go back. The base

@@ -97,34 +97,37 @@ if {$::env(ECO_CLOCK_REPAIR)} {
   puts "eco: [dict size $over] clock nets over $slew_limit ps, $clock_buffers clock buffers added"
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
+# A slew round repairs slew and capacitance alone
+if {$::env(ECO_TIMING_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning -verbose
 
-# HB2xp67 has about twice the fast-corner delay of a BUFx2 in the same area,
-# so the delay cells need fewer hold buffers. The platform bars them with
-# every other xp cell.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # HB2xp67 has about twice the fast-corner delay of a BUFx2 in the same area,
+  # so the delay cells need fewer hold buffers. The platform bars them with
+  # every other xp cell.
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# repair_timing leaves some inputs with setup slack to spare, mostly on SRAMs
-# (RSZ-0064). A buffer is put in front of each such pin, one a round, while
-# the pin keeps 40 ps of setup slack.
-set mended 0
-for {set round 0} {$round < 8} {incr round} {
-  set inserted 0
-  foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack \
-                  -group_path_count 20000 -endpoint_path_count 1 \
-                  -slack_max $::env(HOLD_SLACK_MARGIN)] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    if {[get_property $pin slack_max] < 40.0} continue
-    set net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net $net -load_pins $pin \
-      -buffer_name $::env(ECO_ROUND)_hold_$mended -net_name $::env(ECO_ROUND)_hold_net_$mended
-    incr inserted
-    incr mended
+  # repair_timing leaves some inputs with setup slack to spare, mostly on SRAMs
+  # (RSZ-0064). A buffer is put in front of each such pin, one a round, while
+  # the pin keeps 40 ps of setup slack.
+  set mended 0
+  for {set round 0} {$round < 8} {incr round} {
+    set inserted 0
+    foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack \
+                    -group_path_count 20000 -endpoint_path_count 1 \
+                    -slack_max $::env(HOLD_SLACK_MARGIN)] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin slack_max] < 40.0} continue
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net $net -load_pins $pin \
+        -buffer_name $::env(ECO_ROUND)_hold_$mended -net_name $::env(ECO_ROUND)_hold_net_$mended
+      incr inserted
+      incr mended
+    }
+    puts "eco: round $round, $inserted hold buffers at input pins"
+    if {$inserted == 0} break
   }
-  puts "eco: round $round, $inserted hold buffers at input pins"
-  if {$inserted == 0} break
 }
 
 puts "eco: after repair, new wires estimated"

@@ -81,8 +81,8 @@ proc path_cells {path} {
 # Slew: drivers of nets near the limit go to SLVT
 # ------------------------------------------------------------------------------
 
-# Sign-off's extraction reads these slews up to a fifth above this session's,
-# so every net over ECO_VT_SLEW_PS here is taken, well below the limit.
+# Every net from ECO_VT_SLEW_PS on is taken, well below the 320 ps limit,
+# since routed slews on run E2 read up to a fifth above the repair's estimate.
 set held {}
 set swapped {}
 set slew_drivers 0

@@ -112,20 +112,23 @@ REV880_ROUNDS := $(call config_value,REV880_ROUNDS)
 
 # $(1) kinds of the rounds in order, $(2) database and $(3) SDC to start
 # from, $(4) results folder, $(5) settings of the revision. A repair round
-# resizes and buffers and routes the nets it changed, a vt round only swaps
-# threshold flavors and keeps every wire. Round N writes 5_4_ecoN_*, and the
+# resizes and buffers and routes the nets it changed, a slew round does the
+# same for slew and capacitance alone, and a vt round only swaps threshold
+# flavors and keeps every wire. Round N writes 5_4_ecoN_*, and the
 # last round's database becomes 5_route.odb.
 define eco_rounds
 	input=$(2); sdc=$(3); round=0; \
 	for kind in $(1); do \
 	  round=$$((round + 1)); \
+	  kind_settings=; \
 	  case $$kind in \
 	    vt)     steps="extract eco_vt" ;; \
 	    repair) steps="extract eco eco_route" ;; \
+	    slew)   steps="extract eco eco_route"; kind_settings="ECO_TIMING_REPAIR=0 ECO_CLOCK_REPAIR=0" ;; \
 	    *)      echo "eco: unknown round kind $$kind"; exit 1 ;; \
 	  esac; \
 	  for step in $$steps; do \
-	    $(ORFS) $(5) RUN_SCRIPT=$(CURDIR)/flow/$$step.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
+	    $(ORFS) $(5) $$kind_settings RUN_SCRIPT=$(CURDIR)/flow/$$step.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
 	      ECO_ROUND=5_4_eco$$round ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc run || exit 1; \
 	  done; \
 	  input=5_4_eco$${round}_route; sdc=$$input; \

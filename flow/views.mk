@@ -3,10 +3,17 @@
 # ==============================================================================
 
 VIEWS_REVISION  ?= base
+ifeq ($(VIEWS_REVISION),880)
+VIEWS_ODB       ?= $(REV880_RESULTS)/6_final.odb
+VIEWS_GDS       ?= $(REV880_RESULTS)/6_final.gds
+VIEWS_SDC_FUNC  ?= constraints/func_880.sdc
+VIEWS_SDC_SHIFT ?= constraints/shift_880.sdc
+else
 VIEWS_ODB       ?= $(FINAL_ODB)
 VIEWS_GDS       ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_SDC_FUNC  ?= constraints/func.sdc
 VIEWS_SDC_SHIFT ?= constraints/shift.sdc
+endif
 VIEWS_OUT       ?= build/views/$(VIEWS_REVISION)
 
 VIEWS_DIR       := $(abspath $(VIEWS_OUT))

@@ -10,6 +10,11 @@ name     = "clone_engine_880"
 design   = "design.json"
 patience = 4
 
+# The workload runs clk_core at this revision's period, so that power and
+# IR drop are those of 880 MHz.
+[power]
+workload = "test=workload +period_ns=1.136"
+
 # The logic is frozen, so synthesis is the base revision's.
 [files]
 synth = "build/flow/results/asap7/clone_engine/base/1_2_yosys.v"
