@@ -255,11 +255,12 @@ each names the run that shows it and whether it is fixed.
        miss setup by up to 141.9 ps at sign-off (run E), and the gated
        subtrees are not balanced at the fast corner.
      - Serious
-     - Open. The ECO's setup repair took the worst gating check to
-       -27.5 ps (run E1). A designed tree, with each gate placed on the
-       register tree at a set level, is not yet built.
-     - Runs E and E1, sign-off slack; ``runs/run_e1_pictures.rst`` (clock
-       arrival by sink type).
+     - The designed tree of the plan's section 9.4 hangs every gate, and
+       its copies over at most 16 flops, on a leaf of the register tree.
+       On run E's placement the worst gating check read +41.8 ps (trial G).
+       Open until a routed run has it; run E3 meets setup by ECO alone.
+     - Runs E and E1, sign-off slack; ``runs/run_e1_pictures.rst``; trial G
+       (``runs/trial_g_clock_tree.rst``); run F, tree stage.
    * - 17
      - The flow's estimates read setup +23.9 ps after placement and
        -2.9 ps after the tree, where sign-off reads -141.9 ps on the routed
@@ -293,5 +294,24 @@ each names the run that shows it and whether it is fixed.
        changed are routed alone, every other wire is kept, and passes around
        violations follow (*Clone engine: flow*, section 7.2).
      - Run E2 (``runs/timing_eco.rst``): the changed nets alone took
-       1 h 11 min and 47 GB, since the router still visits every worker,
-       so the round is not yet cheaper than a full route.
+       1 h 11 min and 47 GB, since the router still visits every worker.
+       Run E4's 295 nets showed the same, and was stopped. Threshold rounds
+       (runs E3 and the 880 MHz round 1) change no pin shape and route
+       nothing, so they avoid the router.
+   * - 20
+     - With both corners loaded in one session, the tree stage's timing and
+       the target check read run E's worst gating check at +0.3 and
+       -2.9 ps, where a session with the slow corner alone reads -131.3 ps
+       on the same database.
+     - Serious
+     - Open. Sign-off reads one corner at a time, and the designed tree
+       removes the gap that the gating checks lost. The cause in the
+       two-corner session was not examined.
+     - Trial G (``runs/trial_g_clock_tree.rst``), section 1.
+   * - 21
+     - A 1,136 ps period gives sign-off a port skew bar of 56.8 ps, below
+       the 57.4 ps of run E's tree, and the raise keeps the base tree.
+     - Serious
+     - The base revision's tree must meet the tighter bar. The designed
+       tree read 36.0 ps (run F, placement estimate).
+     - 880 MHz round 1, sign-off clocks (``runs/rev880_rounds.rst``).

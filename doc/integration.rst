@@ -343,8 +343,14 @@ Instances added or changed      Not limited               At most 3%, all rounds
 SLVT share of cells             Under 15%                 At most 25%
 =============================== ========================= =========================
 
-The ECO rounds resize cells, swap their Vt within the SLVT cap and add
-buffers, and they add no flip-flop. The RTL and the logic are frozen, and every
+The ECO rounds may resize cells, swap their Vt within the SLVT cap and add
+buffers, and they add no flip-flop. The revision delivered so far has one
+round, which swapped 55 cells to SLVT and added, moved and rerouted nothing
+(*Run record: the 880 MHz revision's rounds*), so its LEF abstract, netlist
+connections and wires equal the base revision's, and only its Liberty, SPEF,
+GDS implant layers and netlist cell names differ. Port skew at the 880 MHz
+sign-off bar (56.8 ps) is not met by the base tree (57.4 ps), so the ports'
+timing of section 4 at 880 MHz stands only with that miss. The RTL and the logic are frozen, and every
 round is proved equivalent to the frozen RTL. The macros and their placement,
 the clock tree, the power grid, the pins and their order, and the outline are
 frozen too. The top therefore

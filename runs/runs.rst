@@ -32,6 +32,11 @@ Run E (9055503)     clock tree         -2.9 ps             +5.0 ps              
 Run E, routed       GDS, sign-off (u)  -141.9 ps -8.76 ns  -29.0 ps  0        (u) 40,558     route_trial.rst
 Run E1 (4a5b0a1)    GDS, sign-off (t)  -27.5 ps  -67.7 ps  -19.4 ps  0        249 40,693     timing_eco.rst
 Run E2 (23cac4e)    GDS, sign-off (s)  -13.5 ps  -13.5 ps  met       0        0   40,730     timing_eco.rst
+Run E3 (dc84cbb)    GDS, sign-off (r)  +41.0 ps  0         +2.4 ps   0        0   40,730     timing_eco.rst
+Run E4 (a091ad3)    ECO route (q)                                                            timing_eco.rst
+880 MHz, round 1    GDS, sign-off (p)  +5.4 ps   0         +2.4 ps   0        0   40,730     rev880_rounds.rst
+Trial G (9c832d2)   clock tree (o)     +32.3 ps  0         +4.3 ps                           trial_g_clock_tree.rst
+Run F (a091ad3)     global route (n)   +40.0 ps  0         +5.0 ps   0                       run_f.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -67,6 +72,30 @@ routed the 856 changed nets and then worked around violations until none was
 left. Sign-off's slack, electrical, clocks, lvs, drc and routing checks read
 it (``runs/signoff_run_e2.txt``): hold met everywhere, and the routing, DRC
 and LVS checks pass. The area is that of ``make check-targets``.
+
+(r) Run E2's routed database after the third ECO round, a threshold round
+that swapped 1,021 cells to SLVT and routed nothing. A full sign-off run read
+it (``runs/signoff_run_e3.txt``): setup and hold met at every corner in both
+modes, and rtl, electrical (2 slew pins) and record open.
+
+(q) A slew round on run E3, stopped in the router's first pass after 15
+minutes, since the route would not have ended in the time at hand.
+
+(p) The 880 MHz revision's first round on run E3, 55 threshold swaps and
+nothing added, moved or routed, read by sign-off under the 880 MHz
+configuration (``runs/signoff_rev880_round1.txt``), round script of commit
+dc84cbb. A swap keeps a cell's area, so the area is run E3's.
+
+(o) Run E's placement through the tree stage with the designed tree, not
+routed; placement parasitics, slow corner alone for setup, fast alone for
+hold.
+
+(n) Synthesis, floorplan and placement of commit dc84cbb with the synthesis
+settings of commit 9e585bb, and the tree stage of commit 9c832d2 in a
+checkout of commit a091ad3. The slack is the tree stage's own after repair,
+with placement parasitics. Global routing ended with no overflow, 40.3% of
+M2 and 37.6% of M3 in use. The run is not routed in detail; its later stages
+wait for the next session of ``make signoff``.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

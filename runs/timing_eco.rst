@@ -242,12 +242,93 @@ enable of in-flight entry 11's clock gate, a gating check of the kind that
 section 1 describes. The slew pins left sit on the nets that repair_design
 did not take up.
 
-8 Not run
-=========
+8 Third round (run E3)
+======================
 
-The full sign-off run of run E2 (bench, gate simulation, rtl, power, IR and
-the rest) was not run in the time at hand, so those checks stand as run E1
-read them.
+The third round swapped threshold flavors on run E2's routed database with
+``flow/eco_vt.tcl`` of commit dc84cbb, and routed nothing. It read the
+extracted timing first, then swapped the drivers of nets with slew over
+250 ps to SLVT and every cell on a path under 40 ps of setup slack, the margin
+that the plan keeps for the 880 MHz revision. Its lines are below.
+
+::
+
+  eco_vt: before
+  worst slack max -13.51
+  worst slack min 2.41
+  eco_vt: 128 drivers of nets over 250 ps to SLVT
+  eco_vt: pass 0, 255 endpoints under 40 ps, 895 cells to SLVT
+  eco_vt: pass 0, 2 cells restored for hold
+  eco_vt: pass 1, 0 endpoints under 40 ps, 0 cells to SLVT
+  eco_vt: after
+  worst slack max 41.01
+  worst slack min 2.41
+  eco_vt: 1021 cells swapped, 2 kept for hold, SLVT 7.17% of 170238 cells
+
+The session took 3 min 41 s. The swaps keep every cell's place and pin
+shapes, so every wire of run E2 stands, and ``final`` wrote the GDS from the
+swapped database. The target check on the final database read the figures
+below (``make check-targets``).
+
+=============================== ====================== ======================
+Figure (``make check-targets``) Run E2                 Run E3
+=============================== ====================== ======================
+Setup margin, func, slow        -13.5 ps               +41.0 ps
+SLVT share                      6.9% of 162,040        7.5% of 162,040
+Port skew of clk_core, slow     116.3 ps               116.3 ps
+SRAM clock advance, worst       -15.5 ps               -15.5 ps
+Hold buffers                    12,435                 12,435
+=============================== ====================== ======================
+
+Two pins stay over the slew limit in the flow's own timing, the D inputs of
+``fill_buffer_data[32]`` in banks 0 and 1 (358 ps), where the wire and not
+the driver sets the slew. A threshold swap cannot mend them.
+
+9 Sign-off of run E3
+====================
+
+A full sign-off run read run E3's final database (``runs/signoff_run_e3.txt``):
+SIGNOFF FAIL, with 25 checks passed. Setup and hold pass at every corner in
+both modes, for the first time on this block. The verdict is FAIL only
+because the pending row of the slack check no longer matched a failure, and
+rtl, electrical and record stay open. The figures are compared with run E2's
+below.
+
+=============================== ====================== ======================
+Figure (sign-off)               Run E2                 Run E3
+=============================== ====================== ======================
+Setup WNS, func, slow           -13.5 ps, 1 endpoint   +41.0 ps
+Hold WNS, every corner          met (+2.4 ps)          +2.4 ps (fast)
+Slew pins over 0.32 ns, slow    19, worst 0.392 ns     2, 0.358 ns
+Routing, DRC, LVS               pass                   pass
+Port skew (sign-off's bar)      57.4 ps                57.4 ps
+=============================== ====================== ======================
+
+The two slew pins left are the D inputs of ``fill_buffer_data[32]`` in banks
+0 and 1, on net ``net21627``. Its driver ``place21645`` was already swapped to
+``BUFx5_ASAP7_75t_SL``, and the net runs from bank 0 through bank 1 to the
+walker's ``beat_data[32]``, so the wire sets the slew.
+
+10 Slew round, stopped (run E4)
+===============================
+
+A fourth round of the new kind ``slew`` (commit a091ad3) took run E3 to
+``repair_design`` alone, with the flow's slew margin of 25%, and then to the
+router. The repair found 133 nets over 240 ps, inserted 156 buffers in 128
+nets and resized 8 cells, and the timing after it was unchanged at +41.0 and
++2.4 ps with the new wires estimated. 164 cells were new, resized or moved and
+295 nets lost their wires.
+
+The router's pin access took 24 min on eight threads beside two sign-off
+runs. Its first pass, which routes only the nets without wires, had not
+reported its first tenth of the workers after 15 minutes and had reached
+20 GB, so it again visited every worker of the die, as in run E2. It was
+stopped, because the route and the sign-off after it would not have ended in
+the time at hand. The base revision stays at run E3, and the slew round stays
+in ``ECO_ROUNDS`` for the next full run.
+
+11 Not run
+==========
 
 Four of the seven bad inputs of the target check were not run again with the
 new extraction. The flow's own IR report at the final stage uses the stock

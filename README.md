@@ -12,129 +12,144 @@ port and a register port on its own clock.
 ![Routing layers of run E2](runs/run_e2_routing.png)
 
 Run E2's final GDS, routing layers only (`make gds-picture`): M2 blue, M3 red,
-M4 green, M5 orange, M6 cyan, M7 violet.
+M4 green, M5 orange, M6 cyan, M7 violet. Runs E3 and the 880 MHz round 1 keep
+every cell and wire of it and change only threshold flavors.
 
 ## Targets and results
 
 Each row names the run and commit that gave its figure. Run E is the flow of
 commit 9055503 from synthesis to GDS on an empty build folder, without the
-timing ECO (`make signoff SKIP_ECO=1 SIGNOFF_FLAGS=--record`), with the RTL of
-commit 460d63f. Run E1 is run E's routed database after the first timing ECO
-of commit 4a5b0a1 (`runs/timing_eco.rst`), taken to GDS and read by a full
-sign-off run in both modes (`runs/signoff_run_e1.txt`). Run E2 is run E1's
-routed database after the second ECO round, with the round scripts of commit
-23cac4e, taken to GDS and read by sign-off's timing, electrical and layout
-checks (`runs/signoff_run_e2.txt`). Commit 9e585bb
-changed the synthesis settings and the AXI4 write response register, and
-commit 23cac4e the wire estimate, the outline and the ECO's router; no layout
-run has these yet.
+timing ECO, with the RTL of commit 460d63f. Runs E1 and E2 are run E's routed
+database after the first and second ECO rounds (commits 4a5b0a1 and 23cac4e),
+and run E3 is run E2 after the threshold round of commit dc84cbb, taken to GDS
+and read by a full sign-off run (`runs/signoff_run_e3.txt`,
+`runs/timing_eco.rst`). The bench, gate simulation, coverage and mutant
+figures are those of sign-off runs on the committed testbench of commit
+a091ad3, on run E3's netlists. Run F (`runs/run_f.rst`) is the first run with
+the synthesis settings of commit 9e585bb and the designed clock tree of
+commit 9c832d2; it has reached global routing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | size check passes, 144,222 cells in synthesis | run E1, sign-off size |
+| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | size check passes, 144,222 cells in synthesis | run E3, sign-off size |
 | SRAM macros | 21 at 8 banks | 17 at 6 banks | same |
-| Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | core 330.318 x 220.320 um, die 334.638 x 224.640 um at RTL freeze, now fixed in `flow/plan.tcl`; runs E and E1 had a die of 334.314 x 224.640 um (75,100 um2, goal passes) | floorplan of commit 4504e32; run E1, sign-off goals |
+| Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | die 334.638 x 224.640 um, fixed in `flow/plan.tcl` (run F); runs E to E3 have a die of 334.314 x 224.640 um (75,100 um2, goal passes) | run F floorplan; run E3, sign-off goals |
 | Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, ideal clocks; 149 ps optimistic against extraction on the worst endpoints | run E, `runs/correlation_run_e.rst` |
-| Clock, slow corner, after the tree | 850 MHz | setup WNS -2.9 ps; 53 ps optimistic against extraction, the worst gating check read as met | same |
-| Sign-off setup, func, slow | met | WNS -13.5 ps, 1 of 73,769 endpoints (open); run E1 -27.5 ps, run E -141.9 ps | run E2, sign-off slack |
-| Sign-off hold | met at every corner, both modes | met at every corner in both modes; run E1 -19.4 ps (fast, 69 endpoints) | run E2, sign-off slack |
-| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off's clocks check passes; project's check 116.3 ps slow, 74.6 ps fast (open) | run E2, sign-off clocks and `make check-targets` |
-| SRAM clock ahead of its driving flops | about 30 ps early | worst -15.5 ps, 16 of 17 ahead (open) | run E2, `make check-targets` |
-| Clock slew | 60 ps (typical) | 45.1 ps, none over; port skew 57.4 ps on sign-off's bar | run E2, sign-off clocks |
-| Signal slew and capacitance | 0.32 ns; Liberty limits | 19 pins over 0.32 ns at the slow corner, worst 0.392 ns, 2 at typical and fast; capacitance passes (open) | run E2, sign-off electrical |
-| SLVT share | at most 25% (15% in the base revision) | 6.9% of 162,040 cells | run E2, `make check-targets` |
-| Hold buffers | as few as hold needs | 12,435 (run E2); 10,920 after the tree (run E) | runs E and E2, `make check-targets` |
-| Global routing | no overflow | no overflow | run E, `runs/route_trial.rst` |
-| Detailed routing | clean | passes: no rule violation, no net open (run E1: 9,649 rule violations) | run E2, sign-off routing |
-| DRC | no class beyond a stock block's | passes: no marker beyond a stock block's on 157 of 782 windows (run E1: 249) | run E2, sign-off drc |
-| LVS (connectivity) | clean | passes, no short (481 on run E1) | run E2, sign-off lvs |
-| RTL against the final netlist | equal | 18,448 next states, 1 reset, 647 macro inputs, 1 output differ (open); a netlist synthesized with the settings of commit 9e585bb passes all six items | run E1, sign-off rtl; trial synthesis, `signoff --only rtl` |
-| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | run E1, sign-off bench |
+| Clock, slow corner, after the tree | 850 MHz | run F +34.5 ps (placement estimate); run E -2.9 ps, 53 ps optimistic against extraction | run F, `make check-targets`; run E |
+| Sign-off setup, func, slow | met | met, WNS +41.0 ps, TNS 0 (run E2 -13.5 ps) | run E3, sign-off slack |
+| Sign-off hold | met at every corner, both modes | met, worst +2.4 ps (fast) | run E3, sign-off slack |
+| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off's bar passes (57.4 ps); project's check 116.3 ps slow, 74.6 ps fast (open). Run F's designed tree: 36.0 ps slow, 15.8 ps fast, placement estimate | run E3, sign-off clocks and `make check-targets`; run F tree stage |
+| SRAM clock ahead of its driving flops | about 30 ps early | worst -15.5 ps, 16 of 17 ahead (open). Run F: 17 of 17 ahead, placement estimate | run E3 and run F, `make check-targets` |
+| Clock slew | 60 ps (typical) | 45.1 ps, none over | run E3, sign-off clocks |
+| Signal slew and capacitance | 0.32 ns; Liberty limits | 2 pins over 0.32 ns, 0.358 ns at the slow corner (run E2: 19); capacitance passes (open) | run E3, sign-off electrical |
+| SLVT share | at most 25% (15% in the base revision) | 7.5% of 162,040 cells | run E3, `make check-targets` |
+| Hold buffers | as few as hold needs | 12,435 (run E3, the tree of run E); 4,668 after run F's designed tree | run E3 and run F, `make check-targets` |
+| Global routing | no overflow | no overflow, M2 40.3% | run F, `runs/run_f.rst` |
+| Detailed routing | clean | passes: no rule violation, no net open | run E3, sign-off routing |
+| DRC | no class beyond a stock block's | passes | run E3, sign-off drc |
+| LVS (connectivity) | clean | passes, no short | run E3, sign-off lvs |
+| RTL against the final netlist | equal | 18,477 next states, 647 macro inputs and 1 output differ (open), from run E's synthesis; a netlist synthesized with the settings of commit 9e585bb passes all six items | run E3, sign-off rtl; trial synthesis, `signoff --only rtl` |
+| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | commit a091ad3, sign-off bench |
 | Back-to-back updates of one line | at most 1.0 cycle | 1.00 | same |
 | All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
-| Testbench | every run passes | 15 of 15 pass, also on the RTL of commit 9e585bb | run E1, sign-off bench; bench run at 9e585bb |
-| Gate simulation | every run, synthesised and final netlists, random starts | 22 of 22 | run E1, sign-off gatesim |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | same |
-| Mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 16 of 20 | same |
-| Reserved M7 tracks | every third track over the block, no shape on them | 1,742 tracks blocked; no wire, via, strap or pin on them | run E, `make check-targets` |
-| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | -13.5 ps | run E2, sign-off slack |
-| Static IR drop | at most 3% per rail | 2.15% on VDD, 2.87% on VSS, worst at `u_intake.u_queue.u_macro` | run E1, sign-off ir |
-| Power | report | 121.9 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E1, sign-off power |
-| Sign-off verdict, 850 MHz | SIGNOFF PASS | run E1: SIGNOFF FAIL, 21 checks pass; slack, electrical, routing, drc, lvs and rtl open; record fails, since run E1 was not a recorded `make signoff` run. Run E2, partial runs: routing, drc, lvs and clocks pass, slack and electrical open, hold slack +2.4 ps (`runs/signoff_run_e2.txt`) | runs E1 and E2 |
-| Sign-off verdict, 880 MHz | SIGNOFF PASS | not run: the rounds are scripted (`make final-880`) but have not run | none |
+| Testbench | every run passes | 15 of 15 | same |
+| Gate simulation | every run, synthesised and final netlists, random starts | 22 of 22 on run E3's netlists | commit a091ad3, sign-off gatesim |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | commit a091ad3, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | commit a091ad3, sign-off mutants |
+| Reserved M7 tracks | every third track over the block, no shape on them | 1,742 tracks blocked; no wire, via, strap or pin on them | run E3, `make check-targets` |
+| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | +41.0 ps | run E3, sign-off slack |
+| Static IR drop | at most 3% per rail | 2.87% | run E3, sign-off ir |
+| Power | report | 122.0 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E3, sign-off power |
+| Sign-off verdict, 850 MHz | SIGNOFF PASS | run E3: SIGNOFF FAIL, 25 checks pass; rtl, electrical and record open, and slack failed only on its stale pending row, since removed | run E3 |
+| Sign-off verdict, 880 MHz | SIGNOFF PASS | round 1: not signed off; slack, frozen, drc, lvs, gatesim, power and ir pass; clocks (port skew), electrical, rtl and record open | 880 MHz round 1 |
+
+## The two revisions
+
+The 880 MHz revision is run E3 after one threshold round (`make final-880`,
+`runs/rev880_rounds.rst`). The sign-off figures of both are listed below; the
+880 MHz column is from sign-off runs of `signoff/clone_engine_880.toml`
+(`runs/signoff_rev880_round1.txt`).
+
+| Figure | 850 MHz, run E3 | 880 MHz, round 1 |
+|---|---|---|
+| clk_core period | 1.176 ns | 1.136 ns |
+| Setup WNS, func, slow / typical / fast | +41.0 / +190.8 / +265.0 ps | +5.4 / +171.8 / +246.0 ps |
+| Setup WNS, shift, slow | +224.2 ps | +184.2 ps |
+| Hold WNS, slow / typical / fast, both modes | +6.3 / +7.8 / +2.4 ps | +6.3 / +7.8 / +2.4 ps |
+| TNS, every corner and mode | 0 | 0 |
+| Cells added, moved, resized against run E3 | | 0, 0, 55 (limit 3%, 4,861) |
+| Nets rerouted | | 0 |
+| SLVT share | 7.5% (12,211 of 162,040) | 7.6% (12,266 of 162,040) |
+| Port skew, sign-off | 57.4 ps, bar 58.8 ps, passes | 57.4 ps, bar 56.8 ps, fails (the tree is frozen) |
+| Slew pins over 0.32 ns | 2 | 2 |
+| Static IR drop | 2.87% | 2.95% |
+| Power on the workload, typical | 122.0 mW | 124.5 mW |
+| `[frozen]`, `make check-frozen` | | pass; 17 macros, 188,501 supply shapes unchanged |
+| Verdict | not signed off | not signed off |
 
 ## Status
 
 The design is **not signed off**, in either revision. The best routed
-database is run E2, the second ECO round on run E1: routed with no router
-violation, and sign-off's routing, DRC and LVS checks pass on it. Hold is
-met everywhere, and setup is 13.5 ps short at one endpoint. Sign-off has read its timing, electrical and layout checks; the
-last full sign-off run is run E1's, SIGNOFF FAIL with 21 checks passed. Every check that fails is in `signoff/pending` with its figure and
-cause.
+database is run E3: sign-off passes 25 of its checks, with setup and hold met
+at every corner in both modes, 41.0 ps of setup margin kept for the raise, and
+routing, DRC and LVS clean. What stays open in the base revision is the rtl
+check (run E's synthesis), two slew pins on one wire-bound net, and the
+record, since run E3 is an ECO of run E and not a recorded `make signoff`
+run. The 880 MHz revision meets setup and hold after 55 threshold swaps, with
+nothing added, moved or rerouted, and fails sign-off's port skew bar by
+0.6 ps because it keeps run E's tree. Every check that fails is in
+`signoff/pending` with its figure and cause.
 
 Closed, in this repository:
 
-- The specification (`doc/`): the plan with its derived floorplan, clocking,
-  sizes and margins, the interface of every port and register, the
-  integration notes with the pin map and the port clock latencies of run E1,
-  and the review table with the closure findings.
+- The specification (`doc/`): the plan with its derived floorplan, clocking
+  (section 9.4 corrected by trial G), sizes and margins, the interface of
+  every port and register, the integration notes and the review table.
 - The two Murphi models of the refcount bank (`make model`).
 - The RTL of every unit at full size and the testbench written from the
-  specification with its reference model. Commit 9e585bb replaced the AXI4
-  write responses' skid buffer, whose skid register could never fill, with a
-  plain register; the bench passes on it, and CI ran the bench, mutants and
-  coverage on it.
+  specification with its reference model.
 - Constraints for the functional and scan shift modes of both revisions, and
-  the flow from synthesis to GDS at full size with the timing ECO in rounds.
-- Sign-off's checks that pass on run E1: lock, size, structure, design,
-  placement, grid, equiv, bench, coverage, mutants, gatesim, crossings, power,
-  ir, parasitics, corners, constrained, sdc, macros, clocks and goals; on
-  run E2 also routing, drc and lvs, with hold met at every corner.
+  the flow from synthesis to GDS at full size with the timing ECO in rounds by
+  kind: repair, threshold and slew rounds.
+- Sign-off's checks that pass on run E3: lock, size, structure, design, grid,
+  crossings, equiv, bench, lvs, coverage, gatesim, parasitics, corners, slack,
+  power, placement, drc, mutants, exceptions, constrained, clocks, sdc,
+  macros, ir, routing and goals.
+- The designed clock tree of the plan's section 9.4 (trial G on run E's
+  placement: port skew 27.4 ps, every SRAM ahead, 4,140 hold buffers).
 - The project's own checks with their bad inputs: scan shift through every
   chain, the four-state reset check, the target check, and the frozen check of
-  the 880 MHz revision (macros and supply shapes; run E1 against run E, 17
-  macros and 188,501 shapes, no difference).
-- The hand-off views (`make views`): GDS, LEF abstract, Liberty at three
-  corners, netlist, SPEF and SDC per mode, written on run E1.
-- The correlation of stage timing with extraction (`make correlation`), and
-  the pictures of a routed run (`make run-pictures`).
+  the 880 MHz revision.
+- The hand-off views of both revisions (`make views`,
+  `make views VIEWS_REVISION=880`), written on run E3 and the 880 MHz round 1.
+- Mutant 30 is killed by the bench phase `retried_miss_count`.
 
 Open:
 
-- Setup on run E2 (-13.5 ps, one endpoint; hold is met). The worst setup paths are
-  the clock-gating checks of the in-flight tables' entry gates: the tree
-  builder clocks the 683 gates about 90 ps before their flops, and no stage
-  before extraction saw those checks (`runs/correlation_run_e.rst`). A designed
-  clock tree is not yet built. The fitted wire estimate and the 40 ps setup
-  margin after the tree (commit 23cac4e) have not been through a run.
-- The route stage itself still stops after the router's second pass (12,505
-  violations in run E); only the ECO round's passes around violations took
-  the block to none (run E2). The route stage does not yet run to
-  convergence, and the violations' cause (density around the clock gates)
-  is not removed. The violations follow cell density and gather around the
-  clock gates (`runs/run_e1_pictures.rst`).
-- Run E2, the second ECO round on run E1 (401 cells new, resized or moved,
-  856 nets rerouted), ended with no router violation, the block's first
-  routed database so: the pass that routes only the changed nets took
-  1 h 11 min and 47 GB, since it visits every worker of the die, and five
-  passes around violations took 16,209 violations to 0 in 2 h 15 min
-  (`runs/timing_eco.rst`). Sign-off has not read run E2 at this commit.
-- The synthesis settings that pass sign-off's rtl check are in the flow, but
-  no layout run has them, so the final netlist of run E1 still fails rtl.
-  With them three flops whose value is always 1 are kept
-  (`u_lane_crossbar.entry_mask[8]`, `[16]`, `[24]`).
-- Port-register skew (117.5 ps against the project's 30 ps) and the SRAM
-  clock advance (-15.8 ps) on run E1.
-- The 880 MHz revision: its configuration, constraints, frozen checks and
-  round scripts exist, but no round has run, so it has no figures.
-- Mutants: with the bench phases of commit eff8eec sign-off catches 27 of 30
-  and 18 of 20 in control logic. Of the survivors, 1 and 108 are proved
-  equivalent (`make mutant-proofs`), the proofs of 27 and 92 are undecided,
-  and 30 has neither a test nor a proof.
+- Run F, the full run with the new synthesis and the designed tree, has
+  reached global routing with no overflow; detailed routing, its ECO rounds
+  and sign-off have not run. Its tree reads 36.0 ps of port skew at the slow
+  corner on placement estimates, 6 ps over the project's target.
+- The rtl check on runs E to E3, whose netlist is run E's synthesis. Run F
+  carries the settings that passed it on a trial netlist.
+- Two slew pins on run E3 and the 880 MHz round 1 (`fill_buffer_data[32]` of
+  banks 0 and 1, 0.358 ns). A slew round (run E4) buffered 128 nets and was
+  stopped in the router's first pass, which visits every worker of the die
+  even for 295 changed nets (`runs/timing_eco.rst`, section 10).
+- Port-register skew on the project's 30 ps target (116.3 ps on run E3) and
+  the SRAM clock advance (-15.5 ps), both of run E's tree.
+- The 880 MHz revision's port skew against sign-off's bar of 56.8 ps, which
+  only a new base tree can mend, since the raise keeps the tree.
+- The route stage itself stops after the router's second pass (run E), and
+  only the ECO router's passes around violations took the block to none.
+- Mutants 27 and 92: proofs undecided, since the proof environment leaves the
+  tag SRAM's read data free (`doc/verification.rst`, section 6.2).
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
-- Release 1.0 is not made: nothing is signed off.
+- Neither configuration has a recorded figure from a `make signoff` run, and
+  `signoff run --release` has not been run, since neither revision is signed
+  off. Release 1.0 is not made.
 
 ## Layout of the repository
 
