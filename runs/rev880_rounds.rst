@@ -102,5 +102,18 @@ their causes are below.
 ==================
 
 The checks that the first run could not judge were run again from a clean
-checkout of commit a091ad3. Their outcome is in
-``runs/signoff_rev880_round1.txt``.
+checkout of commit a091ad3 (``runs/signoff_rev880_round1.txt``). Every one
+passed, as listed below.
+
+=============== ============================================================
+Check           Outcome
+=============== ============================================================
+``gatesim``     22 of 22 runs pass on the synthesized and final netlists
+``power``       124.5 mW on the workload at 1.136 ns, typical corner
+``ir``          2.95% worst static drop, within 3%
+``drc``         3 of 3 items pass
+``lvs``         7 of 7 items pass
+=============== ============================================================
+
+With those, the round's open checks are clocks (port skew), electrical (two
+slew pins), rtl and record, each in ``signoff/pending``.
