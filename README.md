@@ -193,7 +193,7 @@ build folder takes most of a day.
 | `make place` | Synthesis, floorplan and placement |
 | `make signoff` | The flow to GDS in both revisions, the full sign-off run of each and the project's own checks |
 | `make final`, `make final-880` | The flow to GDS of the base revision, and the 880 MHz revision's ECO rounds to GDS |
-| `make views` | The hand-off views of the final database (`VIEWS_REVISION=880` and its variables for the other revision) |
+| `make views` | The hand-off views of the final database of the base revision, or of the 880 MHz revision with `VIEWS_REVISION=880`, in `build/views/` |
 | `make check-frozen`, `make frozen-cases` | Macros and supply shapes of the 880 MHz revision against the base, and the check's bad inputs |
 | `make correlation` | Stage-by-stage slack of the worst endpoints against extraction |
 | `make run-pictures` | Placement, router markers, congestion and clock arrival pictures of a routed run |
