@@ -303,13 +303,16 @@ the batch's end. At this size the last batch of the first pass needs about 53
 GiB, more than the machine's 47.2 GiB, so the route stage first checks that
 memory and swap together hold at least 64 GiB (``make route-memory``, set by
 ``ROUTE_MEMORY_GIB``). With a 40 GiB swap file on the build disk, run C's
-first pass ran to its end in 1 h 44 min (``runs/route_trial.rst``). Each later
-pass takes about as long, so the stage stops after the second pass, the one
-numbered 1 (``DETAILED_ROUTE_END_ITERATION = 1``, with antenna repair after
-routing skipped), and writes the routed database with the violations that
-remain: 12,505 in run E, after 2 h 37 min. The
-database is also written as ``5_2_route_unchecked.odb`` before the flow's
-check for unrouted nets (``flow/route_post.tcl``).
+first pass ran to its end in 1 h 44 min (``runs/route_trial.rst``). The
+router's stock schedule routes every net again in its second pass too, so it
+ends after the pass numbered 1 (``DETAILED_ROUTE_END_ITERATION = 1``), which
+left 12,505 violations in run E after 2 h 37 min. The stage's hook
+(``flow/route_post.tcl``) first writes that database as
+``5_2_route_unchecked.odb``, so that a run stopped later can still be read.
+It then steps the router through passes that rip up only the nets at a
+violation (``flow/route_passes.tcl``, the same passes as the ECO's), until
+none is left or ten have run. Antenna repair after routing would start the
+stock passes again and is skipped.
 
 7.2 Timing ECO
 --------------

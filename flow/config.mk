@@ -126,17 +126,15 @@ export HOLD_SLACK_MARGIN      = 5
 # 35 minutes, which would have pushed detailed routing past the day.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Each pass of the router takes an hour or more with twelve threads and more
-# memory than the machine has at this size, so the stage stops after the pass
-# numbered 1, the second, and writes the routed database with the violations
-# that remain (12,505 in run E). Antenna repair after routing would start
-# another pass and is skipped with it.
+# The router's two stock passes each route every net again and take an hour
+# or more with twelve threads, so the stock schedule ends after the pass
+# numbered 1 (12,505 violations left in run E). The hook then runs passes
+# around the violations alone until none is left, and writes the database of
+# the stock passes first. Antenna repair after routing would start the
+# stock passes again and is skipped.
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
-
-# The routed database is written before the router's check for unrouted
-# nets, so that a run that ends there still leaves a database to read.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+export POST_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_post.tcl
 
 # ------------------------------------------------------------------------------
 # Timing ECO
