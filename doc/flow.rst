@@ -306,13 +306,14 @@ memory and swap together hold at least 64 GiB (``make route-memory``, set by
 first pass ran to its end in 1 h 44 min (``runs/route_trial.rst``). The
 router's stock schedule routes every net again in its second pass too, so it
 ends after the pass numbered 1 (``DETAILED_ROUTE_END_ITERATION = 1``), which
-left 12,505 violations in run E after 2 h 37 min. The stage's hook
-(``flow/route_post.tcl``) first writes that database as
-``5_2_route_unchecked.odb``, so that a run stopped later can still be read.
-It then steps the router through passes that rip up only the nets at a
-violation (``flow/route_passes.tcl``, the same passes as the ECO's), until
-none is left or ten have run. Antenna repair after routing would start the
-stock passes again and is skipped.
+left 12,505 violations in run E after 2 h 37 min and 10,663 in run F after
+1 h 39 min. The first ECO round's route (section 7.2) visits every worker
+and works around what is left. Passes around violations cannot follow in the
+route stage's own session, because the router, stepped again there, reads the
+design anew and has lost its markers (``DRT-0002`` in run F). Antenna repair
+after routing would start the stock passes again and is skipped. The
+database is also written as ``5_2_route_unchecked.odb`` before the flow's
+check for unrouted nets (``flow/route_post.tcl``).
 
 7.2 Timing ECO
 --------------

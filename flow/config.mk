@@ -128,12 +128,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # The router's two stock passes each route every net again and take an hour
 # or more with twelve threads, so the stock schedule ends after the pass
-# numbered 1 (12,505 violations left in run E). The hook then runs passes
-# around the violations alone until none is left, and writes the database of
-# the stock passes first. Antenna repair after routing would start the
-# stock passes again and is skipped.
+# numbered 1 (12,505 violations left in run E, 10,663 in run F). The first
+# ECO round's route then visits every worker and works around what is left.
+# Stepping the router again inside this stage loses its violation markers
+# (DRT-0002 in run F). Antenna repair after routing would start the stock
+# passes again and is skipped.
 export DETAILED_ROUTE_END_ITERATION  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
+# The routed database is written before the router's check for unrouted
+# nets, so that a run that ends there still leaves a database to read.
 export POST_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/route_post.tcl
 
 # ------------------------------------------------------------------------------

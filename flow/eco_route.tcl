@@ -26,8 +26,15 @@ puts "eco_route: changed nets routed, [drt::detailed_route_num_drvs] violations,
 # Passes around violations
 # ------------------------------------------------------------------------------
 
-set route_passes $::env(ECO_ROUTE_PASSES)
-source [file dirname [info script]]/route_passes.tcl
+set offsets {0 -2 -5 -1 -3 -4 -6}
+for {set pass 0} {$pass < $::env(ECO_ROUTE_PASSES)} {incr pass} {
+  set before [drt::detailed_route_num_drvs]
+  if {$before == 0} break
+  set start [clock seconds]
+  drt::step_dr 7 [lindex $offsets [expr {$pass % [llength $offsets]}]] 8 8 32 8 0.95 0 0
+  puts "eco_route: pass $pass, $before to [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
+}
+drt::step_end
 
 # ------------------------------------------------------------------------------
 # Fill

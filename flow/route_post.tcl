@@ -1,18 +1,8 @@
 # ==============================================================================
-# route_post.tcl    Router passes around violations after the stock passes
+# route_post.tcl    Routed database written before the check for unrouted nets
 # ==============================================================================
 
 # ORFS stops the route step with an error, and writes nothing, where a net is
-# left unrouted. The database of the stock passes, 5_2_route_unchecked.odb, is
-# written first, so such a run can still be read.
+# left unrouted. This copy, 5_2_route_unchecked.odb, is written first, so such
+# a run can still be read. The stage's result stays 5_2_route.odb.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unchecked.odb
-
-# Passes around violations
-# The stock passes end after the second one, which routes every net again
-# and takes more than an hour here. The later passes work only where the
-# router found a violation, in the same session, until none is left.
-if {[drt::detailed_route_num_drvs] > 0} {
-  detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-  set route_passes 10
-  source [file dirname [info script]]/route_passes.tcl
-}
