@@ -45,11 +45,13 @@ DRC_TYPES = {
     "Cut Short": "cut",
     "Lef58CutSpacingTable": "cut",
     "Recheck": "recheck",
+    "Rect Only": "shape",
 }
 # Marker classes from the back: label, group, layers, colour
 UPPER = {"M4", "M5", "M6", "M7"}
 MARKER_CLASSES = [
     ("recheck, every layer", "recheck", None, 0xb0b0b0),
+    ("rectangle only, every layer", "shape", None, 0xfee391),
     ("M1 and M2 spacing", "spacing", {"M1", "M2"}, 0x9ecae1),
     ("M4 to M7 spacing", "spacing", UPPER, 0x6baed6),
     ("M3 spacing", "spacing", {"M3"}, 0x08519c),
