@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+source $::env(PROJECT_DIR)/flow/net_names.tcl
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
   set ::clock_tree_built 1
   source $::env(ECO_SDC)

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+source $::env(PROJECT_DIR)/flow/net_names.tcl
 
 source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
 

@@ -50,7 +50,7 @@ PLACE_HASH     := $(GPLACE_HASH)
 CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.tcl constraints/func.sdc,\
                     $(call config_section,Clock tree and repair); echo $(PLACE_HASH))
 ROUTE_HASH     := $(call flow_hash,flow/route_post.tcl,$(call config_section,Routing); echo $(CTS_HASH))
-ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl,\
+ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/net_names.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl,\
                     $(call config_section,Timing ECO); echo $(ROUTE_HASH) $(SKIP_ECO))
 REV880_HASH    := $(call flow_hash,flow/flow_880.sdc constraints/func_880.sdc,\
                     $(call config_section,880 MHz revision); echo $(ECO_HASH))

@@ -162,6 +162,7 @@ require_file $database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
+source $::env(PROJECT_DIR)/flow/net_names.tcl
 source $::env(LAYER_PARASITICS_FILE)
 
 # A trial RC file replaces the flow's layer settings for this session only

@@ -1,0 +1,18 @@
+# ==============================================================================
+# net_names.tcl    Nets renamed where an instance has the same name
+# ==============================================================================
+
+# The tree stage names each clock net after the buffer that drives it. In a
+# SPEF file the reader then takes the net's nodes (clock_branch_843:70) for
+# pins of that buffer, drops them with STA-1652 and leaves the net without
+# its RC network. Such a net gets the suffix _net before any extraction.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "net_names: $renamed nets renamed"
