@@ -1,6 +1,6 @@
-=================================
-Run record: run F to global route
-=================================
+=================
+Run record: run F
+=================
 
 1 What changed
 ==============
@@ -13,8 +13,8 @@ dc84cbb) and the designed ``clk_core`` tree (commit 9c832d2, *Clone engine
 plan*, section 9.4). Synthesis, floorplan and placement ran in a checkout of
 commit dc84cbb, and placement again and the tree stage in one of commit
 a091ad3, whose placement settings differ only in a comment. Global routing
-followed with ORFS's own step. Detailed routing, the ECO rounds and sign-off
-have not run.
+followed with ORFS's own step, and detailed routing and the ECO in a checkout
+of commits 55dda68 to 97fc6bf, whose earlier stages hash as before.
 
 2 The tree stage
 ================
@@ -73,12 +73,138 @@ layers' use is below.
   M6             1224079        244557           19.98%             0 /  0 /  0
   M7              825220          5937            0.72%             0 /  0 /  0
 
-The timing at global routing was not read, and nothing of run F has been
-extracted, so the correlation table of this run is not made yet.
+The usage over capacity per 2 um square is shown below (``make
+run-pictures-congestion``). M2 is the crowded layer, with a mean of 68% and
+47,607 gcells at 90% or more over the whole logic area, against 12,420 on M3.
 
-4 Not run
-=========
+.. image:: run_f_congestion.png
 
-Detailed routing, the ECO rounds, the GDS and sign-off wait for the next
-session of ``make signoff``. Whether sign-off's rtl check accepts the 2,179
-gate copies is not known until then.
+4 Detailed routing
+==================
+
+The router ran its two stock passes with twelve threads beside the 40 GiB
+swap file. Pin access took 6 min 48 s.
+
+=========== ============ ============ ===============================
+Pass        Time         Violations   Memory at the end (router)
+=========== ============ ============ ===============================
+0           42 min 44 s  68,213       44.9 GB
+1           55 min 54 s  10,663       41.8 GB
+=========== ============ ============ ===============================
+
+The router reported a peak of 47,612 MB, and ``time`` a peak resident size of
+48.8 GB. ``free``, read once a minute, showed up to 23.7 GiB of swap in use
+from the first pass's last batch on. Both passes together took 1 h 39 min,
+against 2 h 29 min in run E, which left 12,505 violations.
+
+The stage's hook of commit 55dda68 then stepped the router through passes
+around the violations in the same session. The router read the design anew,
+ran pin access again (10 min 55 s) and track assignment, and stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0194] Start detail routing.
+   [ERROR DRT-0002] Detailed routing has not been run yet.
+
+Stepped again, the router starts from a design without markers, so passes
+that work only around markers have nothing to work on. The hook was taken
+out again (commit 8bb7859), and the database of the two stock passes, which
+the hook had written first as ``5_2_route_unchecked.odb``, went on as the
+routed database. The first ECO round's route visits every worker and works
+around what is left, as in run E2.
+
+The routed placement is shown below by unit, with the clock buffers, the
+clock gates and their copies, and the hold buffers marked (``make
+run-pictures-placement``). The gates of the in-flight tables crowd the
+commit unit in the north band.
+
+.. image:: run_f_placement.png
+
+The markers of the two stock passes are shown below over the placement
+(``make run-pictures-placement``), with their count by type and layer.
+
+.. image:: run_f_markers.png
+
+=========================== ====== ====== ====== ====== ====== ======
+Type                        M1     M2     M3     M4     M5     All
+=========================== ====== ====== ====== ====== ====== ======
+End-of-line keep-out               3,138  570    394    12     4,114
+Metal spacing               618    173    1,478  94     19     2,386
+Recheck                     30     1,082  766    89     1      1,968
+End-of-line spacing                673    166    92     4      935
+Short                              464    277    104    2      847
+Cut spacing (V3 to V5)                                         291
+Rectangle only                                          108    108
+Other                                                          14
+=========================== ====== ====== ====== ====== ====== ======
+
+M2 carries 5,531 markers, most of them end-of-line keep-outs, where global
+routing left M2 at a mean of 68% of its capacity. The densest area is the
+commit unit north of the centre band, with 117 markers per 1,000 cells
+against 68 to 74 in the banks, and 150 in the 10 um square at (180, 170) um.
+The commit unit's in-flight tables hold many of the 2,862 clock gates and
+their copies, placed close together. Of the rectangle-only markers on M5, 90
+lie within 5 um of a macro pin. Moving load off M2 by a larger global-route
+adjustment on that layer is the next change to judge, at global routing and
+the router's first pass.
+
+5 Extraction and the clock net names
+====================================
+
+The ECO's extraction of the routed database took 1.5 minutes. The first
+session that read its SPEF printed over 1,000 warnings of this kind:
+
+.. code-block:: text
+
+   [WARNING STA-1652] 5_4_eco1_before.spef line 627680, pin clock_branch_843:70 not found.
+
+The tree script names each clock net after the buffer that drives it. The
+SPEF reader then takes a node of the net (``clock_branch_843:70``) for a pin
+of the instance of that name, so the RC network of 2,171 clock nets was lost
+in every session that read the file. Commit 97fc6bf gives such a net the
+suffix ``_net`` in every ECO and correlation session before anything is
+extracted or read (``flow/net_names.tcl``), and no warning of the kind is
+left. The ECO round was started again on the renamed nets. The tree script
+itself still names the nets as before, since a change there would start the
+run again from the tree stage.
+
+6 Correlation
+=============
+
+``make correlation`` read the 200 worst setup endpoints of the extracted
+database at the placement, tree and global-route stages, in sessions of one
+stage each, as for run E (``runs/correlation_run_e.rst``). Of the 200, 106 are
+clock-gating checks and 94 register inputs. The worst slack of each stage on
+these endpoints is listed below.
+
+=========== ================================== ============ ===========
+Stage       Parasitics                         Clocks       Worst setup
+=========== ================================== ============ ===========
+place       Placement estimate                 Ideal        +2.1 ps
+cts         Placement estimate                 Propagated   +34.5 ps
+grt         Global routing guides              Propagated   +11.1 ps
+extracted   ``5_4_eco1_before.spef``           Propagated   +19.9 ps
+=========== ================================== ============ ===========
+
+The offsets (stage slack less extracted slack, in ps, so that a positive
+offset is optimism) are given below.
+
+=========== ===== ====== ====== ====== ========== =========== ============
+Stage       Count Mean   Median 95th   Most       Most        Within 20 ps
+                                pct.   optimistic pessimistic
+=========== ===== ====== ====== ====== ========== =========== ============
+place       121   +49.3  +45.1  +143.6 +172.3     -14.0       22
+cts         200   +31.3  +29.7  +61.4  +72.2      -15.9       61
+grt         200   +17.4  +20.2  +36.4  +38.7      -15.5       99
+=========== ===== ====== ====== ====== ========== =========== ============
+
+Against run E, the tree stage's mean optimism fell from 53.1 to 31.3 ps and
+its 95th percentile from 97.6 to 61.4 ps, with the fitted wire estimate of
+commit 23cac4e and the designed tree. It is still outside the aim of about
+20 ps on 139 of the 200 endpoints, so the tree stage keeps its setup margin of
+40 ps, which covers the mean offset and left +19.9 ps after extraction. The
+79 gate copies that the tree stage creates do not exist in the placed
+database, so the placement stage reads 121 endpoints, and the correlation
+step ends with an error that says so (``79 stage slacks missing``). The
+figures per endpoint are in ``runs/correlation_run_f.csv``, written by
+``make correlation``.
