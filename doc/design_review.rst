@@ -269,21 +269,24 @@ each names the run that shows it and whether it is fixed.
      - Serious
      - Signal wires are estimated with values fitted to extraction, and
        setup after the tree is repaired with a 40 ps margin (*Clone engine:
-       flow*, section 7). Not yet tried in a run.
-     - ``runs/correlation_run_e.rst`` (run E, 260 endpoints per stage); the
-       next full run repeats it.
+       flow*, section 7). In run F the tree stage read +34.5 ps and
+       extraction +19.9 ps on the same 200 endpoints, with a mean optimism
+       of 31.3 ps (run E 53.1 ps). Still open against the aim of 20 ps.
+     - ``runs/correlation_run_e.rst`` (run E, 260 endpoints per stage);
+       ``runs/run_f.rst``, section 6 (run F, 200 endpoints).
    * - 18
      - The route stage stops after the router's second pass with 12,505
        violations (run E), which sign-off reads as 9,729 rule violations,
        493 shorts and 245 DRC markers. Each pass takes more than an hour and
        about 47 GB with swap.
      - Serious
-     - Open for the route stage. The violations follow cell density and
-       gather around the clock gates (``runs/run_e1_pictures.rst``); the
-       cause is not yet removed. The ECO round's passes around violations
-       took run E2 to none.
+     - Open for the route stage. Run F's two stock passes took 1 h 39 min
+       and left 10,663 violations, 5,531 on M2, where global routing used
+       68% of capacity on average. Passes around violations cannot be
+       stepped inside the route stage's session (``DRT-0002``), so the first
+       ECO round's route works around the residue.
      - Runs E and E1, sign-off routing, drc and lvs; run E2, where they
-       pass.
+       pass; run F (``runs/run_f.rst``, section 4).
    * - 19
      - The first timing ECO removed every signal wire and routed the whole
        block again from its guides, 3 h 27 min for 1,506 changed cells (run
@@ -315,3 +318,13 @@ each names the run that shows it and whether it is fixed.
      - The base revision's tree must meet the tighter bar. The designed
        tree read 36.0 ps (run F, placement estimate).
      - 880 MHz round 1, sign-off clocks (``runs/rev880_rounds.rst``).
+   * - 22
+     - The designed tree names each clock net after its buffer. Reading the
+       extracted SPEF, OpenSTA takes the net's nodes for pins of the buffer
+       (``STA-1652``) and drops the RC networks of 2,171 clock nets, so
+       clock latency and skew after extraction read too small.
+     - Serious
+     - Every ECO and correlation session renames such a net before it
+       extracts or reads parasitics (``flow/net_names.tcl``).
+     - Run F, ECO round 1: no ``STA-1652`` after the renaming
+       (``runs/run_f.rst``, section 5).
