@@ -298,13 +298,14 @@ Mutant     Change                                       Outcome
 1          Intake ``empty`` without ``~low_pending``    Proved equivalent (section 6.2)
 6          Way 1 valid bit of walker set 47 set by      Caught by ``errors``, which finds a cached
            every install into that set                  descriptor used after a failed read
-27         Bank 3 frees entry 0 at held count 0         Proof undecided (section 6.2). A FILL entry
-           without testing FILL and WRITTEN             reaches count 0 only in WRITTEN or FAILED
+27         Bank 3 frees entry 0 at held count 0         Proof undecided with the tag SRAM modelled
+           without testing FILL and WRITTEN             (section 6.2). A FILL entry reaches count 0
+                                                        only in WRITTEN or FAILED
 30         Bank 2 leaves slot 3 out of the same-line    Caught by ``writeback_stall``, where an update
            mask in the cycle after a held update of     of a retried miss whose fill fails is applied
            the same line                                instead of coming back saturated
-92         Bank 0 picks entry 3 for a fill without      Proof undecided (section 6.2). Step READY
-           testing FILL                                 occurs only in FILL
+92         Bank 0 picks entry 3 for a fill without      Proof undecided with the tag SRAM modelled
+           testing FILL                                 (section 6.2). Step READY occurs only in FILL
 94         Register port ``start`` inverted as the      Caught by ``reset_both``, where MAP_SHIFT
            load condition of ``xfer_addr``              takes the abandoned write's data
 95         Bank 5 keeps the old link of slot 0 when a   Caught by ``writeback_stall``, where the bank
@@ -337,25 +338,116 @@ the proofs below give.
 6.2 Proofs of equivalence
 -------------------------
 
-The proofs are in ``tb/proofs`` and run with ``make mutant-proofs``. Two
-methods are used. For mutants 1, 27 and 92, a checker bound into the unit forms
-the mutated expression beside the original one and asserts that the two are
-equal in every state reachable from reset, so the mutant's flops and outputs
-follow the original's in every cycle. SymbiYosys proves this with ``abc
-pdr``. For mutant 108, Yosys pairs the flops of an original and a mutated copy
-of the bank by name and proves every pair and every output equal from equal
-flops (``equiv_simple`` and ``equiv_induct``). The signals that the mutant
-changes only while no miss allocates are left unpaired
-(``tb/proofs/lru_way.blacklist``).
+The proofs are in ``tb/proofs``. ``make mutant-proofs`` runs those of mutants
+1 and 108, and ``make table-proofs`` those of mutants 27 and 92. Two methods
+are used. For mutants 1, 27 and 92, a checker bound into the unit forms the
+mutated expression beside the original one and asserts that the two are equal
+in every state reachable from reset, so the mutant's flops and outputs follow
+the original's in every cycle. SymbiYosys proves this with ``abc pdr``, and
+for mutants 27 and 92 also with k-induction (smtbmc with yices). For mutant
+108, Yosys pairs the flops of an original and a mutated copy of the bank by
+name and proves every pair and every output equal from equal flops
+(``equiv_simple`` and ``equiv_induct``). The signals that the mutant changes
+only while no miss allocates are left unpaired (``tb/proofs/lru_way.blacklist``).
 
 In both methods the flops behind clock gates become flops with an enable of
 ENA or SE (``tb/proofs/ungate.py``), and ``test_enable`` is held at 0, as in
 functional mode. SRAM read data is a free input, shared by both copies in the
-second method, whose SRAM pins are compared. The RTL's own simulation checks
-are left out. The intake has free inputs. The refcount bank has free inputs
+second method, whose SRAM pins are compared, and the proofs of mutants 27 and
+92 model the tag SRAM as described below. The RTL's own simulation checks are
+left out. The intake has free inputs. The refcount bank has free inputs
 except for the rules of its interface, which are assumed: an update only
 against a credit, a fill beat or write response only while one is
-outstanding, and ``flush_start`` only while the bank is idle.
+outstanding, ``flush_start`` only while the bank is idle, and no update from
+``flush_start`` until ``flush_done`` rises. The last rule holds because the
+register file holds the intake for a flush and starts it only with the commit
+unit idle (Clone engine: commit, copy queue, AXI4 and registers, section 4.3).
+The bank's idle flag alone does not exclude an update in the cycle of
+``flush_start``, which would reach B0 during the flush.
+
+Mutants 27 and 92 are equivalent only through facts of the whole bank. Entry
+0 is never a VICTIM entry, and a FILL entry short of WRITTEN or FAILED holds
+at least one update, which needs the held counts to match the linked hold
+queue slots. Step READY occurs only in FILL, which needs every victim read
+and write response to name a VICTIM or WB entry, and that in turn needs the
+victim order list and the outstanding fill list never to overflow. Those
+bounds rest on the held counts too, and the held counts on every table key
+being unique. A victim takes its key from the tag SRAM, so with free read
+data a VICTIM entry can take a FILL entry's key, and an update then links to
+both.
+
+The tag SRAM is therefore modelled (``tb/proofs/tag_sram.sv``). One set, the
+watched set, is a free constant. The model keeps that set's word, which has no
+initial value and is not changed by reset, and returns it in the cycle after
+a read of the set. A read of any other set returns free data, which is
+assumed never to give a miss a victim whose line is in the table. For the
+watched set the same rule is asserted. This is sound because every trace of
+the bank with its real tag SRAM is a trace of the model, for any watched set,
+up to the first cycle in which the rule fails. That cycle has one miss in one
+set, and with that set watched the rule is asserted there. The proof covers
+every watched set, so the rule never fails in the bank, and then the bank's
+traces are traces of the model and every assertion proved holds. The data
+SRAM feeds only returns and write-back data and stays a free input.
+
+The bank's invariants are in ``tb/proofs/table_facts.sv``, in the 16 groups
+below, and the watched-set rule is in the group TAGS. Each run proves one
+group and the mutant, with the other groups assumed as they held in the
+previous cycle. By induction on the cycle, all of them hold once every group
+has been proved. A run has k-induction over one step and ``abc pdr`` side by
+side and stops after ``PROOF_TIME`` (1,800 s), and a proof passes only if all
+16 of its runs pass. The outcomes of ``make -k table-proofs`` with
+``PROOF_TIME`` at 120 s, on the RTL of commit 9e585bb, are listed below with
+the run time of each proved group. Every proved group was proved by
+k-induction.
+
+=========== ================================================ ============= =============
+Group       Invariants                                       Bank 0        Bank 3
+=========== ================================================ ============= =============
+STEPS       Legal steps, READY only in FILL, held counts of  Undecided     Undecided
+            FREE and new FILL entries, valid way of a FILL
+HELD        Held count of each entry equal to its linked     Undecided     Undecided
+            slots
+PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Undecided     Undecided
+            the same set and way
+KEYS        Keys of used entries unique, ways of FILL        Undecided     Undecided
+            entries in a set distinct
+RELEASE     Entry 0 only FREE or FILL, a released entry's    Undecided     Undecided
+            update in B2
+ROOM        Free count against the room thresholds           Proved, 12 s  Undecided
+SLOTS       Free slots for the updates in B0 and B1          Proved, 18 s  Undecided
+LINKS       A linked slot names a used entry of its line     Undecided     Undecided
+REENTRY     Held updates in the entry register, B0 and B1    Proved, 17 s  Undecided
+FLUSH       Empty table, pipeline and queue while idle or    Proved, 12 s  Undecided
+            flushing
+LOOKUP      B0 lookup results seen in B1                     Undecided     Undecided
+VICTIMS     Victim order list                                Undecided     Undecided
+WRITEBACK   Maintenance pipeline and write-back buffers      Proved, 11 s  Proved, 18 s
+FILLS       Fill tokens on ISSUED entries, fill list         Undecided     Undecided
+TAGS        Tags of the watched set, pending tag writes,     Undecided     Undecided
+            the watched-set rule
+COUNTS      Counts of links, held updates, victims and       Undecided     Undecided
+            fill tokens
+=========== ================================================ ============= =============
+
+The groups that stay undecided are those whose one-step argument passes
+through the B1 decision (the table match, miss and hold) or through the next
+state of the table entries. Their runs end at the time limit without a
+counterexample, so it is not known whether the solvers are short of time or
+the groups lack an invariant. Runs of the undecided bank 0 groups under
+k-induction alone for 180 or 240 s ended the same way. Every run also carries
+its mutant's assertion, which was proved in each passing run. In bank 3,
+ROOM, SLOTS, REENTRY and FLUSH stopped at the limit, unlike in bank 0, while
+a run of ROOM in bank 3 with mutant 92's checker in place of mutant 27's
+passed in 14 s. The difference thus comes with mutant 27's assertion, though
+that assertion was proved in the run of WRITEBACK.
+
+Before the split into groups, the invariants were found one induction
+counterexample at a time, each in seconds. The last set then ran 900 s under
+k-induction and 500 s under ``abc pdr`` without a result, as had an earlier
+set under k-induction over two steps for 1,200 s. The earlier runs with free
+tag data (``abc pdr`` for 30 and 40 min, k-induction to depth 7) were
+undecided as well. Mutants 27 and 92 therefore stay undecided, and ``make
+table-proofs`` fails.
 
 The proofs and their outcomes are listed below.
 
@@ -364,23 +456,16 @@ Proof                Mutant   Top                               Outcome
 ==================== ======== ================================= ==============================
 ``intake_empty``     1        ``intake``                        Proved
 ``lru_way``          108      ``refcount_bank``, bank 3         4,760 pairs proved, 0 unproved
-``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided after 30 and 40 min
-``table_free_test``  27       ``refcount_bank``, bank 3         Undecided after 30 and 40 min
+``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided, 5 of 16 groups
+                                                                proved
+``table_free_test``  27       ``refcount_bank``, bank 3         Undecided, 1 of 16 groups
+                                                                proved
 ==================== ======== ================================= ==============================
 
-The two undecided proofs have their own target, ``table-proofs``, and fail
-when ``PROOF_TIME`` (1,800 s) runs out. For mutant 92, k-induction to depth 7 with
-helper invariants over the victim, write-back and fill paths and the held
-counts did not close either. A second attempt with SymbiYosys's k-induction
-(smtbmc with yices, depth 3) added invariants one counterexample at a time,
-over the victim order list, the write-back buffers, the fill path and the
-FILL entries. Induction then needed each FILL entry's held count to equal its
-linked hold queue slots, and that is false in the environment, though not in
-the design, because the tag SRAM's read data is a free input there: a VICTIM
-entry can take a FILL entry's key, and an update then links to both. A sound
-proof of 27 and 92 needs a model of the tag SRAM in the environment, which
-was not written. ``make proof-cases`` runs the two bad inputs below, each of
-which must fail with its evidence.
+``make proof-cases`` runs the bad inputs below, each of which must fail with
+its evidence. The two table checkers run in the environment with the tag SRAM
+model, without the invariants, under a bounded search from reset
+(``abc bmc3``, 24 cycles).
 
 ================================================ =============================================
 Case                                             Failure
@@ -389,6 +474,12 @@ Case                                             Failure
                                                  a counterexample from ``abc pdr``
 ``lru_pre`` in ``tb/proofs.mk``                  Bank 3's B1 LRU bit inverted outside the
                                                  B2 hit, 17 pairs unproved
+``tests/cases/proof_table_fill_pick_differs.sv`` Bank 0's entry 3 tested for VICTIM instead
+                                                 of FILL in the fill pick, a counterexample
+                                                 at cycle 11
+``tests/cases/proof_table_free_test_differs.sv`` Bank 3's entry 0 freed when written without
+                                                 the held count test, a counterexample at
+                                                 cycle 14
 ================================================ =============================================
 
 7 Netlist simulations
