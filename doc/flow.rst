@@ -362,12 +362,13 @@ and after each pass a swapped cell on a path with less than
 flavor and stays there. Clock tree cells, clock gates and macros are never
 swapped. The round writes the routed database as it is.
 
-``ECO_ROUNDS`` lists the rounds by kind. The base revision runs one repair
-round and then a threshold round with the plan's 40 ps of setup margin
-(*Clone engine plan*, section 11), so that the 880 MHz revision starts close
-to its own period. The first repair round's route also works around the
-violations that the route stage leaves. Run E's tree needed a second repair
-round and a slew round as well, and run F's designed tree did not.
+``ECO_ROUNDS`` lists the rounds by kind. The base revision runs a repair
+round, a threshold round with the plan's 40 ps of setup margin (*Clone
+engine plan*, section 11), so that the 880 MHz revision starts close to its
+own period, and a last repair round for the hold that the first round's new
+wires lose once routed (-2.6 ps in run F). The first repair round's route
+also works around the violations that the route stage leaves. Run E's tree
+also needed a slew round.
 The result is ``5_route.odb``, from which ``final`` writes the GDS.
 ``make final SKIP_ECO=1`` takes the filled, routed database to the GDS as it
 is, without the ECO.

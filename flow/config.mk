@@ -160,11 +160,12 @@ export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 # Rounds on the routed database, by kind. A repair round routes the nets that
 # it changed, keeps every other wire, and then runs the router's passes
 # around violations. A slew round does the same for slew and capacitance
-# alone, and a vt round only swaps threshold flavors. With the designed tree,
-# one repair round took run F from -29.3 ps of hold to +5.0 ps (estimated)
-# with 606 buffers and left setup alone, so the second repair round and the
-# slew round that run E's tree needed are dropped.
-export ECO_ROUNDS           = repair vt
+# alone, and a vt round only swaps threshold flavors. In run F the first
+# repair round read hold at +5.0 ps on its estimate, and -2.6 ps once its
+# new wires were routed and extracted, which a vt round cannot mend. A last
+# repair round adds the hold buffers after the swaps. The slew round that run
+# E's tree needed is dropped.
+export ECO_ROUNDS           = repair vt repair
 export ECO_ROUTE_PASSES     = 6
 export ECO_CLOCK_REPAIR     = 1
 export ECO_TIMING_REPAIR    = 1
