@@ -5,6 +5,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
 source $::env(PROJECT_DIR)/flow/net_names.tcl
+
+# New cells are named by round (eco1_hold_3), since a Verilog name must not
+# start with the digit of the round's file name.
+set prefix [lindex [split $::env(ECO_ROUND) _] end]
 if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
   set ::clock_tree_built 1
   source $::env(ECO_SDC)
@@ -91,7 +95,7 @@ if {$::env(ECO_CLOCK_REPAIR)} {
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell $clock_buffer -net [get_nets $net_name] -load_pins $members \
         -location [list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]] \
-        -buffer_name $::env(ECO_ROUND)_clock_$clock_buffers -net_name $::env(ECO_ROUND)_clock_net_$clock_buffers
+        -buffer_name ${prefix}_clock_$clock_buffers -net_name ${prefix}_clock_net_$clock_buffers
       incr clock_buffers
     }
   }
@@ -122,7 +126,7 @@ if {$::env(ECO_TIMING_REPAIR)} {
       if {[get_property $pin slack_max] < 40.0} continue
       set net [get_nets -of_objects $pin]
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net $net -load_pins $pin \
-        -buffer_name $::env(ECO_ROUND)_hold_$mended -net_name $::env(ECO_ROUND)_hold_net_$mended
+        -buffer_name ${prefix}_hold_$mended -net_name ${prefix}_hold_net_$mended
       incr inserted
       incr mended
     }

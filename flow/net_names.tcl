@@ -1,5 +1,5 @@
 # ==============================================================================
-# net_names.tcl    Nets renamed where an instance has the same name
+# net_names.tcl    Net and instance names that readers mistake
 # ==============================================================================
 
 # The tree stage names each clock net after the buffer that drives it. In a
@@ -15,4 +15,14 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-puts "net_names: $renamed nets renamed"
+
+# Names that start with a digit
+# The netlist writer leaves them unescaped, which no Verilog reader takes.
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string is digit [string index $name 0]]} {
+    $object rename eco_$name
+    incr renamed
+  }
+}
+puts "net_names: $renamed nets and instances renamed"
