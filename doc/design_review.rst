@@ -328,3 +328,12 @@ each names the run that shows it and whether it is fixed.
        extracts or reads parasitics (``flow/net_names.tcl``).
      - Run F, ECO round 1: no ``STA-1652`` after the renaming
        (``runs/run_f.rst``, section 5).
+   * - 23
+     - The designed tree's trunk rule doubles the wire width on M5 and M6.
+       Twice the minimum M5 width breaks the deck's width rule, and jogs of
+       the wide wires break its bend and rectangle rules, which the router's
+       own check does not read.
+     - Serious
+     - Open. The next tree keeps double spacing at the minimum width.
+     - Run F, sign-off routing (170) and drc (18) (``runs/run_f.rst``,
+       section 9).

@@ -14,7 +14,7 @@ plan*, section 9.4). Synthesis, floorplan and placement ran in a checkout of
 commit dc84cbb, and placement again and the tree stage in one of commit
 a091ad3, whose placement settings differ only in a comment. Global routing
 followed with ORFS's own step, and detailed routing and the ECO in a checkout
-of commits 55dda68 to 97fc6bf, whose earlier stages hash as before.
+of commits 55dda68 to 86815de, whose earlier stages hash as before.
 
 2 The tree stage
 ================
@@ -208,3 +208,136 @@ database, so the placement stage reads 121 endpoints, and the correlation
 step ends with an error that says so (``79 stage slacks missing``). The
 figures per endpoint are in ``runs/correlation_run_f.csv``, written by
 ``make correlation``.
+
+7 ECO rounds
+============
+
+The rounds ran on the routed database in the order of commit 0ef7b50, a
+repair round and a threshold round. The repair round's session read the
+extracted timing with the renamed nets as below, then buffered 36 nets for
+slew, added 24 clock buffers at 15 clock nets over 50 ps and 606 hold
+buffers, and changed no cell for setup.
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max 19.86
+   worst slack min -29.26
+   tns min -403.11
+   [INFO RSZ-0032] Inserted 606 hold buffers.
+   eco: after repair, new wires estimated
+   worst slack max 19.86
+   worst slack min 5.00
+   eco: 687 new, resized or moved cells, 1360 nets routed again
+
+Its route kept every other wire. The step that routes the changed nets visits
+every worker, and also found the violations that the route stage had left:
+
+=============================== ============ ============ ===================
+Step                            Time         Violations   Memory
+=============================== ============ ============ ===================
+Pin access                      11 min 27 s               2.6 GB
+Changed nets                    25 min 57 s  11,047
+Pass 0 around violations        27 min 19 s  1,581
+Pass 1                          3 min 53 s   68
+Pass 2                          27 s         11
+Pass 3                          12 s         11
+Pass 4                          3 min 59 s   0
+=============================== ============ ============ ===================
+
+The whole route session took 1 h 15 min with twelve threads, with a peak
+resident size of 48.8 GB and up to 22.0 GiB of swap in use. Run E2's round
+took 3 h 26 min for its route. The routed database has no violation left.
+
+The threshold round's session then read the round's extracted timing:
+setup +7.9 ps and hold -2.6 ps at the fast corner. It put 3 slew drivers
+and 119 cells of 30 endpoints under 40 ps on SLVT, which took setup to
++50.4 ps, and restored none for hold. A threshold round cannot mend hold, so
+the flow now ends with a second repair round (commit ed3892c). Run F has
+not run it.
+
+The final stage wrote the netlist with the 24 clock buffers of round 1 and
+their nets named ``5_4_eco1_clock_*``, which every Verilog reader refused
+(sign-off's structure, equiv, crossings, gatesim, power and ir stopped with a
+syntax error, and the run was stopped). Commit 86815de names new cells by
+round and renames any name that starts with a digit. Run F's routed database
+was renamed by hand with that script (48 nets and instances) and the final
+stage run again.
+
+8 The target check
+==================
+
+``make check-targets`` read the final database with its extraction at both
+corners. Its figures are compared with run E3 below.
+
+=============================== ====================== ======================
+Figure (``make check-targets``) Run E3                 Run F
+=============================== ====================== ======================
+Port skew, clk_core, slow       116.3 ps               32.5 ps (target 30)
+Port skew, clk_core, fast       74.6 ps                25.0 ps
+SRAMs ahead of their flops      16 of 17 (-15.5 ps)    17 of 17 (0.0 ps)
+Hold buffers                    12,435                 5,274
+Setup margin, slow              +41.0 ps               +50.4 ps
+SLVT share                      7.5% of 162,040        6.4% of 157,270
+Utilization                                            55.1%
+=============================== ====================== ======================
+
+The port skew misses the project's 30 ps by 2.5 ps at the slow corner, where
+the latest port register is ``u_commit_unit.u_cpl_buffer.out_data[27]``. The
+hold buffers (4,668 from the tree stage and 606 from the repair round) are
+under half of run E's 10,920. 1,281 of them sit in the three bank channels.
+Which paths need the rest, and so what limits the count, was not analysed in
+this run. The clock arrivals at the sinks are shown
+below (``make run-pictures-clock``): the SRAMs at 514 to 545 ps, the gates at
+528 to 592 ps, and the flops at 553 to 637 ps.
+
+.. image:: run_f_clock_arrival.png
+
+9 Sign-off
+==========
+
+A full sign-off run read run F's GDS and final database in 67 minutes with
+fourteen cores and a peak of 17.2 GB. It ended SIGNOFF FAIL with 22 checks
+passed (``runs/signoff_run_f.txt``). The rtl check now passes all six of its
+own items on the new synthesis, with the 2,179 gate copies, and the
+electrical check passes with no slew or capacitance miss. Both failed only on
+their stale pending rows, which are removed. The main figures are listed
+below.
+
+=============================== ====================== ======================
+Figure (sign-off)               Run E3                 Run F
+=============================== ====================== ======================
+Setup WNS, func, slow           +41.0 ps               +50.4 ps
+Setup WNS, shift, slow          +224.2 ps              +295.1 ps
+Hold WNS, fast, both modes      +2.4 ps                -2.6 ps (1 endpoint)
+Port skew, clk_core             57.4 ps (bar 58.8)     20.4 ps
+Clock slew, worst               45.1 ps                39.3 ps
+Slew pins over 0.32 ns          2                      0
+rtl                             fails                  passes
+Routing rule violations         0                      170 (clock trunk)
+DRC beyond a stock block        0                      18 (M5)
+Power on the workload, typical  122.0 mW               123.1 mW
+Static IR drop                  2.87%                  2.87%
+=============================== ====================== ======================
+
+The hold miss is one scan input, from ``b5_data[33]`` to
+``g_wb_buffer[1].data[126]`` in bank 1. The repair round's buffers were
+placed on estimated wires, and the threshold round after it cannot add any.
+The flow now ends with a second repair round (commit ed3892c).
+
+The routing check finds 108 rectangle-only shapes and 58 spacing violations
+on M5 and 4 on M6, all on ``clock_trunk_*`` nets, and the DRC deck finds 10
+bends and 8 widths on M5 that stock blocks do not have. The designed tree's
+trunk gets a non-default rule of double width and double spacing on M5 and
+M6 (``flow/clock.tcl``). By the deck's rule M5.W.3, an M5 width that is an
+even multiple of the minimum is not allowed, and the router's own check does
+not read these rules, so its passes left them. The stock tree of runs E2 and
+E3 passed both checks. The next tree keeps the double spacing at the
+minimum width, which needs the tree stage to run again.
+
+10 Not run
+==========
+
+The second repair round, the 880 MHz rounds on run F and the views were not
+run. The run is not a recorded ``make signoff`` run, since its stages ran in
+several checkouts and one rename was made by hand.

@@ -37,6 +37,7 @@ Run E4 (a091ad3)    ECO route (q)                                               
 880 MHz, round 1    GDS, sign-off (p)  +5.4 ps   0         +2.4 ps   0        0   40,730     rev880_rounds.rst
 Trial G (9c832d2)   clock tree (o)     +32.3 ps  0         +4.3 ps                           trial_g_clock_tree.rst
 Run F (a091ad3)     global route (n)   +40.0 ps  0         +5.0 ps   0                       run_f.rst
+Run F, routed       GDS, sign-off (m)  +50.4 ps  0         -2.6 ps   0        18  40,074     run_f.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -94,8 +95,18 @@ hold.
 settings of commit 9e585bb, and the tree stage of commit 9c832d2 in a
 checkout of commit a091ad3. The slack is the tree stage's own after repair,
 with placement parasitics. Global routing ended with no overflow, 40.3% of
-M2 and 37.6% of M3 in use. The run is not routed in detail; its later stages
-wait for the next session of ``make signoff``.
+M2 and 37.6% of M3 in use. Its later stages are in row (m).
+
+(m) Run F's global route taken on by the route stage's two stock passes
+(10,663 violations), one repair round whose route left none, a threshold
+round, and the final stage, in checkouts of commits 55dda68 to 86815de; the
+round 1 names that start with a digit were renamed by hand before the final
+stage (``runs/run_f.rst``, section 7). Slack, hold and DRC are sign-off's,
+with extracted parasitics: hold misses by 2.6 ps at one scan input at the
+fast corner, the DRC deck finds 18 M5 shapes that stock blocks do not
+have, and the routing check 170 rule violations, all on the clock trunk's
+double-width wires. The area is ``make check-targets``'s cells and macros (26,905 and
+13,169 um2).
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

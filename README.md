@@ -27,7 +27,7 @@ and read by a full sign-off run (`runs/signoff_run_e3.txt`,
 figures are those of sign-off runs on the committed testbench of commit
 a091ad3, on run E3's netlists. Run F (`runs/run_f.rst`) is the first run with
 the synthesis settings of commit 9e585bb and the designed clock tree of
-commit 9c832d2; it has reached global routing.
+commit 9c832d2. It is routed to GDS with one repair round and one threshold round, and read by a full sign-off run at commit 86815de (`runs/signoff_run_f.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,19 +36,19 @@ commit 9c832d2; it has reached global routing.
 | Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | die 334.638 x 224.640 um, fixed in `flow/plan.tcl` (run F); runs E to E3 have a die of 334.314 x 224.640 um (75,100 um2, goal passes) | run F floorplan; run E3, sign-off goals |
 | Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, ideal clocks; 149 ps optimistic against extraction on the worst endpoints | run E, `runs/correlation_run_e.rst` |
 | Clock, slow corner, after the tree | 850 MHz | run F +34.5 ps (placement estimate); run E -2.9 ps, 53 ps optimistic against extraction | run F, `make check-targets`; run E |
-| Sign-off setup, func, slow | met | met, WNS +41.0 ps, TNS 0 (run E2 -13.5 ps) | run E3, sign-off slack |
-| Sign-off hold | met at every corner, both modes | met, worst +2.4 ps (fast) | run E3, sign-off slack |
-| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off's bar passes (57.4 ps); project's check 116.3 ps slow, 74.6 ps fast (open). Run F's designed tree: 36.0 ps slow, 15.8 ps fast, placement estimate | run E3, sign-off clocks and `make check-targets`; run F tree stage |
-| SRAM clock ahead of its driving flops | about 30 ps early | worst -15.5 ps, 16 of 17 ahead (open). Run F: 17 of 17 ahead, placement estimate | run E3 and run F, `make check-targets` |
-| Clock slew | 60 ps (typical) | 45.1 ps, none over | run E3, sign-off clocks |
-| Signal slew and capacitance | 0.32 ns; Liberty limits | 2 pins over 0.32 ns, 0.358 ns at the slow corner (run E2: 19); capacitance passes (open) | run E3, sign-off electrical |
-| SLVT share | at most 25% (15% in the base revision) | 7.5% of 162,040 cells | run E3, `make check-targets` |
-| Hold buffers | as few as hold needs | 12,435 (run E3, the tree of run E); 4,668 after run F's designed tree | run E3 and run F, `make check-targets` |
+| Sign-off setup, func, slow | met | met, WNS +41.0 ps, TNS 0 (run E3); +50.4 ps (run F) | run E3 and run F, sign-off slack |
+| Sign-off hold | met at every corner, both modes | run E3 met, worst +2.4 ps (fast); run F -2.6 ps at one scan input at the fast corner (open) | run E3 and run F, sign-off slack |
+| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | run F: sign-off 20.4 ps; project's check 32.5 ps slow (open), 25.0 ps fast. Run E3: 57.4 ps and 116.3 ps | run F, sign-off clocks and `make check-targets`; run E3 |
+| SRAM clock ahead of its driving flops | about 30 ps early | run F: 17 of 17 ahead, worst 0.0 ps, mean 25.1 ps; run E3 16 of 17 | run F and run E3, `make check-targets` |
+| Clock slew | 60 ps (typical) | 39.3 ps, none over (run E3 45.1 ps) | run F, sign-off clocks |
+| Signal slew and capacitance | 0.32 ns; Liberty limits | run F passes; run E3 had 2 pins over 0.32 ns | run F, sign-off electrical |
+| SLVT share | at most 25% (15% in the base revision) | 6.4% of 157,270 cells (run E3 7.5%) | run F, `make check-targets` |
+| Hold buffers | as few as hold needs | 5,274 (run F); 12,435 (run E3, the tree of run E) | run F and run E3, `make check-targets` |
 | Global routing | no overflow | no overflow, M2 40.3% | run F, `runs/run_f.rst` |
-| Detailed routing | clean | passes: no rule violation, no net open | run E3, sign-off routing |
-| DRC | no class beyond a stock block's | passes | run E3, sign-off drc |
+| Detailed routing | clean | run F: 170 rule violations on the clock trunk's double-width M5 and M6 wires (open); run E3 passes | run F and run E3, sign-off routing |
+| DRC | no class beyond a stock block's | run F: 18 M5 shapes of the same wires (open); run E3 passes | run F and run E3, sign-off drc |
 | LVS (connectivity) | clean | passes, no short | run E3, sign-off lvs |
-| RTL against the final netlist | equal | 18,477 next states, 647 macro inputs and 1 output differ (open), from run E's synthesis; a netlist synthesized with the settings of commit 9e585bb passes all six items | run E3, sign-off rtl; trial synthesis, `signoff --only rtl` |
+| RTL against the final netlist | equal | passes on run F's netlist (synthesis settings of commit 9e585bb); run E's synthesis (runs E1 to E3) fails | run F, sign-off rtl |
 | Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | commit a091ad3, sign-off bench |
 | Back-to-back updates of one line | at most 1.0 cycle | 1.00 | same |
 | All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
@@ -57,10 +57,10 @@ commit 9c832d2; it has reached global routing.
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | commit a091ad3, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | commit a091ad3, sign-off mutants |
 | Reserved M7 tracks | every third track over the block, no shape on them | 1,742 tracks blocked; no wire, via, strap or pin on them | run E3, `make check-targets` |
-| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | +41.0 ps | run E3, sign-off slack |
+| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | +50.4 ps (run E3 +41.0 ps) | run F, sign-off slack |
 | Static IR drop | at most 3% per rail | 2.87% | run E3, sign-off ir |
 | Power | report | 122.0 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E3, sign-off power |
-| Sign-off verdict, 850 MHz | SIGNOFF PASS | run E3: SIGNOFF FAIL, 25 checks pass; rtl, electrical and record open, and slack failed only on its stale pending row, since removed | run E3 |
+| Sign-off verdict, 850 MHz | SIGNOFF PASS | run F: SIGNOFF FAIL, 22 checks pass; hold (-2.6 ps), routing and drc (clock trunk rule) fail, record open. Run E3: rtl and electrical fail | run F, run E3 |
 | Sign-off verdict, 880 MHz | SIGNOFF PASS | round 1: not signed off; slack, frozen, drc, lvs, gatesim, power and ir pass; clocks (port skew), electrical, rtl and record open | 880 MHz round 1 |
 
 ## The two revisions
@@ -89,16 +89,20 @@ The 880 MHz revision is run E3 after one threshold round (`make final-880`,
 
 ## Status
 
-The design is **not signed off**, in either revision. The best routed
-database is run E3: sign-off passes 25 of its checks, with setup and hold met
-at every corner in both modes, 41.0 ps of setup margin kept for the raise, and
-routing, DRC and LVS clean. What stays open in the base revision is the rtl
-check (run E's synthesis), two slew pins on one wire-bound net, and the
-record, since run E3 is an ECO of run E and not a recorded `make signoff`
-run. The 880 MHz revision meets setup and hold after 55 threshold swaps, with
-nothing added, moved or rerouted, and fails sign-off's port skew bar by
-0.6 ps because it keeps run E's tree. Every check that fails is in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**, in either revision. Two routed databases
+stand. Run E3 (run E's stock tree after ECO rounds) passes 25 sign-off
+checks, with setup and hold met in both modes and routing, DRC and LVS
+clean, and fails rtl (run E's synthesis) and electrical (2 slew pins). Run F
+(new synthesis and the designed clock tree, commit 86815de) passes 22, among
+them rtl, electrical, clocks (port skew 20.4 ps), equiv, lvs, gatesim, power
+and ir, with setup +50.4 ps. It fails hold by 2.6 ps at one scan input, which
+the flow's final repair round (commit ed3892c) is meant to mend but which
+has not run, and routing and drc on the clock trunk's double-width M5 and M6
+wires, which needs the tree stage to run again with a different wire rule.
+Neither run is a recorded `make signoff` run. The 880 MHz revision is still
+run E3's round 1, which fails sign-off's port skew bar by 0.6 ps because it
+keeps run E's tree. Every check that fails is in `signoff/pending` with its
+figure and cause.
 
 Closed, in this repository:
 
