@@ -334,6 +334,8 @@ each names the run that shows it and whether it is fixed.
        the wide wires break its bend and rectangle rules, which the router's
        own check does not read.
      - Serious
-     - Open. The next tree keeps double spacing at the minimum width.
+     - Open. The tree script now gives the trunk double spacing at the
+       minimum width (*Clone engine plan*, section 9.4), not yet through a
+       run.
      - Run F, sign-off routing (170) and drc (18) (``runs/run_f.rst``,
        section 9).

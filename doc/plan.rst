@@ -708,8 +708,9 @@ whole tree at the end moved its cells far enough to add 18 ps of port skew
 (trial G). A trunk of one buffer per channel and band region, with nets of
 100 to 200 um, does not serve. A 150 um wire on M5 alone has about 37 ps of
 delay, and a first build of that shape read 111 ps of port skew at the slow
-corner. Trunk nets longer than 40 um have a rule of double width and spacing
-on M5 and M6, and leaf nets the default rule. Clock wires are estimated at
+corner. Trunk nets longer than 40 um have a rule of double spacing at the
+minimum width on M5 and M6, and leaf nets the default rule. Double width
+broke the kit's M5 width and bend rules in run F, and is not used. Clock wires are estimated at
 M5's values before routing, which give the tree latency that extraction
 reads.
 

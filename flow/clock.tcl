@@ -587,13 +587,15 @@ foreach entry $sram_clock_pins {
 # Trunk rule
 # ------------------------------------------------------------------------------
 
-# Trunk nets longer than trunk_span get double width and spacing on M5 and
-# M6. Their layers are left to global routing, which this stage does not set.
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+# Trunk nets longer than trunk_span get double spacing on M5 and M6 at the
+# minimum width. Double width broke the deck's M5 width and bend rules in run
+# F, which the router does not check. Their layers are left to global
+# routing, which this stage does not set.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "clock: [llength $trunk_nets] trunk nets on the double rule"
+puts "clock: [llength $trunk_nets] trunk nets on the double-spacing rule"
 
 # Port repeaters and SRAM clock buffers
 detailed_placement
