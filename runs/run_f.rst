@@ -332,7 +332,7 @@ trunk gets a non-default rule of double width and double spacing on M5 and
 M6 (``flow/clock.tcl``). By the deck's rule M5.W.3, an M5 width that is an
 even multiple of the minimum is not allowed, and the router's own check does
 not read these rules, so its passes left them. The stock tree of runs E2 and
-E3 passed both checks. The next tree keeps the double spacing at the
+E3 passed both checks. Commit 30c7666 keeps the double spacing at the
 minimum width, which needs the tree stage to run again.
 
 10 Not run
