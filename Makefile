@@ -73,13 +73,13 @@ include tb/proofs.mk
 # From a clean checkout: the flow to GDS in both revisions, the power sources,
 # the full sign-off run of each, then the project's own target and netlist checks with their bad inputs.
 # Every check runs whatever the ones before it gave. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes both runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final final-880 power-sources
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(SIGNOFF) run signoff/clone_engine_880.toml -j $(CORES) --out build/signoff/full_880 || status=1; \
+	$(SIGNOFF) run signoff/clone_engine_880.toml -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/full_880 || status=1; \
 	$(MAKE) --no-print-directory check-frozen || status=1; \
 	$(MAKE) --no-print-directory frozen-cases || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
