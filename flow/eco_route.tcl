@@ -7,6 +7,39 @@ load_design $::env(ECO_ROUND)_repaired.odb $::env(ECO_ROUND)_repaired.sdc
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Pins without access
+# ------------------------------------------------------------------------------
+
+# A new cell can take the last access point of a neighbour's pin on a net that
+# the round did not change, and the router then stops (DRT-1231). The pins of
+# an earlier try are listed by the flow, and their nets are routed anew too.
+set ripup_file $::env(RESULTS_DIR)/$::env(ECO_ROUND)_ripup_pins.txt
+if {[file exists $ripup_file]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set ripped 0
+  foreach name [split [string trim [read [open $ripup_file]]] \n] {
+    set split_at [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split_at - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for pin $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split_at + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_route: pin $name has no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco_route: $name without access, net [[$iterm getNet] getName] routed anew"
+    incr ripped
+  }
+  global_route -end_incremental
+  puts "eco_route: $ripped nets routed anew for pin access"
+}
+
+# ------------------------------------------------------------------------------
 # Changed nets
 # ------------------------------------------------------------------------------
 

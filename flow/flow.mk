@@ -115,7 +115,9 @@ REV880_ROUNDS := $(call config_value,REV880_ROUNDS)
 # resizes and buffers and routes the nets it changed, a slew round does the
 # same for slew and capacitance alone, and a vt round only swaps threshold
 # flavors and keeps every wire. Round N writes 5_4_ecoN_*, and the
-# last round's database becomes 5_route.odb.
+# last round's database becomes 5_route.odb. Where the router stops on a pin
+# without an access point (DRT-1231), the route session runs again with that
+# pin's net routed anew as well, up to three times.
 define eco_rounds
 	input=$(2); sdc=$(3); round=0; \
 	for kind in $(1); do \
@@ -127,9 +129,16 @@ define eco_rounds
 	    slew)   steps="extract eco eco_route"; kind_settings="ECO_TIMING_REPAIR=0 ECO_CLOCK_REPAIR=0" ;; \
 	    *)      echo "eco: unknown round kind $$kind"; exit 1 ;; \
 	  esac; \
+	  rm -f $(4)/5_4_eco$${round}_ripup_pins.txt; \
 	  for step in $$steps; do \
-	    $(ORFS) $(5) $$kind_settings RUN_SCRIPT=$(CURDIR)/flow/$$step.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
-	      ECO_ROUND=5_4_eco$$round ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc run || exit 1; \
+	    for try in 1 2 3 4; do \
+	      if $(ORFS) $(5) $$kind_settings RUN_SCRIPT=$(CURDIR)/flow/$$step.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
+	        ECO_ROUND=5_4_eco$$round ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc run; then break; fi; \
+	      pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	        $(subst /results/,/logs/,$(4))/5_4_eco$${round}_$$step.log); \
+	      if [ $$step != eco_route ] || [ -z "$$pins" ] || [ $$try = 4 ]; then exit 1; fi; \
+	      echo "$$pins" >> $(4)/5_4_eco$${round}_ripup_pins.txt; \
+	    done; \
 	  done; \
 	  input=5_4_eco$${round}_route; sdc=$$input; \
 	done; \
