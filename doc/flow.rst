@@ -351,6 +351,12 @@ needs about 10 GB more than the machine has. The first pass still visits every
 worker of the die, so a repair round costs about as much routing time as a
 full route (3 h 26 min for run E2, ``runs/timing_eco.rst``).
 
+The router can stop with ``DRT-1231`` on a pin that has no access point,
+on a net that the round did not change. The flow
+reads the pins from the session's log and runs the session again, up to three
+times, with the wires of those pins' nets removed and the nets routed again
+by the incremental global router before the first pass.
+
 A threshold round (``flow/eco_vt.tcl``) changes no pin shape and needs no
 router. It reads the same SPEF and swaps cells to their SLVT flavor, which
 has the same layout apart from the implant, in two steps. The drivers of nets
@@ -362,13 +368,16 @@ and after each pass a swapped cell on a path with less than
 flavor and stays there. Clock tree cells, clock gates and macros are never
 swapped. The round writes the routed database as it is.
 
-``ECO_ROUNDS`` lists the rounds by kind. The base revision runs a repair
-round, a threshold round with the plan's 40 ps of setup margin (*Clone
-engine plan*, section 11), so that the 880 MHz revision starts close to its
-own period, and a last repair round for the hold that the first round's new
-wires lose once routed (-2.6 ps in run F). The first repair round's route
-also works around the violations that the route stage leaves. Run E's tree
-also needed a slew round.
+``ECO_ROUNDS`` lists the rounds by kind. The base revision runs two repair
+rounds and then a threshold round with the plan's 40 ps of setup margin
+(*Clone engine plan*, section 11), so that the 880 MHz revision starts close
+to its own period. The second repair round mends the hold that the first
+round's new wires lose once routed (-2.6 ps in run F). The first repair
+round's route also works around the violations that the route stage leaves.
+The threshold round goes last because the router's pin access changes in the
+rows of swapped cells. In run G a repair round after the threshold round
+stopped on a new scan enable pin without access at each of four tries. Run
+E's tree also needed a slew round.
 The result is ``5_route.odb``, from which ``final`` writes the GDS.
 ``make final SKIP_ECO=1`` takes the filled, routed database to the GDS as it
 is, without the ECO.

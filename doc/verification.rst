@@ -299,13 +299,15 @@ Mutant     Change                                       Outcome
 6          Way 1 valid bit of walker set 47 set by      Caught by ``errors``, which finds a cached
            every install into that set                  descriptor used after a failed read
 27         Bank 3 frees entry 0 at held count 0         Proof undecided with the tag SRAM modelled
-           without testing FILL and WRITTEN             (section 6.2). A FILL entry reaches count 0
-                                                        only in WRITTEN or FAILED
+           without testing FILL and WRITTEN             (section 6.2), 59 of 349 runs made, all
+                                                        proved. A FILL entry reaches count 0 only in
+                                                        WRITTEN or FAILED
 30         Bank 2 leaves slot 3 out of the same-line    Caught by ``writeback_stall``, where an update
            mask in the cycle after a held update of     of a retried miss whose fill fails is applied
            the same line                                instead of coming back saturated
 92         Bank 0 picks entry 3 for a fill without      Proof undecided with the tag SRAM modelled
-           testing FILL                                 (section 6.2). Step READY occurs only in FILL
+           testing FILL                                 (section 6.2), 345 of 349 runs proved. Step
+                                                        READY occurs only in FILL
 94         Register port ``start`` inverted as the      Caught by ``reset_both``, where MAP_SHIFT
            load condition of ``xfer_addr``              takes the abandoned write's data
 95         Bank 5 keeps the old link of slot 0 when a   Caught by ``writeback_stall``, where the bank
@@ -343,10 +345,10 @@ The proofs are in ``tb/proofs``. ``make mutant-proofs`` runs those of mutants
 are used. For mutants 1, 27 and 92, a checker bound into the unit forms the
 mutated expression beside the original one and asserts that the two are equal
 in every state reachable from reset, so the mutant's flops and outputs follow
-the original's in every cycle. SymbiYosys proves this with ``abc pdr``, and
-for mutants 27 and 92 also with k-induction (smtbmc with yices). For mutant
-108, Yosys pairs the flops of an original and a mutated copy of the bank by
-name and proves every pair and every output equal from equal flops
+the original's in every cycle. SymbiYosys proves this with ``abc pdr`` for
+mutant 1 and with k-induction (smtbmc with yices) for mutants 27 and 92. For
+mutant 108, Yosys pairs the flops of an original and a mutated copy of the
+bank by name and proves every pair and every output equal from equal flops
 (``equiv_simple`` and ``equiv_induct``). The signals that the mutant changes
 only while no miss allocates are left unpaired (``tb/proofs/lru_way.blacklist``).
 
@@ -389,65 +391,106 @@ every watched set, so the rule never fails in the bank, and then the bank's
 traces are traces of the model and every assertion proved holds. The data
 SRAM feeds only returns and write-back data and stays a free input.
 
-The bank's invariants are in ``tb/proofs/table_facts.sv``, in the 16 groups
-below, and the watched-set rule is in the group TAGS. Each run proves one
-group and the mutant, with the other groups assumed as they held in the
-previous cycle. By induction on the cycle, all of them hold once every group
-has been proved. A run has k-induction over one step and ``abc pdr`` side by
-side and stops after ``PROOF_TIME`` (1,800 s), and a proof passes only if all
-16 of its runs pass. The outcomes of ``make -k table-proofs`` with
-``PROOF_TIME`` at 120 s, on the RTL of commit 9e585bb, are listed below with
-the run time of each proved group. Every proved group was proved by
-k-induction.
+The bank's invariants are in ``tb/proofs/table_facts.sv``, in the 17 groups
+below, and the watched-set rule is in the group TAGS. The checks of a group
+are split into 16 parts by the entry, hold queue slot, list place or fill
+token they concern. The key pair of entries e and f is in part (e + f) mod 16
+of KEYS, which spreads the 120 pairs evenly. Every run takes all groups as
+they held in the previous cycle and proves one part, or one whole group for
+ROOM, SLOTS, FLUSH and WRITEBACK, by k-induction over one step (smtbmc with
+yices). The check that no two entries match the line in B1 is proved in the
+same way, in one run for each pair of entries. Three derived facts are proved
+from the groups of the same cycle, in one run for each entry. The B1 table
+match holds exactly the used entries of the B1 line, unless the previous miss
+took a victim in the same set, and a miss allocates a line that no used entry
+holds. Every other run takes the pair checks and the derived facts as they
+held in the previous cycle. By induction on the cycle, all checks hold in
+every cycle once every run has passed. The mutant's checker is proved in a
+last run from the groups, so the invariant runs carry no mutant assertion. A
+proof thus has 349 runs and passes only if all of them pass within
+``PROOF_TIME`` (1,800 s by default).
 
-=========== ================================================ ============= =============
-Group       Invariants                                       Bank 0        Bank 3
-=========== ================================================ ============= =============
-STEPS       Legal steps, READY only in FILL, held counts of  Undecided     Undecided
+The outcomes of the runs of ``make -k table-proofs`` with ``PROOF_TIME`` at
+300 s, on the RTL of commit 4ebc55c, are listed below with the shortest and
+the longest time of the proved runs of each group. Bank 0 was run in full, and
+345 of its 349 runs passed. COUNTS part 0 was run again with ``PROOF_TIME`` at
+1,800 s and stopped there too, and a second run of part 1 was stopped after a
+minute for lack of time. In bank 3, 59 runs were made before the time ran out,
+and all of them passed.
+
+=========== ================================================ ==================== ====================
+Group       Invariants                                       Bank 0               Bank 3
+=========== ================================================ ==================== ====================
+STEPS       Legal steps, READY only in FILL, held counts of  Proved, 8 to 13 s    Not run
             FREE and new FILL entries, valid way of a FILL
-HELD        Held count of each entry equal to its linked     Undecided     Undecided
+HELD        Held count of each entry equal to its linked     Proved, 12 to 43 s   Not run
             slots
-PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Undecided     Undecided
+PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Proved, 7 to 11 s    Not run
             the same set and way
-KEYS        Keys of used entries unique, ways of FILL        Undecided     Undecided
-            entries in a set distinct
-RELEASE     Entry 0 only FREE or FILL, a released entry's    Undecided     Undecided
+KEYS        Keys of used entries unique                      Proved, 10 to 15 s   Not run
+RELEASE     Entry 0 only FREE or FILL, a released entry's    Proved, 6 to 11 s    Not run
             update in B2
-ROOM        Free count against the room thresholds           Proved, 12 s  Undecided
-SLOTS       Free slots for the updates in B0 and B1          Proved, 18 s  Undecided
-LINKS       A linked slot names a used entry of its line     Undecided     Undecided
-REENTRY     Held updates in the entry register, B0 and B1    Proved, 17 s  Undecided
-FLUSH       Empty table, pipeline and queue while idle or    Proved, 12 s  Undecided
+ROOM        Free count against the room thresholds           Proved, 7 s          Proved, 7 s
+SLOTS       Free slots for the updates in B0 and B1          Proved, 6 s          Proved, 10 s
+LINKS       A linked slot names a used entry of its line     Proved, 5 to 40 s    Not run
+REENTRY     Held updates in the entry register, B0 and B1    Proved, 5 to 10 s    Not run
+FLUSH       Empty table, pipeline and queue while idle or    Proved, 6 s          Proved, 11 s
             flushing
-LOOKUP      B0 lookup results seen in B1                     Undecided     Undecided
-VICTIMS     Victim order list                                Undecided     Undecided
-WRITEBACK   Maintenance pipeline and write-back buffers      Proved, 11 s  Proved, 18 s
-FILLS       Fill tokens on ISSUED entries, fill list         Undecided     Undecided
-TAGS        Tags of the watched set, pending tag writes,     Undecided     Undecided
+LOOKUP      B0 lookup results seen in B1                     Proved, 8 to 12 s    Not run
+VICTIMS     Victim order list                                Proved, 6 to 10 s    Not run
+WRITEBACK   Maintenance pipeline and write-back buffers      Proved, 7 s          Proved, 11 s
+FILLS       Fill tokens on ISSUED entries, fill list         Proved, 6 to 13 s    Not run
+TAGS        Tags of the watched set, pending tag writes,     15 of 16 proved      Not run
             the watched-set rule
-COUNTS      Counts of links, held updates, victims and       Undecided     Undecided
+COUNTS      Counts of links, held updates, victims and       13 of 16 proved      Not run
             fill tokens
-=========== ================================================ ============= =============
+WAYS        Ways of FILL entries in a set distinct           Proved, 18 to 129 s  Not run
+Single      No two entries match the line in B1, 120 runs    Proved, 6 to 27 s    38 of 120 proved
+Derived     Derived facts of the B1 match and a miss         Proved, 9 to 12 s    Proved, 8 to 12 s
+Mutant      The mutant's checker                             Proved, 7 s          Proved, 8 s
+=========== ================================================ ==================== ====================
 
-The groups that stay undecided are those whose one-step argument passes
-through the B1 decision (the table match, miss and hold) or through the next
-state of the table entries. Their runs end at the time limit without a
-counterexample, so it is not known whether the solvers are short of time or
-the groups lack an invariant. Runs of the undecided bank 0 groups under
-k-induction alone for 180 or 240 s ended the same way. Every run also carries
-its mutant's assertion, which was proved in each passing run. In bank 3,
-ROOM, SLOTS, REENTRY and FLUSH stopped at the limit, unlike in bank 0, while
-a run of ROOM in bank 3 with mutant 92's checker in place of mutant 27's
-passed in 14 s. The difference thus comes with mutant 27's assertion, though
-that assertion was proved in the run of WRITEBACK.
+The invariants were found one induction counterexample at a time, each in
+seconds, and earlier runs with free tag data (``abc pdr`` for 30 and 40 min,
+k-induction to depth 7) were undecided. Before the split into parts, each run
+proved a whole group together with the mutant, with ``abc pdr`` beside
+k-induction, and eleven groups in bank 0 and fifteen in bank 3 stayed
+undecided at 120 s. HELD as one run, as before, was undecided after 600 s of
+k-induction, and was proved in 807 s by the induction step of Yosys
+``sat -tempinduct``, while each of its 16 parts alone is proved in seconds. A
+run that must refute many similar checks at once, each through the same B1
+decision, slows far more than the number of checks. Runs of KEYS parts still
+stopped at 300 s until the derived facts were added, and runs of RELEASE parts
+until the single match was, since without them the solver rebuilds the match
+argument from the key pairs in every run. The single match took minutes as a
+fact of the same cycle or with seven pairs in one run, and seconds with one
+pair. Mutant 27's assertion, carried by every run before, slowed even the easy
+groups of bank 3, which now pass in seconds. ``abc pdr`` was dropped from the
+table runs, since it never proved a group first and doubled the solver load.
 
-Before the split into groups, the invariants were found one induction
-counterexample at a time, each in seconds. The last set then ran 900 s under
-k-induction and 500 s under ``abc pdr`` without a result, as had an earlier
-set under k-induction over two steps for 1,200 s. The earlier runs with free
-tag data (``abc pdr`` for 30 and 40 min, k-induction to depth 7) were
-undecided as well. Mutants 27 and 92 therefore stay undecided, and ``make
-table-proofs`` fails.
+The data path was not the cause. The model of a run has 2,889 flop bits and
+13,529 cells after ``opt_clean`` (Yosys ``stat``), against 3,960 flop bits and
+15,418 cells for the flattened bank, and SymbiYosys makes of it an AIG of
+2,601 latches and 126,601 AND gates. The line data, operand, write-back and
+fill buffers and the address sums feed no assertion and are removed by
+``opt_clean``. What stays is the table control, the hold queue and the
+pipeline keys (1,224 bits of 36-bit keys), the valid and LRU bits of the 128
+sets, the watched tag word and the two pending tag words.
+
+Mutant 92 thus stays undecided by four runs, and mutant 27 by the bank 3 runs
+that were not made. TAGS part 0 holds the checks of the watched set as a whole
+(the watched-set rule, the pending tag writes and the two tags of the set).
+COUNTS parts 0, 1 and 3 compare sums over the table and the hold queue, linked
+slots against held counts, open fills against linked slots and VICTIM entries
+against waiting fills. Their one-step argument must add up the changes of
+every entry and slot, which the solver did not do within the limit, and part 0
+stopped at 1,800 s as well. Parts 0 and 1 follow from HELD and STEPS in the
+same cycle, yet a run of part 0 with the other groups taken in the same cycle
+also went past 3 min, so the sums are likely to need breaking up, for example
+into running sums over the entries. TAGS part 0 can be split check by check.
+Bank 3 then needs the rest of its 349 runs, which at the run times of bank 0
+take about 45 min on two cores besides the runs that reach the limit. Until
+then ``make table-proofs`` fails.
 
 The proofs and their outcomes are listed below.
 
@@ -456,16 +499,17 @@ Proof                Mutant   Top                               Outcome
 ==================== ======== ================================= ==============================
 ``intake_empty``     1        ``intake``                        Proved
 ``lru_way``          108      ``refcount_bank``, bank 3         4,760 pairs proved, 0 unproved
-``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided, 5 of 16 groups
+``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided, 345 of 349 runs
                                                                 proved
-``table_free_test``  27       ``refcount_bank``, bank 3         Undecided, 1 of 16 groups
-                                                                proved
+``table_free_test``  27       ``refcount_bank``, bank 3         Undecided, 59 of 349 runs
+                                                                made, all proved
 ==================== ======== ================================= ==============================
 
 ``make proof-cases`` runs the bad inputs below, each of which must fail with
 its evidence. The two table checkers run in the environment with the tag SRAM
 model, without the invariants, under a bounded search from reset
-(``abc bmc3``, 24 cycles).
+(``abc bmc3``, 24 cycles). The false pair check runs with the invariants
+and under the same search.
 
 ================================================ =============================================
 Case                                             Failure
@@ -480,6 +524,9 @@ Case                                             Failure
 ``tests/cases/proof_table_free_test_differs.sv`` Bank 3's entry 0 freed when written without
                                                  the held count test, a counterexample at
                                                  cycle 14
+``table_single_false`` in ``tb/proofs.mk``       Bank 0's pair check of entries 0 and 1 made
+                                                 to reject any match of either, a
+                                                 counterexample at cycle 5
 ================================================ =============================================
 
 7 Netlist simulations
