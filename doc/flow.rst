@@ -374,9 +374,8 @@ rounds and then a threshold round with the plan's 40 ps of setup margin
 to its own period. The second repair round mends the hold that the first
 round's new wires lose once routed (-2.6 ps in run F). The first repair
 round's route also works around the violations that the route stage leaves.
-The threshold round goes last because the router's pin access changes in the
-rows of swapped cells. In run G a repair round after the threshold round
-stopped on a new scan enable pin without access at each of four tries. Run
+The threshold round goes last, so that no route follows its swaps, as in run
+E3. Run
 E's tree also needed a slew round.
 The result is ``5_route.odb``, from which ``final`` writes the GDS.
 ``make final SKIP_ECO=1`` takes the filled, routed database to the GDS as it

@@ -299,9 +299,9 @@ Mutant     Change                                       Outcome
 6          Way 1 valid bit of walker set 47 set by      Caught by ``errors``, which finds a cached
            every install into that set                  descriptor used after a failed read
 27         Bank 3 frees entry 0 at held count 0         Proof undecided with the tag SRAM modelled
-           without testing FILL and WRITTEN             (section 6.2), 59 of 349 runs made, all
-                                                        proved. A FILL entry reaches count 0 only in
-                                                        WRITTEN or FAILED
+           without testing FILL and WRITTEN             (section 6.2), 345 of 349 runs proved. A
+                                                        FILL entry reaches count 0 only in WRITTEN
+                                                        or FAILED
 30         Bank 2 leaves slot 3 out of the same-line    Caught by ``writeback_stall``, where an update
            mask in the cycle after a held update of     of a retried miss whose fill fails is applied
            the same line                                instead of coming back saturated
@@ -412,40 +412,40 @@ proof thus has 349 runs and passes only if all of them pass within
 
 The outcomes of the runs of ``make -k table-proofs`` with ``PROOF_TIME`` at
 300 s, on the RTL of commit 4ebc55c, are listed below with the shortest and
-the longest time of the proved runs of each group. Bank 0 was run in full, and
-345 of its 349 runs passed. COUNTS part 0 was run again with ``PROOF_TIME`` at
-1,800 s and stopped there too, and a second run of part 1 was stopped after a
-minute for lack of time. In bank 3, 59 runs were made before the time ran out,
-and all of them passed.
+the longest time of the proved runs of each group. Both banks were run in
+full, and 345 of the 349 runs of each passed. The same four runs stopped at the
+limit in both, TAGS part 0 and COUNTS parts 0, 1 and 3. COUNTS part 0 of bank 0
+was run again with ``PROOF_TIME`` at 1,800 s and stopped there too, and a
+second run of part 1 was stopped after a minute for lack of time.
 
 =========== ================================================ ==================== ====================
 Group       Invariants                                       Bank 0               Bank 3
 =========== ================================================ ==================== ====================
-STEPS       Legal steps, READY only in FILL, held counts of  Proved, 8 to 13 s    Not run
+STEPS       Legal steps, READY only in FILL, held counts of  Proved, 8 to 13 s    Proved, 9 to 12 s
             FREE and new FILL entries, valid way of a FILL
-HELD        Held count of each entry equal to its linked     Proved, 12 to 43 s   Not run
+HELD        Held count of each entry equal to its linked     Proved, 12 to 43 s   Proved, 12 to 31 s
             slots
-PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Proved, 7 to 11 s    Not run
+PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Proved, 7 to 11 s    Proved, 7 to 12 s
             the same set and way
-KEYS        Keys of used entries unique                      Proved, 10 to 15 s   Not run
-RELEASE     Entry 0 only FREE or FILL, a released entry's    Proved, 6 to 11 s    Not run
+KEYS        Keys of used entries unique                      Proved, 10 to 15 s   Proved, 9 to 13 s
+RELEASE     Entry 0 only FREE or FILL, a released entry's    Proved, 6 to 11 s    Proved, 6 to 8 s
             update in B2
 ROOM        Free count against the room thresholds           Proved, 7 s          Proved, 7 s
 SLOTS       Free slots for the updates in B0 and B1          Proved, 6 s          Proved, 10 s
-LINKS       A linked slot names a used entry of its line     Proved, 5 to 40 s    Not run
-REENTRY     Held updates in the entry register, B0 and B1    Proved, 5 to 10 s    Not run
+LINKS       A linked slot names a used entry of its line     Proved, 5 to 40 s    Proved, 7 to 139 s
+REENTRY     Held updates in the entry register, B0 and B1    Proved, 5 to 10 s    Proved, 5 to 10 s
 FLUSH       Empty table, pipeline and queue while idle or    Proved, 6 s          Proved, 11 s
             flushing
-LOOKUP      B0 lookup results seen in B1                     Proved, 8 to 12 s    Not run
-VICTIMS     Victim order list                                Proved, 6 to 10 s    Not run
+LOOKUP      B0 lookup results seen in B1                     Proved, 8 to 12 s    Proved, 8 to 10 s
+VICTIMS     Victim order list                                Proved, 6 to 10 s    Proved, 10 to 13 s
 WRITEBACK   Maintenance pipeline and write-back buffers      Proved, 7 s          Proved, 11 s
-FILLS       Fill tokens on ISSUED entries, fill list         Proved, 6 to 13 s    Not run
-TAGS        Tags of the watched set, pending tag writes,     15 of 16 proved      Not run
+FILLS       Fill tokens on ISSUED entries, fill list         Proved, 6 to 13 s    Proved, 8 to 14 s
+TAGS        Tags of the watched set, pending tag writes,     15 of 16 proved      15 of 16 proved
             the watched-set rule
-COUNTS      Counts of links, held updates, victims and       13 of 16 proved      Not run
+COUNTS      Counts of links, held updates, victims and       13 of 16 proved      13 of 16 proved
             fill tokens
-WAYS        Ways of FILL entries in a set distinct           Proved, 18 to 129 s  Not run
-Single      No two entries match the line in B1, 120 runs    Proved, 6 to 27 s    38 of 120 proved
+WAYS        Ways of FILL entries in a set distinct           Proved, 18 to 129 s  Proved, 29 to 119 s
+Single      No two entries match the line in B1, 120 runs    Proved, 6 to 27 s    Proved, 5 to 11 s
 Derived     Derived facts of the B1 match and a miss         Proved, 9 to 12 s    Proved, 8 to 12 s
 Mutant      The mutant's checker                             Proved, 7 s          Proved, 8 s
 =========== ================================================ ==================== ====================
@@ -501,8 +501,8 @@ Proof                Mutant   Top                               Outcome
 ``lru_way``          108      ``refcount_bank``, bank 3         4,760 pairs proved, 0 unproved
 ``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided, 345 of 349 runs
                                                                 proved
-``table_free_test``  27       ``refcount_bank``, bank 3         Undecided, 59 of 349 runs
-                                                                made, all proved
+``table_free_test``  27       ``refcount_bank``, bank 3         Undecided, 345 of 349 runs
+                                                                proved
 ==================== ======== ================================= ==============================
 
 ``make proof-cases`` runs the bad inputs below, each of which must fail with
