@@ -282,11 +282,13 @@ each names the run that shows it and whether it is fixed.
      - Serious
      - Open for the route stage. Run F's two stock passes took 1 h 39 min
        and left 10,663 violations, 5,531 on M2, where global routing used
-       68% of capacity on average. Passes around violations cannot be
-       stepped inside the route stage's session (``DRT-0002``), so the first
-       ECO round's route works around the residue.
+       68% of capacity on average, and run G's took 1 h 14 min and left
+       10,509. Passes around violations cannot be stepped inside the route
+       stage's session (``DRT-0002``), so the first ECO round's route works
+       around the residue, which it took to none in runs F and G.
      - Runs E and E1, sign-off routing, drc and lvs; run E2, where they
-       pass; run F (``runs/run_f.rst``, section 4).
+       pass; run F (``runs/run_f.rst``, section 4); run G
+       (``runs/run_g.rst``, sections 3 and 4).
    * - 19
      - The first timing ECO removed every signal wire and routed the whole
        block again from its guides, 3 h 27 min for 1,506 changed cells (run
@@ -334,8 +336,19 @@ each names the run that shows it and whether it is fixed.
        the wide wires break its bend and rectangle rules, which the router's
        own check does not read.
      - Serious
-     - Open. The tree script now gives the trunk double spacing at the
-       minimum width (*Clone engine plan*, section 9.4), not yet through a
-       run.
+     - The tree script gives the trunk double spacing at the minimum width
+       (*Clone engine plan*, section 9.4). Run G's route stage left no
+       rectangle-only marker on M5 (run F 108), and its first ECO round
+       routed to no violation. Open until sign-off reads a run with it.
      - Run F, sign-off routing (170) and drc (18) (``runs/run_f.rst``,
-       section 9).
+       section 9); run G, router (``runs/run_g.rst``, section 3).
+   * - 24
+     - A repair round's router stops with ``DRT-1231`` on scan enable pins
+       without an access point, on nets that the round did not change (run
+       G's second repair round, 56 hold and 4 clock buffers). Run G's first
+       round, with ten times the changes, routed without a stop.
+     - Serious
+     - Open. The route session runs again with those pins' nets routed
+       anew, up to three times (commit 7af0547); each try found one or two
+       new pins, six in all, and the cause is not known.
+     - Run G, ECO rounds (``runs/run_g.rst``, section 4).

@@ -38,6 +38,7 @@ Run E4 (a091ad3)    ECO route (q)                                               
 Trial G (9c832d2)   clock tree (o)     +32.3 ps  0         +4.3 ps                           trial_g_clock_tree.rst
 Run F (a091ad3)     global route (n)   +40.0 ps  0         +5.0 ps   0                       run_f.rst
 Run F, routed       GDS, sign-off (m)  +50.4 ps  0         -2.6 ps   0        18  40,074     run_f.rst
+Run G (cc08460)     ECO round 1 (l)    -2.1 ps   -3.0 ps   -0.4 ps   0                       run_g.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -107,6 +108,13 @@ fast corner, the DRC deck finds 18 M5 shapes that stock blocks do not
 have, and the routing check 170 rule violations, all on the clock trunk's
 double-width wires. The area is ``make check-targets``'s cells and macros (26,905 and
 13,169 um2).
+
+(l) Run F's placement from the tree stage on with the trunk rule of commit
+30c7666, in checkouts of commits cc08460 to 38db868. The route stage's two
+stock passes left 10,509 violations and the first repair round's route none.
+Slack and hold are the flow's own extraction of round 1's routed database,
+read by the next round. The second repair round's router stopped on pins
+without an access point in each try (``runs/run_g.rst``, section 4).
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

@@ -28,6 +28,10 @@ figures are those of sign-off runs on the committed testbench of commit
 a091ad3, on run E3's netlists. Run F (`runs/run_f.rst`) is the first run with
 the synthesis settings of commit 9e585bb and the designed clock tree of
 commit 9c832d2. It is routed to GDS with one repair round and one threshold round, and read by a full sign-off run at commit 86815de (`runs/signoff_run_f.txt`).
+Run G (`runs/run_g.rst`) is run F's placement taken again from the tree
+stage with the trunk rule of commit 30c7666, at commits cc08460 to 38db868.
+It is routed and through its first ECO round; its later rounds stopped on
+pins without access (`DRT-1231`), and it has not reached GDS or sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,8 +48,8 @@ commit 9c832d2. It is routed to GDS with one repair round and one threshold roun
 | Signal slew and capacitance | 0.32 ns; Liberty limits | run F passes; run E3 had 2 pins over 0.32 ns | run F, sign-off electrical |
 | SLVT share | at most 25% (15% in the base revision) | 6.4% of 157,270 cells (run E3 7.5%) | run F, `make check-targets` |
 | Hold buffers | as few as hold needs | 5,274 (run F); 12,435 (run E3, the tree of run E) | run F and run E3, `make check-targets` |
-| Global routing | no overflow | no overflow, M2 40.3% | run F, `runs/run_f.rst` |
-| Detailed routing | clean | run F: 170 rule violations on the clock trunk's double-width M5 and M6 wires (open); run E3 passes | run F and run E3, sign-off routing |
+| Global routing | no overflow | no overflow, M2 40.25% | run G, `runs/run_g.rst` (run F 40.26%) |
+| Detailed routing | clean | run F: 170 rule violations on the clock trunk's double-width M5 and M6 wires (open); run E3 passes. Run G: the router's own check reads 0 violations after ECO round 1 and no rectangle-only marker on M5 after the route stage (run F 108); not read by sign-off | run F and run E3, sign-off routing; run G, router |
 | DRC | no class beyond a stock block's | run F: 18 M5 shapes of the same wires (open); run E3 passes | run F and run E3, sign-off drc |
 | LVS (connectivity) | clean | passes, no short | run E3, sign-off lvs |
 | RTL against the final netlist | equal | passes on run F's netlist (synthesis settings of commit 9e585bb); run E's synthesis (runs E1 to E3) fails | run F, sign-off rtl |
@@ -90,19 +94,22 @@ The 880 MHz revision is run E3 after one threshold round (`make final-880`,
 ## Status
 
 The design is **not signed off**, in either revision. Two routed databases
-stand. Run E3 (run E's stock tree after ECO rounds) passes 25 sign-off
-checks, with setup and hold met in both modes and routing, DRC and LVS
-clean, and fails rtl (run E's synthesis) and electrical (2 slew pins). Run F
-(new synthesis and the designed clock tree, commit 86815de) passes 22, among
-them rtl, electrical, clocks (port skew 20.4 ps), equiv, lvs, gatesim, power
-and ir, with setup +50.4 ps. It fails hold by 2.6 ps at one scan input, which
-the flow's final repair round (commit ed3892c) is meant to mend but which
-has not run, and routing and drc on the clock trunk's double-width M5 and M6
-wires, which needs the tree stage to run again with a different wire rule.
-Neither run is a recorded `make signoff` run. The 880 MHz revision is still
-run E3's round 1, which fails sign-off's port skew bar by 0.6 ps because it
-keeps run E's tree. Every check that fails is in `signoff/pending` with its
-figure and cause.
+have been read by sign-off. Run E3 (run E's stock tree after ECO rounds)
+passes 25 sign-off checks, with setup and hold met in both modes and routing,
+DRC and LVS clean, and fails rtl (run E's synthesis) and electrical (2 slew
+pins). Run F (new synthesis and the designed clock tree, commit 86815de)
+passes 22, among them rtl, electrical, clocks (port skew 20.4 ps), equiv,
+lvs, gatesim, power and ir, with setup +50.4 ps. It fails hold by 2.6 ps at
+one scan input, and routing and drc on the clock trunk's double-width M5 and
+M6 wires. Run G takes run F's placement through the tree stage again with
+the trunk at the minimum width and double spacing: its router left no
+rectangle-only marker on M5, and its first ECO round routed to zero
+violations. Its second repair round's router stops on scan enable pins
+without an access point (`DRT-1231`), one or two new pins at each try, so
+run G has no final database yet (`runs/run_g.rst`). No run is a recorded
+`make signoff` run. The 880 MHz revision is still run E3's round 1, which
+fails sign-off's port skew bar by 0.6 ps because it keeps run E's tree.
+Every check that fails is in `signoff/pending` with its figure and cause.
 
 Closed, in this repository:
 
@@ -118,9 +125,9 @@ Closed, in this repository:
 - Sign-off's checks that pass on run E3: lock, size, structure, design, grid,
   crossings, equiv, bench, lvs, coverage, gatesim, parasitics, corners, slack,
   power, placement, drc, mutants, exceptions, constrained, clocks, sdc,
-  macros, ir, routing and goals.
-- The designed clock tree of the plan's section 9.4 (trial G on run E's
-  placement: port skew 27.4 ps, every SRAM ahead, 4,140 hold buffers).
+  macros, ir, routing and goals. Run F adds rtl and electrical.
+- The designed clock tree of the plan's section 9.4 (run F: sign-off's port
+  skew 20.4 ps, every SRAM ahead, 5,274 hold buffers against run E's 10,920).
 - The project's own checks with their bad inputs: scan shift through every
   chain, the four-state reset check, the target check, and the frozen check of
   the 880 MHz revision.
@@ -130,24 +137,21 @@ Closed, in this repository:
 
 Open:
 
-- Run F, the full run with the new synthesis and the designed tree, has
-  reached global routing with no overflow; detailed routing, its ECO rounds
-  and sign-off have not run. Its tree reads 36.0 ps of port skew at the slow
-  corner on placement estimates, 6 ps over the project's target.
-- The rtl check on runs E to E3, whose netlist is run E's synthesis. Run F
-  carries the settings that passed it on a trial netlist.
-- Two slew pins on run E3 and the 880 MHz round 1 (`fill_buffer_data[32]` of
-  banks 0 and 1, 0.358 ns). A slew round (run E4) buffered 128 nets and was
-  stopped in the router's first pass, which visits every worker of the die
-  even for 295 changed nets (`runs/timing_eco.rst`, section 10).
-- Port-register skew on the project's 30 ps target (116.3 ps on run E3) and
-  the SRAM clock advance (-15.5 ps), both of run E's tree.
-- The 880 MHz revision's port skew against sign-off's bar of 56.8 ps, which
-  only a new base tree can mend, since the raise keeps the tree.
-- The route stage itself stops after the router's second pass (run E), and
-  only the ECO router's passes around violations took the block to none.
-- Mutants 27 and 92: proofs undecided, since the proof environment leaves the
-  tag SRAM's read data free (`doc/verification.rst`, section 6.2).
+- Run G's later ECO rounds, its final stage and its sign-off. The route
+  session's retry on `DRT-1231` (commit 7af0547) has found six pins so far,
+  all scan enable pins of LVT scan flops on nets that the round did not
+  change; the cause is not known.
+- Hold on run F (-2.6 ps at one scan input) and its trunk's routing (170) and
+  drc (18) violations, which run G is built to remove.
+- Port-register skew on the project's 30 ps target: 32.5 ps at the slow
+  corner on run F, 36.0 ps on run G's tree estimate (sign-off's bar of 58.8 ps
+  is met at 20.4 ps).
+- The 880 MHz revision's rounds on a base with the designed tree; round 1 on
+  run E3 misses sign-off's port skew bar of 56.8 ps, since the raise keeps
+  the tree.
+- Mutants 27 and 92: 345 of the 349 proof runs of each are proved, and four
+  runs (TAGS part 0, COUNTS parts 0, 1 and 3) end at the time limit, so
+  `make table-proofs` fails (`doc/verification.rst`, section 6.2).
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
