@@ -163,9 +163,8 @@ export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 # alone, and a vt round only swaps threshold flavors. In run F the first
 # repair round read hold at +5.0 ps on its estimate, and -2.6 ps once its
 # new wires were routed and extracted, so a second repair round follows. The
-# vt round goes last: after its swaps the router's pin access left scan
-# enable pins without an access point (DRT-1231) in run G, one new pin at
-# each try. The slew round that run E's tree needed is dropped.
+# vt round goes last, so that no route follows its swaps, as in run E3. The
+# slew round that run E's tree needed is dropped.
 export ECO_ROUNDS           = repair repair vt
 export ECO_ROUTE_PASSES     = 6
 export ECO_CLOCK_REPAIR     = 1

@@ -10,9 +10,9 @@ set_propagated_clock [all_clocks]
 # Pins without access
 # ------------------------------------------------------------------------------
 
-# A new cell can take the last access point of a neighbour's pin on a net that
-# the round did not change, and the router then stops (DRT-1231). The pins of
-# an earlier try are listed by the flow, and their nets are routed anew too.
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the round did not change. The pins of an earlier try are listed by the
+# flow, and their nets are routed anew too.
 set ripup_file $::env(RESULTS_DIR)/$::env(ECO_ROUND)_ripup_pins.txt
 if {[file exists $ripup_file]} {
   set block [ord::get_db_block]
