@@ -154,18 +154,21 @@ export ECO_CLOCK_GROUP_UM   = 15
 # from global routing until they are extracted again.
 export ECO_SETUP_MARGIN     = 10
 
+# Hold margin of a repair round on its estimate of the new wires. Once routed
+# and extracted, run F's round lost 7.6 ps of it and run G's 5.4 ps.
+export ECO_HOLD_MARGIN      = 12
+
 # The buffer put in front of an input that repair_timing leaves short of hold
 export ECO_HOLD_BUFFER      = BUFx2_ASAP7_75t_R
 
 # Rounds on the routed database, by kind. A repair round routes the nets that
 # it changed, keeps every other wire, and then runs the router's passes
 # around violations. A slew round does the same for slew and capacitance
-# alone, and a vt round only swaps threshold flavors. In run F the first
-# repair round read hold at +5.0 ps on its estimate, and -2.6 ps once its
-# new wires were routed and extracted, so a second repair round follows. The
-# vt round goes last, so that no route follows its swaps, as in run E3. The
-# slew round that run E's tree needed is dropped.
-export ECO_ROUNDS           = repair repair vt
+# alone, and a vt round only swaps threshold flavors. The vt round goes last,
+# so that no route follows its swaps, as in run E3. A second repair round
+# stopped in run G on scan enable pins without access (DRT-1231), so the one
+# repair round carries a hold margin that covers its own routing instead.
+export ECO_ROUNDS           = repair vt
 export ECO_ROUTE_PASSES     = 6
 export ECO_CLOCK_REPAIR     = 1
 export ECO_TIMING_REPAIR    = 1

@@ -110,7 +110,7 @@ if {$::env(ECO_TIMING_REPAIR)} {
   # so the delay cells need fewer hold buffers. The platform bars them with
   # every other xp cell.
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # repair_timing leaves some inputs with setup slack to spare, mostly on SRAMs
   # (RSZ-0064). A buffer is put in front of each such pin, one a round, while
@@ -120,7 +120,7 @@ if {$::env(ECO_TIMING_REPAIR)} {
     set inserted 0
     foreach path [find_timing_paths -path_delay min -corner fast -sort_by_slack \
                     -group_path_count 20000 -endpoint_path_count 1 \
-                    -slack_max $::env(HOLD_SLACK_MARGIN)] {
+                    -slack_max $::env(ECO_HOLD_MARGIN)] {
       set pin [get_property $path endpoint]
       if {[get_property $pin direction] ne "input"} continue
       if {[get_property $pin slack_max] < 40.0} continue
