@@ -431,6 +431,33 @@ if {[llength $tree_missing]} {
           [llength $sorted] $kind [lindex $earliest 0] [lindex $latest 0] [lindex $latest 1] $parasitics]
     }
   }
+
+  # Latency by port group, for the integration notes. The group's patterns
+  # stand in for the plan's list while its registers are found.
+  set all_patterns $plan::port_patterns
+  foreach {group patterns} {core_ports {clone_req_* clone_cpl_*} axi axi_* copy copy_* register reg_*} {
+    set plan::port_patterns $patterns
+    set group_registers [plan::port_registers]
+    dict for {scene kind} $corner_arrival {
+      set values {}
+      dict for {name clock_pin} $group_registers {
+        set arrival [clock_arrival $clock_pin $scene]
+        if {$arrival ne ""} {
+          lappend values [lindex $arrival [expr {$kind eq "early" ? 1 : 2}]]
+        }
+      }
+      set name port_latency_${group}_$scene
+      if {[llength $values] == 0 || [llength $values] != [dict size $group_registers]} {
+        target $name - ps report FAIL "[llength $values] of [dict size $group_registers] registers with a clock arrival"
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      target $name [format %.1f $mean] ps report REPORT \
+        [format "%d registers, %s arrival min %.1f, mean %.1f, max %.1f ps, %s" [llength $values] $kind \
+          [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $parasitics]
+    }
+  }
+  set plan::port_patterns $all_patterns
 }
 
 # ------------------------------------------------------------------------------
