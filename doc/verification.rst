@@ -298,16 +298,15 @@ Mutant     Change                                       Outcome
 1          Intake ``empty`` without ``~low_pending``    Proved equivalent (section 6.2)
 6          Way 1 valid bit of walker set 47 set by      Caught by ``errors``, which finds a cached
            every install into that set                  descriptor used after a failed read
-27         Bank 3 frees entry 0 at held count 0         Proof undecided with the tag SRAM modelled
-           without testing FILL and WRITTEN             (section 6.2), 345 of 349 runs proved. A
-                                                        FILL entry reaches count 0 only in WRITTEN
-                                                        or FAILED
+27         Bank 3 frees entry 0 at held count 0         Proved equivalent with the tag SRAM modelled
+           without testing FILL and WRITTEN             (section 6.2). A FILL entry reaches count 0
+                                                        only in WRITTEN or FAILED
 30         Bank 2 leaves slot 3 out of the same-line    Caught by ``writeback_stall``, where an update
            mask in the cycle after a held update of     of a retried miss whose fill fails is applied
            the same line                                instead of coming back saturated
-92         Bank 0 picks entry 3 for a fill without      Proof undecided with the tag SRAM modelled
-           testing FILL                                 (section 6.2), 345 of 349 runs proved. Step
-                                                        READY occurs only in FILL
+92         Bank 0 picks entry 3 for a fill without      Proved equivalent with the tag SRAM modelled
+           testing FILL                                 (section 6.2). Step READY occurs only in
+                                                        FILL
 94         Register port ``start`` inverted as the      Caught by ``reset_both``, where MAP_SHIFT
            load condition of ``xfer_addr``              takes the abandoned write's data
 95         Bank 5 keeps the old link of slot 0 when a   Caught by ``writeback_stall``, where the bank
@@ -404,50 +403,70 @@ from the groups of the same cycle, in one run for each entry. The B1 table
 match holds exactly the used entries of the B1 line, unless the previous miss
 took a victim in the same set, and a miss allocates a line that no used entry
 holds. Every other run takes the pair checks and the derived facts as they
-held in the previous cycle. By induction on the cycle, all checks hold in
-every cycle once every run has passed. The mutant's checker is proved in a
-last run from the groups, so the invariant runs carry no mutant assertion. A
-proof thus has 349 runs and passes only if all of them pass within
+held in the previous cycle. The mutant's checker is proved in a last run
+from the groups, so the invariant runs carry no mutant assertion.
+
+Four checks are proved in smaller pieces, since each stopped at 300 s as one
+run. TAGS part 0 is proved in five watch runs, one for each of the four checks
+that concern the watched set as a whole and one for the tags of entry 0. The
+watched-set rule is first proved entry by entry (victim runs, no used entry
+holds the victim's key), and the rule itself then follows in the same cycle.
+COUNTS parts 0, 1 and 3 compare sums over the 16 entries with sums over the
+hold queue slots or the VICTIM entries. They are taken as running sums over
+the entries below k, in 16 tally runs, and run k proves the sums at k + 1 from
+those at k and the checks of entry k in the same cycle. The sums at k = 16
+are the counts, which the COUNTS runs then take from the same cycle. The
+paired fills (a FILL entry that waits for its victim is the partner of a
+VICTIM entry) are proved in 16 runs, one for each FILL entry. Facts of the
+same cycle are always taken from a step before their own, in this order: the
+groups less TAGS and COUNTS with the paired fills, the watched-set rule by
+entry, the watched-set rule, the running sums in the order of k, COUNTS parts
+0, 1 and 3, and the derived facts. By induction on the cycle, and within the
+cycle on that order, all checks hold in every cycle once every run has
+passed. A proof thus has 401 runs and passes only if all of them pass within
 ``PROOF_TIME`` (1,800 s by default).
 
 The outcomes of the runs of ``make -k table-proofs`` with ``PROOF_TIME`` at
-300 s, on the RTL of commit 4ebc55c, are listed below with the shortest and
+300 s, on the RTL of commit 9e585bb, are listed below with the shortest and
 the longest time of the proved runs of each group. Both banks were run in
-full, and 345 of the 349 runs of each passed. The same four runs stopped at the
-limit in both, TAGS part 0 and COUNTS parts 0, 1 and 3. COUNTS part 0 of bank 0
-was run again with ``PROOF_TIME`` at 1,800 s and stopped there too, and a
-second run of part 1 was stopped after a minute for lack of time.
+full, and all 401 runs of each passed, in 69 min on three cores. The four
+checks that stopped at 300 s as whole runs (TAGS part 0 and COUNTS parts 0, 1
+and 3) are proved in the smaller runs described above.
 
 =========== ================================================ ==================== ====================
 Group       Invariants                                       Bank 0               Bank 3
 =========== ================================================ ==================== ====================
-STEPS       Legal steps, READY only in FILL, held counts of  Proved, 8 to 13 s    Proved, 9 to 12 s
+STEPS       Legal steps, READY only in FILL, held counts of  Proved, 7 to 9 s     Proved, 8 to 13 s
             FREE and new FILL entries, valid way of a FILL
-HELD        Held count of each entry equal to its linked     Proved, 12 to 43 s   Proved, 12 to 31 s
+HELD        Held count of each entry equal to its linked     Proved, 13 to 30 s   Proved, 17 to 42 s
             slots
-PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Proved, 7 to 11 s    Proved, 7 to 12 s
+PARTNERS    FILL partner of each VICTIM in VICTIM_WAIT, in   Proved, 6 to 8 s     Proved, 7 to 9 s
             the same set and way
-KEYS        Keys of used entries unique                      Proved, 10 to 15 s   Proved, 9 to 13 s
-RELEASE     Entry 0 only FREE or FILL, a released entry's    Proved, 6 to 11 s    Proved, 6 to 8 s
+KEYS        Keys of used entries unique                      Proved, 8 to 10 s    Proved, 8 to 12 s
+RELEASE     Entry 0 only FREE or FILL, a released entry's    Proved, 5 to 7 s     Proved, 6 to 8 s
             update in B2
-ROOM        Free count against the room thresholds           Proved, 7 s          Proved, 7 s
-SLOTS       Free slots for the updates in B0 and B1          Proved, 6 s          Proved, 10 s
-LINKS       A linked slot names a used entry of its line     Proved, 5 to 40 s    Proved, 7 to 139 s
-REENTRY     Held updates in the entry register, B0 and B1    Proved, 5 to 10 s    Proved, 5 to 10 s
-FLUSH       Empty table, pipeline and queue while idle or    Proved, 6 s          Proved, 11 s
+ROOM        Free count against the room thresholds           Proved, 6 s          Proved, 8 s
+SLOTS       Free slots for the updates in B0 and B1          Proved, 6 s          Proved, 6 s
+LINKS       A linked slot names a used entry of its line     Proved, 6 to 53 s    Proved, 6 to 52 s
+REENTRY     Held updates in the entry register, B0 and B1    Proved, 6 to 8 s     Proved, 6 to 8 s
+FLUSH       Empty table, pipeline and queue while idle or    Proved, 7 s          Proved, 8 s
             flushing
-LOOKUP      B0 lookup results seen in B1                     Proved, 8 to 12 s    Proved, 8 to 10 s
-VICTIMS     Victim order list                                Proved, 6 to 10 s    Proved, 10 to 13 s
-WRITEBACK   Maintenance pipeline and write-back buffers      Proved, 7 s          Proved, 11 s
-FILLS       Fill tokens on ISSUED entries, fill list         Proved, 6 to 13 s    Proved, 8 to 14 s
-TAGS        Tags of the watched set, pending tag writes,     15 of 16 proved      15 of 16 proved
-            the watched-set rule
-COUNTS      Counts of links, held updates, victims and       13 of 16 proved      13 of 16 proved
+LOOKUP      B0 lookup results seen in B1                     Proved, 7 to 10 s    Proved, 8 to 10 s
+VICTIMS     Victim order list                                Proved, 6 to 9 s     Proved, 7 to 12 s
+WRITEBACK   Maintenance pipeline and write-back buffers      Proved, 7 s          Proved, 7 s
+FILLS       Fill tokens on ISSUED entries, fill list         Proved, 6 to 9 s     Proved, 7 to 11 s
+TAGS        Tags of the watched set by entry, parts 1 to 15  Proved, 14 to 18 s   Proved, 13 to 17 s
+Watch       TAGS part 0: shared checks of the watched set    Proved, 6 to 10 s    Proved, 8 to 11 s
+            and the tags of entry 0, 5 runs
+Victim      Watched-set rule by entry                        Proved, 8 to 10 s    Proved, 8 to 11 s
+COUNTS      Counts of links, held updates, victims and       Proved, 6 to 14 s    Proved, 7 to 13 s
             fill tokens
-WAYS        Ways of FILL entries in a set distinct           Proved, 18 to 129 s  Proved, 29 to 119 s
-Single      No two entries match the line in B1, 120 runs    Proved, 6 to 27 s    Proved, 5 to 11 s
-Derived     Derived facts of the B1 match and a miss         Proved, 9 to 12 s    Proved, 8 to 12 s
-Mutant      The mutant's checker                             Proved, 7 s          Proved, 8 s
+Tally       Running sums of COUNTS parts 0, 1 and 3          Proved, 10 to 19 s   Proved, 10 to 17 s
+Paired      FILL entry in VICTIM_WAIT partnered by a VICTIM  Proved, 8 to 11 s    Proved, 8 to 10 s
+WAYS        Ways of FILL entries in a set distinct           Proved, 23 to 85 s   Proved, 24 to 166 s
+Single      No two entries match the line in B1, 120 runs    Proved, 6 to 10 s    Proved, 7 to 13 s
+Derived     Derived facts of the B1 match and a miss         Proved, 7 to 8 s     Proved, 7 to 9 s
+Mutant      The mutant's checker                             Proved, 8 s          Proved, 11 s
 =========== ================================================ ==================== ====================
 
 The invariants were found one induction counterexample at a time, each in
@@ -477,20 +496,11 @@ fill buffers and the address sums feed no assertion and are removed by
 pipeline keys (1,224 bits of 36-bit keys), the valid and LRU bits of the 128
 sets, the watched tag word and the two pending tag words.
 
-Mutant 92 thus stays undecided by four runs, and mutant 27 by the bank 3 runs
-that were not made. TAGS part 0 holds the checks of the watched set as a whole
-(the watched-set rule, the pending tag writes and the two tags of the set).
-COUNTS parts 0, 1 and 3 compare sums over the table and the hold queue, linked
-slots against held counts, open fills against linked slots and VICTIM entries
-against waiting fills. Their one-step argument must add up the changes of
-every entry and slot, which the solver did not do within the limit, and part 0
-stopped at 1,800 s as well. Parts 0 and 1 follow from HELD and STEPS in the
-same cycle, yet a run of part 0 with the other groups taken in the same cycle
-also went past 3 min, so the sums are likely to need breaking up, for example
-into running sums over the entries. TAGS part 0 can be split check by check.
-Bank 3 then needs the rest of its 349 runs, which at the run times of bank 0
-take about 45 min on two cores besides the runs that reach the limit. Until
-then ``make table-proofs`` fails.
+Mutants 27 and 92 are thus proved equivalent. One weakness of the bad inputs
+is open. A mutation of the running sum of VICTIM entries by one entry
+(partners up to k instead of below k) still passed the tally run of part 0.
+The other runs of that mutated set were not made, so whether the set as a
+whole fails, as it must, is not known.
 
 The proofs and their outcomes are listed below.
 
@@ -499,17 +509,15 @@ Proof                Mutant   Top                               Outcome
 ==================== ======== ================================= ==============================
 ``intake_empty``     1        ``intake``                        Proved
 ``lru_way``          108      ``refcount_bank``, bank 3         4,760 pairs proved, 0 unproved
-``table_fill_pick``  92       ``refcount_bank``, bank 0         Undecided, 345 of 349 runs
-                                                                proved
-``table_free_test``  27       ``refcount_bank``, bank 3         Undecided, 345 of 349 runs
-                                                                proved
+``table_fill_pick``  92       ``refcount_bank``, bank 0         Proved, 401 of 401 runs
+``table_free_test``  27       ``refcount_bank``, bank 3         Proved, 401 of 401 runs
 ==================== ======== ================================= ==============================
 
 ``make proof-cases`` runs the bad inputs below, each of which must fail with
 its evidence. The two table checkers run in the environment with the tag SRAM
 model, without the invariants, under a bounded search from reset
-(``abc bmc3``, 24 cycles). The false pair check runs with the invariants
-and under the same search.
+(``abc bmc3``, 24 cycles). The false pair check and the false running sum
+run with the invariants and under the same search.
 
 ================================================ =============================================
 Case                                             Failure
@@ -526,6 +534,9 @@ Case                                             Failure
                                                  cycle 14
 ``table_single_false`` in ``tb/proofs.mk``       Bank 0's pair check of entries 0 and 1 made
                                                  to reject any match of either, a
+                                                 counterexample at cycle 5
+``table_tally_false`` in ``tb/proofs.mk``        Bank 0's running sum of part 0 made to leave
+                                                 out the slots linked to entry 0, a
                                                  counterexample at cycle 5
 ================================================ =============================================
 

@@ -134,6 +134,11 @@ Closed, in this repository:
 - The hand-off views of both revisions (`make views`,
   `make views VIEWS_REVISION=880`), written on run E3 and the 880 MHz round 1.
 - Mutant 30 is killed by the bench phase `retried_miss_count`.
+- The four mutants that survive the bench (1, 27, 92 and 108) are proved
+  equivalent (`make mutant-proofs`, and `make table-proofs` with 401 runs a
+  bank, all passed on the RTL of commit 9e585bb), and every bad input of
+  `make proof-cases` fails as it must (`doc/verification.rst`, section 6.2).
+  One weakness of those bad inputs stays listed there.
 
 Open:
 
@@ -149,9 +154,6 @@ Open:
 - The 880 MHz revision's rounds on a base with the designed tree; round 1 on
   run E3 misses sign-off's port skew bar of 56.8 ps, since the raise keeps
   the tree.
-- Mutants 27 and 92: 345 of the 349 proof runs of each are proved, and four
-  runs (TAGS part 0, COUNTS parts 0, 1 and 3) end at the time limit, so
-  `make table-proofs` fails (`doc/verification.rst`, section 6.2).
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
