@@ -258,9 +258,11 @@ each names the run that shows it and whether it is fixed.
      - The designed tree of the plan's section 9.4 hangs every gate, and
        its copies over at most 16 flops, on a leaf of the register tree.
        On run E's placement the worst gating check read +41.8 ps (trial G).
-       Open until a routed run has it; run E3 meets setup by ECO alone.
+       Fixed: run H, routed with this tree, meets setup and hold at every
+       corner at sign-off.
      - Runs E and E1, sign-off slack; ``runs/run_e1_pictures.rst``; trial G
-       (``runs/trial_g_clock_tree.rst``); run F, tree stage.
+       (``runs/trial_g_clock_tree.rst``); run F, tree stage; run H, sign-off
+       slack (``runs/signoff_run_h.txt``).
    * - 17
      - The flow's estimates read setup +23.9 ps after placement and
        -2.9 ps after the tree, where sign-off reads -141.9 ps on the routed
@@ -285,10 +287,11 @@ each names the run that shows it and whether it is fixed.
        68% of capacity on average, and run G's took 1 h 14 min and left
        10,509. Passes around violations cannot be stepped inside the route
        stage's session (``DRT-0002``), so the first ECO round's route works
-       around the residue, which it took to none in runs F and G.
+       around the residue, which it took to none in runs F, G and H. Run H,
+       a make signoff run, passes sign-off's routing, drc and lvs this way.
      - Runs E and E1, sign-off routing, drc and lvs; run E2, where they
        pass; run F (``runs/run_f.rst``, section 4); run G
-       (``runs/run_g.rst``, sections 3 and 4).
+       (``runs/run_g.rst``, sections 3 and 4); run H, sign-off routing.
    * - 19
      - The first timing ECO removed every signal wire and routed the whole
        block again from its guides, 3 h 27 min for 1,506 changed cells (run
@@ -318,8 +321,10 @@ each names the run that shows it and whether it is fixed.
        the 57.4 ps of run E's tree, and the raise keeps the base tree.
      - Serious
      - The base revision's tree must meet the tighter bar. The designed
-       tree read 36.0 ps (run F, placement estimate).
-     - 880 MHz round 1, sign-off clocks (``runs/rev880_rounds.rst``).
+       tree read 36.0 ps (run F, placement estimate). Fixed: sign-off reads
+       33.1 ps on run H's 880 MHz round.
+     - 880 MHz round 1, sign-off clocks (``runs/rev880_rounds.rst``); run H's
+       880 MHz round, sign-off clocks (``runs/run_h.rst``, section 5).
    * - 22
      - The designed tree names each clock net after its buffer. Reading the
        extracted SPEF, OpenSTA takes the net's nodes for pins of the buffer
@@ -338,10 +343,11 @@ each names the run that shows it and whether it is fixed.
      - Serious
      - The tree script gives the trunk double spacing at the minimum width
        (*Clone engine plan*, section 9.4). Run G's route stage left no
-       rectangle-only marker on M5 (run F 108), and its first ECO round
-       routed to no violation. Open until sign-off reads a run with it.
+       rectangle-only marker on M5 (run F 108). Fixed: sign-off's routing
+       and drc checks pass on run H.
      - Run F, sign-off routing (170) and drc (18) (``runs/run_f.rst``,
-       section 9); run G, router (``runs/run_g.rst``, section 3).
+       section 9); run G, router (``runs/run_g.rst``, section 3); run H,
+       sign-off routing and drc.
    * - 24
      - A repair round's router stops with ``DRT-1231`` on scan enable pins
        without an access point, on nets that the round did not change (run
@@ -350,5 +356,8 @@ each names the run that shows it and whether it is fixed.
      - Serious
      - Open. The route session runs again with those pins' nets routed
        anew, up to three times (commit 7af0547); each try found one or two
-       new pins, six in all, and the cause is not known.
-     - Run G, ECO rounds (``runs/run_g.rst``, section 4).
+       new pins, six in all, and the cause is not known. Run H avoids a
+       second repair round with a 12 ps hold margin in the first, at the
+       cost of 8,751 hold buffers, and did not meet the stop.
+     - Run G, ECO rounds (``runs/run_g.rst``, section 4); run H
+       (``runs/run_h.rst``, section 3).

@@ -1,0 +1,161 @@
+=================
+Run record: run H
+=================
+
+1 What changed
+==============
+
+Run H is the first ``make signoff`` run from synthesis on committed files
+since run E, made on a new machine with an empty build folder, in a checkout
+of commit bc66e60 with twelve threads (``NUM_CORES=12``). Its RTL, scripts
+and settings up to the route stage are those of run G. The ECO stage has one
+repair round and one threshold round (``ECO_ROUNDS = repair vt``). The
+repair round keeps a hold margin of 12 ps on its estimate of the new wires
+(``ECO_HOLD_MARGIN``), since run F's round lost 7.6 ps of its 5 ps margin and
+run G's 5.4 ps once they were routed and extracted. Run G's second repair
+round, which this margin replaces, stopped on scan enable pins without an
+access point (``DRT-1231``, *Run record: run G*, section 4).
+
+2 Synthesis to the route stage
+==============================
+
+Synthesis, floorplan and placement took 25 minutes together. The tree
+stage's figures equal run G's: port skew 36.0 ps at the slow corner and 15.8
+ps at the fast one on placement estimates, setup +40.0 ps and hold +5.0 ps
+after repair, and 4,668 hold buffers. The route stage's router left 67,976
+violations after its first pass and 10,509 after its second, as in run G, in
+1 h 5 min with a peak of 47.6 GB. The flow thus repeats exactly at twelve
+threads on another machine of the same kind.
+
+3 ECO rounds
+============
+
+The repair round read the route stage's extraction as run G's first round
+did, setup +3.3 ps and hold -31.4 ps, and added the same 26 clock buffers and
+42 slew buffers. With the hold margin at 12 ps instead of 5 ps it inserted
+8,751 hold buffers instead of 629.
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max 3.27
+   worst slack min -31.42
+   eco: 16 clock nets over 50 ps, 26 clock buffers added
+   [INFO RSZ-0032] Inserted 8751 hold buffers.
+   eco: after repair, new wires estimated
+   worst slack max 25.27
+   worst slack min 12.00
+   eco: 8826 new, resized or moved cells, 17554 nets routed again
+
+Most scan links and many short register paths have 5 to 12 ps of hold slack
+at the fast corner once the tree is built, so the wider margin buffers them
+all. The tree stage's 4,668 hold buffers and these give 13,419, more than run
+E's 10,920, against the aim of half of run E's. A margin that covers only the
+loss on the round's own new wires would need a second round on the routed
+database, which is what stopped run G.
+
+The round's route kept every other wire and ended with no violation.
+
+=============================== ============ ============ ===================
+Step                            Time         Violations   Memory (router)
+=============================== ============ ============ ===================
+Pin access                      5 min 20 s                2.6 GB
+Changed nets                    20 min 39 s  20,551       peak 47.5 GB
+Pass 0 around violations        29 min 33 s  6,241        40.6 GB
+Pass 1                          9 min 11 s   108
+Pass 2                          29 s         3
+Pass 3                          2 s          0
+=============================== ============ ============ ===================
+
+The route session took 1 h 7 min, against 1 h 13 min for run G's round of
+1,393 nets, and the whole ECO stage with both extractions 1 h 21 min. The
+threshold round then read the routed round's extraction and swapped 99
+cells to SLVT (4 slew drivers and 95 cells of 22 endpoints):
+
+.. code-block:: text
+
+   eco_vt: before
+   worst slack max -3.30
+   worst slack min 4.65
+   eco_vt: after
+   worst slack max 40.54
+   worst slack min 4.65
+   eco_vt: 99 cells swapped, 0 kept for hold, SLVT 5.74% of 173606 cells
+
+Hold thus read +4.65 ps after routing and extraction, 7.35 ps below the
+round's estimate, which the 12 ps margin covered.
+
+4 Sign-off of the 850 MHz revision
+==================================
+
+The final stage wrote the GDS. A full sign-off run read it in 69 minutes
+with eleven cores and ended in SIGNOFF PASS, with 28 checks passed and none
+failed (``runs/signoff_run_h.txt``). It was made with ``--record``, so
+``runs/signoff.csv`` now holds run H's figures. The run was made with the
+configuration's pending rows taken out, since every one of them named an
+older run. The main figures are listed below.
+
+=============================== ====================== ======================
+Figure (sign-off)               Run F                  Run H
+=============================== ====================== ======================
+Setup WNS, func, slow           +50.4 ps               +40.5 ps
+Setup WNS, func, typical / fast                        +208.0 / +277.1 ps
+Setup WNS, shift, slow                                 +309.3 ps
+Hold WNS, fast, both modes      -2.6 ps                +4.6 ps
+Hold WNS, slow / typical                               +12.8 / +16.8 ps
+Port skew, clk_core             20.4 ps                33.1 ps (bar 58.8 ps)
+Clock slew                      39.3 ps                35.5 ps
+Routing rule violations         170                    0
+DRC, classes beyond stock       18 shapes              0
+Static IR drop                                         2.87% (20.1 mV)
+Power on the workload, typical                         123.2 mW, 94.3 mW macros
+Placed cells                                           165,408
+Die area                        75,173 um2             75,173 um2
+Verdict                         SIGNOFF FAIL           SIGNOFF PASS
+=============================== ====================== ======================
+
+The drc check ran its deck on 157 of the die's 782 windows, as it does for
+every block of this size, and set aside 81,378 markers in 17 rules that
+stock blocks break too. The routing check reads the whole die.
+
+5 The 880 MHz revision
+======================
+
+``make final-880`` ran its threshold round on run H's final database under
+the 880 MHz constraints, on four threads beside the base sign-off. The
+round's session read setup at +1.5 ps and hold at -1.9 ps on its own
+extraction, and put 16 cells of one endpoint on SLVT:
+
+.. code-block:: text
+
+   eco_vt: before
+   worst slack max 1.54
+   worst slack min -1.91
+   eco_vt: pass 0, 1 endpoints under 5 ps, 16 cells to SLVT
+   eco_vt: after
+   worst slack max 6.00
+   worst slack min -1.91
+   eco_vt: 16 cells swapped, 0 kept for hold, SLVT 5.75% of 173606 cells
+
+The round took 6 min 35 s with its extraction, and the final stage 10 min.
+Sign-off reads hold on the same database at +4.6 ps, as on the base, so the
+round's -1.9 ps comes from its own session, which differs from sign-off's in
+a way that was not traced. A sign-off run of ``signoff/clone_engine_880.toml``
+limited to the groups frozen, slack, clocks, electrical, sdc, rtl and equiv
+passed every one of them, with the figures below. Its goals check failed
+only because the figures it compares come from groups that the run left out.
+
+======================================= ==================================
+Figure (sign-off, 880 MHz)              Round 1 on run H
+======================================= ==================================
+Setup WNS, func, slow / typical / fast  +6.0 / +189.0 / +258.1 ps
+Setup WNS, shift, slow                  +269.3 ps
+Hold WNS, slow / typical / fast         +12.8 / +16.8 / +4.6 ps
+Port skew, clk_core                     33.1 ps (bar 56.8 ps)
+Cells added, moved, removed, resized    0, 0, 0, 16
+Nets rerouted                           0
+SLVT share                              5.75%
+======================================= ==================================
+
+``make check-frozen`` found the 17 macros and 188,427 supply shapes of the
+round's final database equal to the base's.
