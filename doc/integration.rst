@@ -344,19 +344,17 @@ SLVT share of cells             Under 15%                 At most 25%
 =============================== ========================= =========================
 
 The ECO rounds may resize cells, swap their Vt within the SLVT cap and add
-buffers, and they add no flip-flop. The revision delivered so far has one
-round, which swapped 55 cells to SLVT and added, moved and rerouted nothing
-(*Run record: the 880 MHz revision's rounds*), so its LEF abstract, netlist
-connections and wires equal the base revision's, and only its Liberty, SPEF,
-GDS implant layers and netlist cell names differ. Port skew at the 880 MHz
-sign-off bar (56.8 ps) is not met by the base tree (57.4 ps), so the ports'
-timing of section 4 at 880 MHz stands only with that miss. The RTL and the logic are frozen, and every
-round is proved equivalent to the frozen RTL. The macros and their placement,
-the clock tree, the power grid, the pins and their order, and the outline are
-frozen too. The top therefore
-keeps the same LEF abstract, pin connections, bump hook-up, reserved tracks
-and clock balancing for both revisions, and takes the other views of section
-10 anew. ``clk_reg``, the register port budget and the scan timing do not
+buffers, and they add no flip-flop. The revision built from run H has one
+round, which swapped 16 cells to SLVT and added, moved and rerouted nothing
+(*Run record: run H*, section 5), so its LEF abstract, netlist connections
+and wires equal the base revision's, and only its Liberty, SPEF, GDS implant
+layers and netlist cell names differ. Sign-off reads its port skew at 33.1
+ps, within the 880 MHz bar of 56.8 ps. The RTL and the logic are frozen, and
+every round is proved equivalent to the frozen RTL. The macros and their
+placement, the clock tree, the power grid, the pins and their order, and the
+outline are frozen too. The top therefore keeps the same LEF abstract, pin
+connections, bump hook-up, reserved tracks and clock balancing for both
+revisions, and takes the other views of section 10 anew. ``clk_reg``, the register port budget and the scan timing do not
 change.
 
 10 Hand-off views

@@ -159,3 +159,10 @@ SLVT share                              5.75%
 
 ``make check-frozen`` found the 17 macros and 188,427 supply shapes of the
 round's final database equal to the base's.
+
+The 20 worst setup endpoints at the slow corner and the 20 worst hold
+endpoints at the fast corner are in ``runs/run_h_paths.txt``. Setup is
+limited by the in-flight table's state flops and the enables of its entry
+clock gates (+40.5 to +57.8 ps), fed from the tag SRAM's read data and the
+fill index. The worst hold endpoint is a scan input of a write-back buffer
+flop (+4.6 ps), and the rest lie at +8.6 ps and above.
