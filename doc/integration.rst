@@ -6,9 +6,9 @@ Clone engine: integration
 =======
 
 ``clone_engine`` is delivered as one flat hardened block on ASAP7, with 17
-SRAM macros and about 160,000 placed cells. Its die is 334.314 x 224.640 um,
-and the core stands 2.16 um inside it on every side (329.994 x 220.320 um), as
-read from run E1's final database. The outline, the pins and the power grid are
+SRAM macros and 165,408 placed cells. Its die is 334.638 x 224.640 um, and
+the core stands 2.16 um inside it on every side (330.318 x 220.320 um), as
+read from run H's final database. The outline, the pins and the power grid are
 the same in both revisions. Signals route on M2 to M7, and M8 and M9 carry only
 the power grid. The top must place the block unrotated (R0), and it routes
 nothing over the block except on the reserved M7 tracks of section 7.
@@ -36,30 +36,29 @@ and the floorplan in *Clone engine plan*, section 7.
 
 The pins lie on the west and east edges beside the north band and near the
 middle of the north edge. The south edge, along the bank columns, has none. The
-groups are listed below, read from run E1's final
-database. A span runs from the first to the last pin centre, measured along the
+groups are listed below, read from run H's final database. A span runs from the first to the last pin centre, measured along the
 edge from the block's south-west corner (y on the west and east edges, x on the
 north edge).
 
 ========= =========================== ===== ====== =====================
 Edge      Group                       Pins  Layer  Span (um)
 ========= =========================== ===== ====== =====================
-West      ``reg_*``                   73    M4     114.156 to 125.196
-West      ``clone_cpl_*``             34    M4     114.252 to 154.860
-West      ``clk_reg``                 1     M4     121.068
-West      ``rst_reg_n``               1     M4     124.332
-West      ``scan_in[15:0]``           16    M4     124.428 to 198.636
-West      ``rst_core_n``              1     M4     154.188
-West      ``clone_req_*``             130   M4     154.476 to 169.356
+West      ``reg_*``                   73    M4     114.156 to 125.388
+West      ``clone_cpl_*``             34    M4     115.212 to 122.124
+West      ``clk_reg``                 1     M4     120.492
+West      ``rst_core_n``              1     M4     124.428
+West      ``rst_reg_n``               1     M4     124.524
+West      ``scan_in[15:0]``           16    M4     124.620 to 217.836
+West      ``clone_req_*``             130   M4     151.308 to 169.932
 West      ``clk_core``                1     M4     167.052
-West      ``scan_en``                 1     M4     217.164
-North     ``axi_ar*``                 62    M5     127.308 to 182.412
-North     ``axi_w*``                  147   M5     127.404 to 182.316
-North     ``axi_aw*``                 62    M5     127.500 to 202.956
-North     ``axi_b*``                  8     M5     173.196 to 192.012
-North     ``axi_r*``                  137   M5     191.916 to 207.084
-East      ``scan_out[15:0]``          16    M4     114.156 to 195.564
-East      ``copy_*``                  130   M4     145.164 to 161.868
+West      ``scan_en``                 1     M4     218.124
+North     ``axi_ar*``                 62    M5     127.404 to 178.188
+North     ``axi_w*``                  147   M5     127.500 to 190.956
+North     ``axi_aw*``                 62    M5     127.692 to 202.956
+North     ``axi_b*``                  8     M5     178.476 to 192.396
+North     ``axi_r*``                  137   M5     192.300 to 207.180
+East      ``scan_out[15:0]``          16    M4     114.156 to 200.364
+East      ``copy_*``                  130   M4     145.356 to 159.180
 ========= =========================== ===== ====== =====================
 
 The west edge holds 258 pins, the north edge 416 and the east edge 146. The
@@ -85,40 +84,38 @@ block. In scan shift both clocks run at 100 MHz.
 3.1 Clock latency at the port registers
 ---------------------------------------
 
-The clock arrival at the port registers was measured on run E1, the routed
-database after the first timing ECO (*Run record: first timing ECO*, section
-4), with its extraction. Run E1 is an open run that sign-off has not read, and
-its figures may change with later ECO rounds. Each corner was read in a
-session of its own, with only that corner's libraries loaded, the SPEF read
-back, the functional constraints and every clock propagated. The port
-registers are those that a port of the group reaches through logic alone, or
-that reach such a port, as in *Clone engine: implementation flow*, section 9.
-The arrivals in picoseconds from the clock pin are listed below, late at the
-slow corner and early at the fast corner.
+The clock arrival at the port registers was measured on run H, the signed-off
+850 MHz revision, with its extraction (``make check-targets``, *Run record:
+run H*). The 880 MHz revision keeps the same tree and wires. Each corner was
+read in a session of its own, with only that corner's libraries loaded, the
+SPEF read back, the functional constraints and every clock propagated. The
+port registers are those that a port of the group reaches through logic
+alone, or that reach such a port, as in *Clone engine: implementation flow*,
+section 9. The arrivals in picoseconds from the clock pin are listed below,
+late at the slow corner and early at the fast corner.
 
 ================================== ===== ====== ====== ====== ====== ====== ======
 Port registers                     Count Slow   Slow   Slow   Fast   Fast   Fast
                                          min    mean   max    min    mean   max
 ================================== ===== ====== ====== ====== ====== ====== ======
-``clk_core``, all groups           818   470.8  504.2  588.4  255.2  273.3  330.5
-``clone_req_*``, ``clone_cpl_*``   171   484.0  500.4  588.4  261.1  270.9  330.5
-``axi_*``                          517   470.8  511.3  588.3  255.2  277.6  330.2
-``copy_*``                         131   477.8  481.2  545.8  257.2  259.5  295.8
-``clk_reg``, ``reg_*``             74    68.7   69.4   70.0   34.1   34.7   35.2
+``clone_req_*``, ``clone_cpl_*``   171   576.9  584.0  609.4  310.0  314.9  332.7
+``axi_*``                          518   579.3  591.8  620.5  309.4  318.9  332.1
+``copy_*``                         131   590.7  599.4  605.7  312.8  316.1  322.6
+``clk_reg``, ``reg_*``             74    71.5   71.9   72.6   35.3   35.7   36.1
 ================================== ===== ====== ====== ====== ====== ====== ======
 
-The spread on ``clk_core`` is 117.5 ps at the slow corner and 75.3 ps at the
-fast corner, against the plan's target of 30 ps, and 1.4 ps and 1.1 ps on
-``clk_reg``. The figures include the constraints' 5% derates. The early
-arrival at the slow corner spans 411.9 to 518.2 ps (mean 439.3 ps), and the
-late arrival at the fast corner 290.3 to 375.2 ps (mean 312.2 ps).
+The spread over the 819 ``clk_core`` port registers is 43.6 ps at the slow
+corner and 23.4 ps at the fast corner, against the plan's target of 30 ps,
+and 1.1 ps and 0.8 ps on ``clk_reg``. Sign-off's own port skew, read against
+the mean arrival, is 33.1 ps. The figures include the constraints' 5%
+derates.
 
-The external delays of section 4 count from the mean arrival over all
-registers of the clock, taken midway between early and late. On run E1 that
-is 495.9 ps (slow) and 306.7 ps (fast) on ``clk_core``, and 64.1 ps and 37.5
-ps on ``clk_reg``. The top aligns the neighbours' clocks with this mean. The
-spread of the port registers around it counts against the block's own share of
-each port path, not against the neighbour's.
+The external delays of section 4 count from the mean clock arrival over all
+registers of the clock. Sign-off reads it on run H at 552.2 ps (slow),
+415.7 ps (typical) and 338.5 ps (fast) on ``clk_core``, and 66.6 ps, 48.6 ps
+and 38.6 ps on ``clk_reg``. The top aligns the neighbours' clocks with this
+mean. The spread of the port registers around it counts against the block's
+own share of each port path, not against the neighbour's.
 
 4 Port timing
 =============
@@ -233,7 +230,7 @@ its own net.
   that lies wholly inside the outline, at the pad's centre and 6 um to either
   side along the strap where the strap runs.
 
-On run E1's outline that gives 35 VDD and 24 VSS pads, with 98 VDD and 72 VSS
+On run H's outline that gives 35 VDD and 24 VSS pads, with 98 VDD and 72 VSS
 supply points. With a strap of each net every 10 um, a 16 um pad covers at
 least one strap of its own net wherever the bump grid falls, so the block needs
 no alignment to it. The chip repeats the analysis with its own bump positions.
@@ -244,21 +241,21 @@ no alignment to it. The chip repeats the analysis with its own bump positions.
 The specification's limit is a static drop of 3% on each rail (21 mV at 0.7 V)
 from the M9 under the pads to every cell and macro pin. It is the block's part
 of the chip's supply budget. The drop in the package, at the bumps and in any
-chip wiring above M9 belongs to the chip's part. Run E's sign-off figures at
+chip wiring above M9 belongs to the chip's part. Run H's sign-off figures at
 the typical corner are listed below.
 
 ========================== ============ ====================================
-Figure                     Run E        Limit
+Figure                     Run H        Limit
 ========================== ============ ====================================
 Static drop, VDD           2.15%        3%
 Static drop, VSS           2.87%        3%
-Power on the workload      121.9 mW     None, the grid is sized for 150 mW
-Power in the macros        94.4 mW      None
+Power on the workload      123.2 mW     None, the grid is sized for 150 mW
+Power in the macros        94.3 mW      None
 ========================== ============ ====================================
 
-The worst drop lies near ``u_intake.u_queue.u_macro``, the intake queue at the
-west end of the north band. The VSS drop is 0.13 points (0.9 mV) below the
-limit, so a bump pattern that puts fewer VSS pads over the block than the
+In run E the worst drop lay near ``u_intake.u_queue.u_macro``, the intake
+queue at the west end of the north band, and run H's worst point was not
+read. The VSS drop is 0.13 points (0.9 mV) below the limit, so a bump pattern that puts fewer VSS pads over the block than the
 assumed one, or puts them farther from that macro, can exceed it.
 
 The analysis counts each macro at the figures below, added to what its Liberty
@@ -281,9 +278,9 @@ Total                 17               48.5
 -------------------
 
 M7 is vertical, with a pitch of 0.064 um and its first track 0.016 um from the
-block's west edge, which gives 5,224 tracks over the die. Every third track is
+block's west edge, which gives 5,229 tracks over the die. Every third track is
 reserved for the top, starting with the first, at x = 0.016 + 0.192k um for k
-= 0 to 1,741. Run E's target check counts 1,742 reserved tracks, each with a
+= 0 to 1,742. Run H's target check counts 1,743 reserved tracks, each with a
 routing blockage 0.032 um wide over the full die height, and no wire, via,
 supply strap or pin of the block within 0.048 um of a track's centre. The
 block's own M7 wires, signal and power, may lie on the tracks on either side at
