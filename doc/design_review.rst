@@ -305,7 +305,8 @@ each names the run that shows it and whether it is fixed.
        1 h 11 min and 47 GB, since the router still visits every worker.
        Run E4's 295 nets showed the same, and was stopped. Threshold rounds
        (runs E3 and the 880 MHz round 1) change no pin shape and route
-       nothing, so they avoid the router.
+       nothing, so they avoid the router. Run H's repair round routed its
+       17,554 changed nets in 1 h 7 min with every other wire kept.
    * - 20
      - With both corners loaded in one session, the tree stage's timing and
        the target check read run E's worst gating check at +0.3 and
