@@ -166,3 +166,26 @@ limited by the in-flight table's state flops and the enables of its entry
 clock gates (+40.5 to +57.8 ps), fed from the tag SRAM's read data and the
 fill index. The worst hold endpoint is a scan input of a write-back buffer
 flop (+4.6 ps), and the rest lie at +8.6 ps and above.
+
+6 The project's checks and what was not run
+===========================================
+
+``make check-targets`` on the final database passed every target but the
+port-register skew, which read 43.6 ps at the slow corner against the
+project's 30 ps (23.4 ps at the fast corner). That miss stays in
+``signoff/pending``. Its other figures are 17 of 17 SRAMs ahead of their
+flops (worst 0.0 ps, mean 25.0 ps), 13,419 hold buffers, SLVT at 6.0% of
+165,408 cells, utilization 56.2%, channels at 46.2%, 52.5% and 39.5%, and
+1,743 reserved M7 tracks with no shape on them. The scan shift through every
+chain and the four-state reset check passed on the final netlist, and the
+hand-off views of both revisions were written (``make views``).
+
+``make signoff`` was not run as one command to its end. Its flow ran from
+synthesis to the final stage, and was then stopped so that the base
+revision's sign-off could run beside the 880 MHz round, on eleven and four
+cores. The steps that followed are those that ``make signoff`` runs, started
+by hand with the same configurations and targets, and the 880 MHz sign-off
+was first run on seven check groups alone, then in full. The bad inputs of the frozen check,
+the target check and the netlist checks (``frozen-cases``, ``target-cases``
+and ``netlist-cases``) were not run on run H, and neither was the
+correlation table of the worst endpoints by stage.
