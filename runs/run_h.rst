@@ -185,7 +185,10 @@ synthesis to the final stage, and was then stopped so that the base
 revision's sign-off could run beside the 880 MHz round, on eleven and four
 cores. The steps that followed are those that ``make signoff`` runs, started
 by hand with the same configurations and targets, and the 880 MHz sign-off
-was first run on seven check groups alone, then in full. The bad inputs of the frozen check,
-the target check and the netlist checks (``frozen-cases``, ``target-cases``
-and ``netlist-cases``) were not run on run H, and neither was the
-correlation table of the worst endpoints by stage.
+was first run on seven check groups alone, then in full.
+
+The bad inputs of the frozen check (a moved macro, a removed strap) and of
+the netlist checks (a gate with test enable low, an unstitched flop, a copy
+valid without reset) each failed as they must on run H's databases. The
+target check's bad inputs (``target-cases``) were not run on run H, and
+neither was the correlation table of the worst endpoints by stage.
