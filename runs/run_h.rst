@@ -142,8 +142,10 @@ Sign-off reads hold on the same database at +4.6 ps, as on the base, so the
 round's -1.9 ps comes from its own session, which differs from sign-off's in
 a way that was not traced. A sign-off run of ``signoff/clone_engine_880.toml``
 limited to the groups frozen, slack, clocks, electrical, sdc, rtl and equiv
-passed every one of them, with the figures below. Its goals check failed
-only because the figures it compares come from groups that the run left out.
+passed every one of them. Its goals check failed only because the figures it
+compares come from groups that the run left out. The full sign-off run that
+followed, with ``--record``, ended in SIGNOFF PASS with 29 checks passed
+(``runs/signoff_rev880_run_h.txt``), with the figures below.
 
 ======================================= ==================================
 Figure (sign-off, 880 MHz)              Round 1 on run H
@@ -154,7 +156,9 @@ Hold WNS, slow / typical / fast         +12.8 / +16.8 / +4.6 ps
 Port skew, clk_core                     33.1 ps (bar 56.8 ps)
 Cells added, moved, removed, resized    0, 0, 0, 16
 Nets rerouted                           0
-SLVT share                              5.75%
+SLVT share (the round's count)          5.75%
+Static IR drop                          2.95% (VSS), 2.21% (VDD)
+Power on the workload, typical          125.7 mW
 ======================================= ==================================
 
 ``make check-frozen`` found the 17 macros and 188,427 supply shapes of the
@@ -189,6 +193,6 @@ was first run on seven check groups alone, then in full.
 
 The bad inputs of the frozen check (a moved macro, a removed strap) and of
 the netlist checks (a gate with test enable low, an unstitched flop, a copy
-valid without reset) each failed as they must on run H's databases. The
-target check's bad inputs (``target-cases``) were not run on run H, and
-neither was the correlation table of the worst endpoints by stage.
+valid without reset) each failed as they must on run H's databases, and so
+did every bad input of the target check (``target-cases``). The correlation
+table of the worst endpoints by stage was not made for run H.

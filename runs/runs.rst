@@ -40,6 +40,7 @@ Run F (a091ad3)     global route (n)   +40.0 ps  0         +5.0 ps   0          
 Run F, routed       GDS, sign-off (m)  +50.4 ps  0         -2.6 ps   0        18  40,074     run_f.rst
 Run G (cc08460)     ECO round 1 (l)    -2.1 ps   -3.0 ps   -0.4 ps   0                       run_g.rst
 Run H (bc66e60)     GDS, sign-off (k)  +40.5 ps  0         +4.6 ps   0        0   40,905     run_h.rst
+Run H, 880 MHz      GDS, sign-off (j)  +6.0 ps   0         +4.6 ps   0        0   40,905     run_h.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -121,6 +122,11 @@ without an access point in each try (``runs/run_g.rst``, section 4).
 the RTL of commit 9e585bb, one repair round with a 12 ps hold margin and one
 threshold round. Slack, hold and DRC are sign-off's (SIGNOFF PASS). The area
 is ``make check-targets``'s cells and macros (27,736 and 13,169 um2).
+
+(j) The 880 MHz revision's round on run H: 16 threshold swaps, nothing added,
+moved or routed, read by sign-off under the 880 MHz configuration
+(``runs/run_h.rst``, section 5), SIGNOFF PASS
+(``runs/signoff_rev880_run_h.txt``).
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

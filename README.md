@@ -9,107 +9,90 @@ copy DMA as copy descriptors. It is one flat ASAP7 block with 17 SRAM macros at
 this bank count, one AXI4 master, a request port, a completion port, a copy
 port and a register port on its own clock.
 
-![Routing layers of run E2](runs/run_e2_routing.png)
+![Routing layers of run H](runs/run_h_routing.png)
 
-Run E2's final GDS, routing layers only (`make gds-picture`): M2 blue, M3 red,
-M4 green, M5 orange, M6 cyan, M7 violet. Runs E3 and the 880 MHz round 1 keep
-every cell and wire of it and change only threshold flavors.
+Run H's final GDS, routing layers only (`make gds-picture`): M2 blue, M3 red,
+M4 green, M5 orange, M6 cyan, M7 violet. The 880 MHz revision keeps every
+cell and wire of it and changes only threshold flavors.
 
 ## Targets and results
 
-Each row names the run and commit that gave its figure. Run E is the flow of
-commit 9055503 from synthesis to GDS on an empty build folder, without the
-timing ECO, with the RTL of commit 460d63f. Runs E1 and E2 are run E's routed
-database after the first and second ECO rounds (commits 4a5b0a1 and 23cac4e),
-and run E3 is run E2 after the threshold round of commit dc84cbb, taken to GDS
-and read by a full sign-off run (`runs/signoff_run_e3.txt`,
-`runs/timing_eco.rst`). The bench, gate simulation, coverage and mutant
-figures are those of sign-off runs on the committed testbench of commit
-a091ad3, on run E3's netlists. Run F (`runs/run_f.rst`) is the first run with
-the synthesis settings of commit 9e585bb and the designed clock tree of
-commit 9c832d2. It is routed to GDS with one repair round and one threshold round, and read by a full sign-off run at commit 86815de (`runs/signoff_run_f.txt`).
-Run G (`runs/run_g.rst`) is run F's placement taken again from the tree
-stage with the trunk rule of commit 30c7666, at commits cc08460 to 38db868.
-It is routed and through its first ECO round; its later rounds stopped on
-pins without access (`DRT-1231`), and it has not reached GDS or sign-off.
+Each row names the run and commit that gave its figure. Run H
+(`runs/run_h.rst`) is `make signoff`'s flow from synthesis on an empty build
+folder, at commit bc66e60 with the RTL of commit 9e585bb: one repair round
+and one threshold round on the routed database, then GDS. Its sign-off run
+(`runs/signoff_run_h.txt`, at commit a88be19, which changes only the target
+check and the proof files) ends in **SIGNOFF PASS** for the 850 MHz revision.
+Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | size check passes, 144,222 cells in synthesis | run E3, sign-off size |
+| Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | size check passes, 146,275 cells in synthesis, 165,408 placed | run H, sign-off size |
 | SRAM macros | 21 at 8 banks | 17 at 6 banks | same |
-| Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | die 334.638 x 224.640 um, fixed in `flow/plan.tcl` (run F); runs E to E3 have a die of 334.314 x 224.640 um (75,100 um2, goal passes) | run F floorplan; run E3, sign-off goals |
+| Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | die 334.638 x 224.640 um (75,173 um2, goal passes), utilization 56.2% after the tree and hold buffers | run H, sign-off goals and `make check-targets` |
 | Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, ideal clocks; 149 ps optimistic against extraction on the worst endpoints | run E, `runs/correlation_run_e.rst` |
-| Clock, slow corner, after the tree | 850 MHz | run F +34.5 ps (placement estimate); run E -2.9 ps, 53 ps optimistic against extraction | run F, `make check-targets`; run E |
-| Sign-off setup, func, slow | met | met, WNS +41.0 ps, TNS 0 (run E3); +50.4 ps (run F) | run E3 and run F, sign-off slack |
-| Sign-off hold | met at every corner, both modes | run E3 met, worst +2.4 ps (fast); run F -2.6 ps at one scan input at the fast corner (open) | run E3 and run F, sign-off slack |
-| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | run F: sign-off 20.4 ps; project's check 32.5 ps slow (open), 25.0 ps fast. Run E3: 57.4 ps and 116.3 ps | run F, sign-off clocks and `make check-targets`; run E3 |
-| SRAM clock ahead of its driving flops | about 30 ps early | run F: 17 of 17 ahead, worst 0.0 ps, mean 25.1 ps; run E3 16 of 17 | run F and run E3, `make check-targets` |
-| Clock slew | 60 ps (typical) | 39.3 ps, none over (run E3 45.1 ps) | run F, sign-off clocks |
-| Signal slew and capacitance | 0.32 ns; Liberty limits | run F passes; run E3 had 2 pins over 0.32 ns | run F, sign-off electrical |
-| SLVT share | at most 25% (15% in the base revision) | 6.4% of 157,270 cells (run E3 7.5%) | run F, `make check-targets` |
-| Hold buffers | as few as hold needs | 5,274 (run F); 12,435 (run E3, the tree of run E) | run F and run E3, `make check-targets` |
-| Global routing | no overflow | no overflow, M2 40.25% | run G, `runs/run_g.rst` (run F 40.26%) |
-| Detailed routing | clean | run F: 170 rule violations on the clock trunk's double-width M5 and M6 wires (open); run E3 passes. Run G: the router's own check reads 0 violations after ECO round 1 and no rectangle-only marker on M5 after the route stage (run F 108); not read by sign-off | run F and run E3, sign-off routing; run G, router |
-| DRC | no class beyond a stock block's | run F: 18 M5 shapes of the same wires (open); run E3 passes | run F and run E3, sign-off drc |
-| LVS (connectivity) | clean | passes, no short | run E3, sign-off lvs |
-| RTL against the final netlist | equal | passes on run F's netlist (synthesis settings of commit 9e585bb); run E's synthesis (runs E1 to E3) fails | run F, sign-off rtl |
-| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | commit a091ad3, sign-off bench |
+| Clock, slow corner, after the tree | 850 MHz | +40.0 ps after repair (placement estimate) | run H, tree stage |
+| Sign-off setup, func, slow | met | met, WNS +40.5 ps, TNS 0 | run H, sign-off slack |
+| Sign-off hold | met at every corner, both modes | met, worst +4.6 ps (fast), +12.8 ps (slow) | run H, sign-off slack |
+| Skew at port registers | 30 ps (project's check); 58.8 ps (sign-off's bar) | sign-off 33.1 ps, passes; project's check 43.6 ps slow (open), 23.4 ps fast | run H, sign-off clocks and `make check-targets` |
+| SRAM clock ahead of its driving flops | about 30 ps early | 17 of 17 ahead, worst 0.0 ps, mean 25.0 ps | run H, `make check-targets` |
+| Clock slew | 60 ps (typical) | 35.5 ps, none over | run H, sign-off clocks |
+| Signal slew and capacitance | 0.32 ns; Liberty limits | passes | run H, sign-off electrical |
+| SLVT share | at most 25% (15% in the base revision) | 6.0% (9,965 of 165,408 cells) | run H, `make check-targets` |
+| Hold buffers | as few as hold needs; the closure aimed at half of run E's 10,920 | 13,419 (4,668 at the tree, 8,751 in the repair round's 12 ps margin), open; run F 5,274 | run H, `runs/run_h.rst` |
+| Global routing | no overflow | no overflow, M2 40.25% | run H (as run G) |
+| Detailed routing | clean | passes; the router's own check reads 0 after the repair round | run H, sign-off routing |
+| DRC | no class beyond a stock block's | passes | run H, sign-off drc |
+| LVS (connectivity) | clean | passes, no short | run H, sign-off lvs |
+| RTL against the final netlist | equal | passes | run H, sign-off rtl |
+| Aligned 1 MiB extent | at most 4.0 cycles (`bench_extent_cycles`) | 2.62 | run H, sign-off bench |
 | Back-to-back updates of one line | at most 1.0 cycle | 1.00 | same |
 | All-miss extent | about 17 cycles (aim, not a limit) | 38.5 | same |
 | Testbench | every run passes | 15 of 15 | same |
-| Gate simulation | every run, synthesised and final netlists, random starts | 22 of 22 on run E3's netlists | commit a091ad3, sign-off gatesim |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | commit a091ad3, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | commit a091ad3, sign-off mutants |
-| Reserved M7 tracks | every third track over the block, no shape on them | 1,742 tracks blocked; no wire, via, strap or pin on them | run E3, `make check-targets` |
-| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | +50.4 ps (run E3 +41.0 ps) | run F, sign-off slack |
-| Static IR drop | at most 3% per rail | 2.87% | run E3, sign-off ir |
-| Power | report | 122.0 mW on the workload at the typical corner, 94.4 mW of it in the macros | run E3, sign-off power |
-| Sign-off verdict, 850 MHz | SIGNOFF PASS | run F: SIGNOFF FAIL, 22 checks pass; hold (-2.6 ps), routing and drc (clock trunk rule) fail, record open. Run E3: rtl and electrical fail | run F, run E3 |
-| Sign-off verdict, 880 MHz | SIGNOFF PASS | round 1: not signed off; slack, frozen, drc, lvs, gatesim, power and ir pass; clocks (port skew), electrical, rtl and record open | 880 MHz round 1 |
+| Gate simulation | every run, synthesised and final netlists, random starts | 22 of 22 | run H, sign-off gatesim |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.3% of branches | run H, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20; the four survivors proved equivalent | run H, sign-off mutants; `make table-proofs` |
+| Reserved M7 tracks | every third track over the block, no shape on them | 1,743 tracks blocked; no wire, via, strap or pin on them | run H, `make check-targets` |
+| Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | +40.5 ps | run H, sign-off slack |
+| Static IR drop | at most 3% per rail | 2.87% (20.1 mV) | run H, sign-off ir |
+| Power | report | 123.2 mW on the workload at the typical corner, 94.3 mW of it in the macros | run H, sign-off power |
+| Sign-off verdict, 850 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | run H, `runs/signoff_run_h.txt` |
+| Sign-off verdict, 880 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | run H, 880 MHz round 1, `runs/signoff_rev880_run_h.txt` |
 
 ## The two revisions
 
-The 880 MHz revision is run E3 after one threshold round (`make final-880`,
-`runs/rev880_rounds.rst`). The sign-off figures of both are listed below; the
-880 MHz column is from sign-off runs of `signoff/clone_engine_880.toml`
-(`runs/signoff_rev880_round1.txt`).
+The 880 MHz revision is run H's final database after one threshold round
+(`make final-880`, `runs/run_h.rst`, section 5). The figures of both are
+sign-off's, from `signoff/clone_engine.toml` and
+`signoff/clone_engine_880.toml`, both at commit a88be19.
 
-| Figure | 850 MHz, run E3 | 880 MHz, round 1 |
+| Figure | 850 MHz, run H | 880 MHz, round 1 on run H |
 |---|---|---|
 | clk_core period | 1.176 ns | 1.136 ns |
-| Setup WNS, func, slow / typical / fast | +41.0 / +190.8 / +265.0 ps | +5.4 / +171.8 / +246.0 ps |
-| Setup WNS, shift, slow | +224.2 ps | +184.2 ps |
-| Hold WNS, slow / typical / fast, both modes | +6.3 / +7.8 / +2.4 ps | +6.3 / +7.8 / +2.4 ps |
+| Setup WNS, func, slow / typical / fast | +40.5 / +208.0 / +277.1 ps | +6.0 / +189.0 / +258.1 ps |
+| Setup WNS, shift, slow | +309.3 ps | +269.3 ps |
+| Hold WNS, slow / typical / fast, both modes | +12.8 / +16.8 / +4.6 ps | +12.8 / +16.8 / +4.6 ps |
 | TNS, every corner and mode | 0 | 0 |
-| Cells added, moved, resized against run E3 | | 0, 0, 55 (limit 3%, 4,861) |
+| Cells added, moved, resized against run H | | 0, 0, 16 (limit 3%) |
 | Nets rerouted | | 0 |
-| SLVT share | 7.5% (12,211 of 162,040) | 7.6% (12,266 of 162,040) |
-| Port skew, sign-off | 57.4 ps, bar 58.8 ps, passes | 57.4 ps, bar 56.8 ps, fails (the tree is frozen) |
-| Slew pins over 0.32 ns | 2 | 2 |
+| SLVT share | 6.0% | 5.75% (the round's count) |
+| Port skew, sign-off | 33.1 ps, bar 58.8 ps | 33.1 ps, bar 56.8 ps |
 | Static IR drop | 2.87% | 2.95% |
-| Power on the workload, typical | 122.0 mW | 124.5 mW |
-| `[frozen]`, `make check-frozen` | | pass; 17 macros, 188,501 supply shapes unchanged |
-| Verdict | not signed off | not signed off |
+| Power on the workload, typical | 123.2 mW | 125.7 mW |
+| `[frozen]`, `make check-frozen` | | pass; 17 macros, 188,427 supply shapes unchanged |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Status
 
-The design is **not signed off**, in either revision. Two routed databases
-have been read by sign-off. Run E3 (run E's stock tree after ECO rounds)
-passes 25 sign-off checks, with setup and hold met in both modes and routing,
-DRC and LVS clean, and fails rtl (run E's synthesis) and electrical (2 slew
-pins). Run F (new synthesis and the designed clock tree, commit 86815de)
-passes 22, among them rtl, electrical, clocks (port skew 20.4 ps), equiv,
-lvs, gatesim, power and ir, with setup +50.4 ps. It fails hold by 2.6 ps at
-one scan input, and routing and drc on the clock trunk's double-width M5 and
-M6 wires. Run G takes run F's placement through the tree stage again with
-the trunk at the minimum width and double spacing: its router left no
-rectangle-only marker on M5, and its first ECO round routed to zero
-violations. Its second repair round's router stops on scan enable pins
-without an access point (`DRT-1231`), one or two new pins at each try, so
-run G has no final database yet (`runs/run_g.rst`). No run is a recorded
-`make signoff` run. The 880 MHz revision is still run E3's round 1, which
-fails sign-off's port skew bar by 0.6 ps because it keeps run E's tree.
-Every check that fails is in `signoff/pending` with its figure and cause.
+Both revisions are **signed off**. The 850 MHz revision, run H, built by
+`make signoff`'s flow from synthesis on an empty build folder, ends in
+SIGNOFF PASS with 28 checks passed (`runs/signoff_run_h.txt`). The 880 MHz
+revision is run H after one threshold round of 16 swaps, with nothing added,
+moved or routed, and ends in SIGNOFF PASS with 29 checks passed
+(`runs/signoff_rev880_run_h.txt`). Both runs' figures are recorded in
+`runs/signoff.csv`. The project's own target check leaves the port-register skew on its
+30 ps target open, and the hold buffers are above the closure's aim. Release
+1.0 is not made.
 
 Closed, in this repository:
 
@@ -122,17 +105,19 @@ Closed, in this repository:
 - Constraints for the functional and scan shift modes of both revisions, and
   the flow from synthesis to GDS at full size with the timing ECO in rounds by
   kind: repair, threshold and slew rounds.
-- Sign-off's checks that pass on run E3: lock, size, structure, design, grid,
-  crossings, equiv, bench, lvs, coverage, gatesim, parasitics, corners, slack,
-  power, placement, drc, mutants, exceptions, constrained, clocks, sdc,
-  macros, ir, routing and goals. Run F adds rtl and electrical.
-- The designed clock tree of the plan's section 9.4 (run F: sign-off's port
-  skew 20.4 ps, every SRAM ahead, 5,274 hold buffers against run E's 10,920).
-- The project's own checks with their bad inputs: scan shift through every
-  chain, the four-state reset check, the target check, and the frozen check of
-  the 880 MHz revision.
-- The hand-off views of both revisions (`make views`,
-  `make views VIEWS_REVISION=880`), written on run E3 and the 880 MHz round 1.
+- The sign-off of both revisions (run H): every check of
+  `signoff/clone_engine.toml` and `signoff/clone_engine_880.toml` passes,
+  among them slack and hold at every corner in both modes, clocks,
+  electrical, routing, drc, lvs, rtl, ir, the die-area goal and, for the
+  880 MHz revision, `[frozen]` and the touch count.
+- The designed clock tree of the plan's section 9.4 (run H: sign-off's port
+  skew 33.1 ps against its bar of 58.8 ps, clock slew 35.5 ps).
+- The project's own checks with their bad inputs, all run on run H: scan
+  shift through every chain, the four-state reset check, the target check
+  (every target but the project's port skew), and the frozen check of the
+  880 MHz revision.
+- The hand-off views of both revisions, written on run H and its 880 MHz
+  round (`make views`, `make views VIEWS_REVISION=880`, in `build/views/`).
 - Mutant 30 is killed by the bench phase `retried_miss_count`.
 - The four mutants that survive the bench (1, 27, 92 and 108) are proved
   equivalent (`make mutant-proofs`, and `make table-proofs` with 401 runs a
@@ -142,24 +127,23 @@ Closed, in this repository:
 
 Open:
 
-- Run G's later ECO rounds, its final stage and its sign-off. The route
-  session's retry on `DRT-1231` (commit 7af0547) has found six pins so far,
-  all scan enable pins of LVT scan flops on nets that the round did not
-  change; the cause is not known.
-- Hold on run F (-2.6 ps at one scan input) and its trunk's routing (170) and
-  drc (18) violations, which run G is built to remove.
-- Port-register skew on the project's 30 ps target: 32.5 ps at the slow
-  corner on run F, 36.0 ps on run G's tree estimate (sign-off's bar of 58.8 ps
-  is met at 20.4 ps).
-- The 880 MHz revision's rounds on a base with the designed tree; round 1 on
-  run E3 misses sign-off's port skew bar of 56.8 ps, since the raise keeps
-  the tree.
+- Port-register skew on the project's 30 ps target: 43.6 ps at the slow
+  corner on run H, extracted (23.4 ps fast); sign-off's own port skew check
+  reads 33.1 ps and passes (`signoff/pending`, row `port_skew`).
+- Hold buffers: 13,419 in run H against the closure's aim of half of run E's
+  10,920. The repair round's 12 ps margin buffers every path with 5 to 12 ps
+  of hold slack (8,751 buffers), to cover the hold lost once its own new
+  wires are routed (7.4 ps in run H). A smaller margin needs a second repair
+  round on the routed database, whose router stopped in run G on scan enable
+  pins without an access point (`DRT-1231`, cause not known).
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
-- Neither configuration has a recorded figure from a `make signoff` run, and
-  `signoff run --release` has not been run, since neither revision is signed
-  off. Release 1.0 is not made.
+- `make signoff` was run as its steps rather than as one command: its flow
+  ran to the final stage, and the sign-off runs and the project's checks that
+  it runs were then started by hand, two at a time (`runs/run_h.rst`,
+  section 6). No correlation table was made for run H.
+- `signoff run --release` has not been run, and release 1.0 is not made.
 
 ## Layout of the repository
 
@@ -185,12 +169,13 @@ The project needs these installed tools, which it does not install itself:
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog.
 - rumur, for `make model` (Debian package `rumur`; not used in CI).
 
-The detailed router needs about 47 GB at this size (run E2's peak was
-47.0 GB with twelve threads), so the route stage and the ECO rounds need at
-least 64 GiB of memory and swap together (`make route-memory`); runs E, E1
-and E2 ran with a 40 GiB swap file. Each router pass over the whole block
-takes more than an hour with twelve threads, and `make signoff` from an empty
-build folder takes most of a day.
+The detailed router needs about 48 GB at this size (run H's peak was 47.6 GB
+with twelve threads), so the route stage and the ECO rounds need at least 64
+GiB of memory and swap together (`make route-memory`); run H ran with 47 GiB
+of memory and a 40 GiB swap file, of which up to 17 GiB was used. Each of the
+router's two passes over the whole block took about half an hour in run H.
+Run H's `make signoff` flow took 3 h 24 min from an empty build folder to
+GDS with twelve threads, and its full sign-off run 69 min with eleven cores.
 
 ## Commands
 
