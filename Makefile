@@ -70,21 +70,34 @@ include tb/proofs.mk
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# From a clean checkout: the flow to GDS in both revisions, the power sources,
-# the full sign-off run of each, then the project's own target and netlist checks with their bad inputs.
-# Every check runs whatever the ones before it gave. SIGNOFF_FLAGS=--record
-# writes both runs' figures to runs/signoff.csv.
+# From a clean checkout: the flow to GDS in both revisions and the power
+# sources; then, side by side, the full sign-off run of each revision (on half
+# the cores each, SIGNOFF_JOBS) and the project's own target and netlist checks
+# with their bad inputs (log in build/project_checks.log). Every check runs
+# whatever the ones before it gave, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release runs both with the release bars; SIGNOFF_FLAGS=--record
+# writes their figures to runs/signoff.csv, best given to one run at a time.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+SIGNOFF_JOBS  ?= $(shell expr $(CORES) / 2)
+PROJECT_CHECKS := check-frozen frozen-cases check-targets target-cases scan-shift x-check netlist-cases
+.PHONY: signoff project-checks
 signoff: final final-880 power-sources
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(SIGNOFF) run signoff/clone_engine_880.toml -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/full_880 || status=1; \
-	$(MAKE) --no-print-directory check-frozen || status=1; \
-	$(MAKE) --no-print-directory frozen-cases || status=1; \
-	$(MAKE) --no-print-directory check-targets || status=1; \
-	$(MAKE) --no-print-directory target-cases || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory x-check || status=1; \
-	$(MAKE) --no-print-directory netlist-cases || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full \
+	  > build/signoff_full.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/clone_engine_880.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full_880 \
+	  > build/signoff_full_880.log 2>&1 & rev880=$$!; \
+	$(MAKE) --no-print-directory project-checks > build/project_checks.log 2>&1 & checks=$$!; \
+	wait $$base || status=1; wait $$rev880 || status=1; wait $$checks || status=1; \
+	tail -n 40 build/signoff_full.log build/signoff_full_880.log; \
+	grep -E '^(project check|tests/cases)' build/project_checks.log || true; \
+	exit $$status
+
+# The project's own checks in turn; each runs whatever the ones before it gave
+project-checks: final final-880
+	status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "project check $$check: passed"; \
+	  else echo "project check $$check: FAILED"; status=1; fi; \
+	done; \
 	exit $$status

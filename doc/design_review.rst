@@ -273,9 +273,12 @@ each names the run that shows it and whether it is fixed.
        setup after the tree is repaired with a 40 ps margin (*Clone engine:
        flow*, section 7). In run F the tree stage read +34.5 ps and
        extraction +19.9 ps on the same 200 endpoints, with a mean optimism
-       of 31.3 ps (run E 53.1 ps). Still open against the aim of 20 ps.
+       of 31.3 ps (run E 53.1 ps). In run H the tree stage read +34.5 ps
+       and extraction +3.3 ps, with a mean optimism of 24.6 ps and a 95th
+       percentile of 56.2 ps. Still open against the aim of 20 ps.
      - ``runs/correlation_run_e.rst`` (run E, 260 endpoints per stage);
-       ``runs/run_f.rst``, section 6 (run F, 200 endpoints).
+       ``runs/run_f.rst``, section 6 (run F, 200 endpoints);
+       ``runs/correlation_run_h.rst`` (run H, 200 endpoints).
    * - 18
      - The route stage stops after the router's second pass with 12,505
        violations (run E), which sign-off reads as 9,729 rule violations,

@@ -138,9 +138,28 @@ extraction, and put 16 cells of one endpoint on SLVT:
    eco_vt: 16 cells swapped, 0 kept for hold, SLVT 5.75% of 173606 cells
 
 The round took 6 min 35 s with its extraction, and the final stage 10 min.
-Sign-off reads hold on the same database at +4.6 ps, as on the base, so the
-round's -1.9 ps comes from its own session, which differs from sign-off's in
-a way that was not traced. A sign-off run of ``signoff/clone_engine_880.toml``
+Sign-off reads hold on the same database at +4.6 ps (fast) and +12.8 ps
+(slow). The round's -1.9 ps is a slow-corner figure, and it was traced
+afterwards in a separate openroad session that loaded the round's final database
+and its extraction as the round does. The failing path is the same one that
+sign-off reads at +12.8 ps, from the input axi_rdata[35] to
+u_axi_master.u_r_buffer.skid_data[35]. Its input delay is referenced to a
+register clock pin that the constraints choose near the mean clock arrival.
+With both corners loaded, the round's session chose
+g_bank[0].u_refcount_bank.g_slot[7].stored[17], whose early arrival at the
+slow corner is 501.6 ps. Sign-off reads one corner a session and chose
+u_commit_unit.g_record[2].record_slot[72] at the slow corner, at 516.3 ps, so
+the input data arrives 14.7 ps later there. At the fast corner the round's
+session reads +3.6 ps against sign-off's +4.6 ps. The flow's ECO sessions
+therefore judge input hold at the slow corner against an earlier reference,
+which is pessimistic, and sign-off's figure stands.
+
+.. code-block:: text
+
+   flow session, slow   clock network delay 501.58, input external delay, slack -1.91 (VIOLATED)
+   sign-off, SS         record_slot[72]/CLK 0.5163, input external delay 0.5163, hold slack +0.0128
+
+A sign-off run of ``signoff/clone_engine_880.toml``
 limited to the groups frozen, slack, clocks, electrical, sdc, rtl and equiv
 passed every one of them. Its goals check failed only because the figures it
 compares come from groups that the run left out. The full sign-off run that

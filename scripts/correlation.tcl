@@ -452,14 +452,18 @@ proc path_rows {paths} {
   return $rows
 }
 
-# The extracted stage runs first and starts the file
+# The extracted stage runs first and starts the file. A stage run again
+# replaces its own line.
 set worst [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack -group_path_count 1] 0]
-set worst_file [open [file join $out_dir worst.tsv] [expr {$stage eq "extracted" ? "w" : "a"}]]
-if {$stage eq "extracted"} {
-  puts $worst_file [join {stage worst_slack} \t]
+set worst_path [file join $out_dir worst.tsv]
+set worst_rows {}
+if {$stage ne "extracted"} {
+  set worst_rows [lmap row [read_rows $worst_path] {
+    expr {[lindex $row 0] eq $stage ? [continue] : [join $row \t]}
+  }]
 }
-puts $worst_file [join [list $stage [format %.2f [get_property $worst slack]]] \t]
-close $worst_file
+lappend worst_rows [join [list $stage [format %.2f [get_property $worst slack]]] \t]
+write_lines $worst_path [join {stage worst_slack} \t] $worst_rows
 puts "correlation: $stage worst setup slack [format %.2f [get_property $worst slack]] ps"
 
 # ------------------------------------------------------------------------------
@@ -501,11 +505,21 @@ if {$stage eq "extracted"} {
 # ------------------------------------------------------------------------------
 
 set pins {}
+set aliases {}
 foreach row [read_rows $endpoint_file] {
   set pin [lindex $row 0]
   set found [get_pins -quiet $pin]
   if {[llength $found] == 0} {
     set found [get_ports -quiet $pin]
+  }
+
+  # The tree stage splits a clock gate into parts (u_cell_part2). Before it,
+  # a part's enable is read on the gate that it was split from.
+  if {[llength $found] == 0 && [regsub {_part[0-9]+(/[^/]+)$} $pin {\1} whole]} {
+    set found [get_pins -quiet $whole]
+    if {[llength $found]} {
+      dict lappend aliases $whole $pin
+    }
   }
   if {[llength $found] == 0} {
     puts "correlation: $stage has no endpoint $pin"
@@ -513,12 +527,19 @@ foreach row [read_rows $endpoint_file] {
   }
   lappend pins {*}$found
 }
+set pins [lsort -unique $pins]
 set rows [path_rows [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
   -to $pins -group_path_count [llength $pins] -endpoint_path_count 1]]
+dict for {whole names} $aliases {
+  if {![dict exists $rows $whole]} continue
+  foreach name $names {
+    dict set rows $name [dict get $rows $whole]
+  }
+}
 set lines {}
 dict for {pin entry} $rows {
   lassign $entry slack arrival startpoint kind
   lappend lines [join [list $pin [format %.2f $slack] [format %.2f $arrival] $startpoint $kind] \t]
 }
 write_lines [stage_file $stage] [join {endpoint slack arrival startpoint kind} \t] $lines
-puts "correlation: $stage slack at [dict size $rows] of [llength $pins] endpoints"
+puts "correlation: $stage slack at [dict size $rows] endpoints, [dict size $aliases] gates read for their parts"

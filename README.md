@@ -30,7 +30,7 @@ Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 | Size | about 50,000 instances; sign-off allows 150,000 logic cells in synthesis | size check passes, 146,275 cells in synthesis, 165,408 placed | run H, sign-off size |
 | SRAM macros | 21 at 8 banks | 17 at 6 banks | same |
 | Outline at RTL freeze | 52% utilization, about 1.5:1; die area goal at most 75,200 um2 | die 334.638 x 224.640 um (75,173 um2, goal passes), utilization 56.2% after the tree and hold buffers | run H, sign-off goals and `make check-targets` |
-| Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, ideal clocks; 149 ps optimistic against extraction on the worst endpoints | run E, `runs/correlation_run_e.rst` |
+| Clock, slow corner, placed | 850 MHz (1.176 ns) | WNS +23.9 ps, ideal clocks; 149 ps optimistic against extraction on the worst endpoints | run E, `runs/correlation_run_e.rst`; run H's table in `runs/correlation_run_h.rst` reads the tree stage 24.6 ps optimistic on the mean of 200 endpoints (95th percentile 56.2 ps) |
 | Clock, slow corner, after the tree | 850 MHz | +40.0 ps after repair (placement estimate) | run H, tree stage |
 | Sign-off setup, func, slow | met | met, WNS +40.5 ps, TNS 0 | run H, sign-off slack |
 | Sign-off hold | met at every corner, both modes | met, worst +4.6 ps (fast), +12.8 ps (slow) | run H, sign-off slack |
@@ -142,7 +142,7 @@ Open:
 - `make signoff` was run as its steps rather than as one command: its flow
   ran to the final stage, and the sign-off runs and the project's checks that
   it runs were then started by hand, two at a time (`runs/run_h.rst`,
-  section 6). No correlation table was made for run H.
+  section 6).
 - `signoff run --release` has not been run, and release 1.0 is not made.
 
 ## Layout of the repository
