@@ -41,6 +41,8 @@ Run F, routed       GDS, sign-off (m)  +50.4 ps  0         -2.6 ps   0        18
 Run G (cc08460)     ECO round 1 (l)    -2.1 ps   -3.0 ps   -0.4 ps   0                       run_g.rst
 Run H (bc66e60)     GDS, sign-off (k)  +40.5 ps  0         +4.6 ps   0        0   40,905     run_h.rst
 Run H, 880 MHz      GDS, sign-off (j)  +6.0 ps   0         +4.6 ps   0        0   40,905     run_h.rst
+Run I (777cfbd)     GDS, sign-off (i)  +40.5 ps  0         +4.6 ps   0        0   40,905     run_i.rst
+Run I, 880 MHz      GDS, sign-off (i)  +6.0 ps   0         +4.6 ps   0        0   40,905     run_i.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -127,6 +129,13 @@ is ``make check-targets``'s cells and macros (27,736 and 13,169 um2).
 moved or routed, read by sign-off under the 880 MHz configuration
 (``runs/run_h.rst``, section 5), SIGNOFF PASS
 (``runs/signoff_rev880_run_h.txt``).
+
+(i) ``make signoff`` as one command from an empty build folder at commit
+777cfbd, whose RTL, constraints and flow are run H's, with both sign-off runs
+made with ``--release``: the flow repeated run H exactly, and both revisions
+end in SIGNOFF PASS with run H's main figures (``runs/run_i.rst``). The area
+is that of run H's ``make check-targets``; run I's read the same
+utilization, 56.2%.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

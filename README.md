@@ -23,6 +23,12 @@ folder, at commit bc66e60 with the RTL of commit 9e585bb: one repair round
 and one threshold round on the routed database, then GDS. Its sign-off run
 (`runs/signoff_run_h.txt`, at commit a88be19, which changes only the target
 check and the proof files) ends in **SIGNOFF PASS** for the 850 MHz revision.
+Run I (`runs/run_i.rst`) is `make signoff` run as one command from an empty
+build folder at commit 777cfbd, with the release bars: its flow repeated run
+H exactly, and both revisions' release sign-off runs ended in SIGNOFF PASS
+with the same main figures, which sign-off's `record` check compared with
+run H's in `runs/signoff.csv`. Each figure below is therefore run H's and
+run I's alike.
 Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 
 | Target | Specification | Measured | Run |
@@ -58,13 +64,16 @@ Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 | Power | report | 123.2 mW on the workload at the typical corner, 94.3 mW of it in the macros | run H, sign-off power |
 | Sign-off verdict, 850 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | run H, `runs/signoff_run_h.txt` |
 | Sign-off verdict, 880 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | run H, 880 MHz round 1, `runs/signoff_rev880_run_h.txt` |
+| Release sign-off, 850 MHz | `signoff run --release` | **SIGNOFF PASS**, 29 checks passed, release | run I at 777cfbd, `runs/signoff_release_run_i.txt` |
+| Release sign-off, 880 MHz | `signoff run --release` | **SIGNOFF PASS**, 30 checks passed, release | run I at 777cfbd, `runs/signoff_release_880_run_i.txt` |
 
 ## The two revisions
 
 The 880 MHz revision is run H's final database after one threshold round
 (`make final-880`, `runs/run_h.rst`, section 5). The figures of both are
 sign-off's, from `signoff/clone_engine.toml` and
-`signoff/clone_engine_880.toml`, both at commit a88be19.
+`signoff/clone_engine_880.toml`, both at commit a88be19, and run I's release
+runs at commit 777cfbd read the same main figures.
 
 | Figure | 850 MHz, run H | 880 MHz, round 1 on run H |
 |---|---|---|
@@ -81,18 +90,45 @@ sign-off's, from `signoff/clone_engine.toml` and
 | Power on the workload, typical | 123.2 mW | 125.7 mW |
 | `[frozen]`, `make check-frozen` | | pass; 17 macros, 188,427 supply shapes unchanged |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Release verdict (`--release`, run I) | SIGNOFF PASS | SIGNOFF PASS |
+
+## Release 1.0
+
+This commit is **release 1.0** of the clone engine. Its figures come from
+run H (flow at commit bc66e60, sign-off runs at commit a88be19) and run I
+(`make signoff NUM_CORES=12 CORES=14 SIGNOFF_FLAGS=--release` as one command
+from an empty build folder at commit 777cfbd, whose RTL, constraints and
+flow are run H's). The commits after 777cfbd change only this README and
+the run records.
+
+| Revision | Configuration | Verdict | Release run |
+|---|---|---|---|
+| 850 MHz (base) | `signoff/clone_engine.toml` | SIGNOFF PASS, run H (28 checks) and run I (29 checks) | `signoff run --release`: SIGNOFF PASS, run I |
+| 880 MHz (timing ECO) | `signoff/clone_engine_880.toml` | SIGNOFF PASS, run H (29 checks) and run I (30 checks) | `signoff run --release`: SIGNOFF PASS, run I |
+
+To reproduce it: on a machine with the tools below and at least 64 GiB of
+memory and swap together, in a clean checkout with an empty `build/`, run
+`make signoff NUM_CORES=12 CORES=14 SIGNOFF_FLAGS=--release`. Run I took
+4 h 41 min on 15 cores: 3 h 28 min of flow, then the two sign-off runs
+(71 and 73 min) beside the project's checks. The command ends with an
+error because the project's own port-skew target is open (below); every
+sign-off check and every other project check passes. The hand-off views are
+built from the final databases by `make views` and `make views
+VIEWS_REVISION=880`, into `build/views/`.
 
 ## Status
 
-Both revisions are **signed off**. The 850 MHz revision, run H, built by
-`make signoff`'s flow from synthesis on an empty build folder, ends in
-SIGNOFF PASS with 28 checks passed (`runs/signoff_run_h.txt`). The 880 MHz
-revision is run H after one threshold round of 16 swaps, with nothing added,
-moved or routed, and ends in SIGNOFF PASS with 29 checks passed
-(`runs/signoff_rev880_run_h.txt`). Both runs' figures are recorded in
-`runs/signoff.csv`. The project's own target check leaves the port-register skew on its
-30 ps target open, and the hold buffers are above the closure's aim. Release
-1.0 is not made.
+Both revisions are **signed off**, and release 1.0 is made. The 850 MHz
+revision, run H, built by `make signoff`'s flow from synthesis on an empty
+build folder, ends in SIGNOFF PASS with 28 checks passed
+(`runs/signoff_run_h.txt`). The 880 MHz revision is run H after one
+threshold round of 16 swaps, with nothing added, moved or routed, and ends
+in SIGNOFF PASS with 29 checks passed (`runs/signoff_rev880_run_h.txt`).
+Both runs' figures are recorded in `runs/signoff.csv`. Run I repeated both
+from an empty build folder in one `make signoff` command with the release
+bars, and both release runs end in SIGNOFF PASS with the same figures. The
+project's own target check leaves the port-register skew on its 30 ps target
+open, and the hold buffers are above the closure's aim.
 
 Closed, in this repository:
 
@@ -139,11 +175,16 @@ Open:
 - The all-miss walk runs at about 38 cycles per extent against the plan's aim
   of 17, because each bank keeps two write-back buffers until the write
   response.
-- `make signoff` was run as its steps rather than as one command: its flow
-  ran to the final stage, and the sign-off runs and the project's checks that
-  it runs were then started by hand, two at a time (`runs/run_h.rst`,
-  section 6).
-- `signoff run --release` has not been run, and release 1.0 is not made.
+- `make signoff` ends with an error, since the project's target check fails
+  on the port-register skew above; all else that it runs passes (run I,
+  `runs/project_checks_run_i.txt`).
+- The flow's ECO sessions read input hold at the slow corner against an
+  earlier reference register than sign-off's, since they load both corners
+  at once (`runs/run_h.rst`, section 5): the 880 MHz round read -1.9 ps
+  where sign-off reads +12.8 ps. It is pessimistic, and was not changed.
+- `make -n signoff` is not a dry run: make runs the recipe's lines that call
+  `$(MAKE)` even under `-n`, so it starts both sign-off runs
+  (`runs/run_i.rst`, section 4).
 
 ## Layout of the repository
 
@@ -176,6 +217,10 @@ of memory and a 40 GiB swap file, of which up to 17 GiB was used. Each of the
 router's two passes over the whole block took about half an hour in run H.
 Run H's `make signoff` flow took 3 h 24 min from an empty build folder to
 GDS with twelve threads, and its full sign-off run 69 min with eleven cores.
+Run I's whole `make signoff` took 4 h 41 min: the flow 3 h 28 min with
+twelve threads (detailed route 59 min, peak 48.9 GB for the process, with
+about 20 GiB of swap in use), and the two release sign-off runs side by side
+on seven cores each, 71 and 73 min.
 
 ## Commands
 
@@ -186,7 +231,8 @@ GDS with twelve threads, and its full sign-off run 69 min with eleven cores.
 | `make mutants` | The bench and the mutants |
 | `make model` | Both Murphi models |
 | `make place` | Synthesis, floorplan and placement |
-| `make signoff` | The flow to GDS in both revisions, the full sign-off run of each and the project's own checks |
+| `make signoff` | The flow to GDS in both revisions, then the full sign-off run of each (side by side, `SIGNOFF_JOBS` cores each; `SIGNOFF_FLAGS=--release` for the release bars) beside the project's own checks |
+| `make project-checks` | The project's own checks in turn: frozen, targets, scan shift, four-state reset and their bad inputs |
 | `make final`, `make final-880` | The flow to GDS of the base revision, and the 880 MHz revision's ECO rounds to GDS |
 | `make views` | The hand-off views of the final database of the base revision, or of the 880 MHz revision with `VIEWS_REVISION=880`, in `build/views/` |
 | `make check-frozen`, `make frozen-cases` | Macros and supply shapes of the 880 MHz revision against the base, and the check's bad inputs |
