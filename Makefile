@@ -63,6 +63,7 @@ include flow/frozen.mk
 include flow/views.mk
 include flow/pictures.mk
 include flow/correlation.mk
+include flow/power.mk
 include scripts/scan.mk
 include tb/proofs.mk
 
