@@ -400,9 +400,20 @@ the clk_core period of 1,136 ps, the crossing bound that follows it and the
 34 ps setup uncertainty of clk_core, and holds them to limits of its own. Its ``[frozen]`` table compares the final database with
 the base revision's, and keeps the logic, clock tree, pins, pin order and
 outline and every shape on M8, V8 and M9, which carry only the grid.
-Its rounds (``REV880_ROUNDS``) are threshold rounds under ``flow/flow_880.sdc``
-with a setup margin of ``REV880_SETUP_MARGIN``, so they add, move and reroute
-nothing.
+Its rounds (``REV880_ROUNDS``) run under ``flow/flow_880.sdc`` and add, move
+and reroute nothing. The threshold round (``vt``) swaps cells of paths under
+``REV880_SETUP_MARGIN`` to SLVT. The recovery round (``recover``,
+``flow/eco_recover.tcl``) then takes logic cells and registers with setup
+slack one flavor slower per pass, from the first of
+``REV880_RECOVER_THRESHOLDS`` down to the last, and puts back the swaps on
+every path that ends under its setup margin, on hold paths that lost slack
+under the hold margin, and on drivers whose loads pass the slew limit. The
+clock network (``flow/clock_cells.tcl``) and the registers that the
+constraints chose as the port delays' reference are never swapped. Its
+setup margin, 17 ps, is the measured error of the session against sign-off
+on paths from input ports (*Run record: power recovery of the 880 MHz
+revision*, section 3). ``make final-880 REV880_ROUNDS=vt`` builds release
+1.0's revision, with the threshold round alone.
 ``scripts/check_frozen.tcl`` (``make check-frozen``) covers what no
 ``[frozen]`` item names, and fails on any macro whose location, orientation or
 placement status differs and on any VDD or VSS shape, on any layer, that is

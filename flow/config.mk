@@ -187,5 +187,17 @@ export ECO_VT_SLEW_PS       = 250
 
 # Rounds under the 880 MHz constraints, on the base revision's routed
 # database. The clock tree is frozen, so no tree buffer is added.
-export REV880_ROUNDS        = vt
+export REV880_ROUNDS        = vt recover
 export REV880_SETUP_MARGIN  = 5
+
+# Power recovery after the threshold round. Cells with setup slack go one
+# flavor slower per pass (SLVT to LVT, LVT to RVT), from the first threshold
+# of slack over the margin down to the last. On release 1.0's database the
+# round's session reads register paths exactly as sign-off does at SS, but
+# paths from input ports 17.0 ps optimistic, since it takes their input
+# delays from another reference register, so the margin is that error.
+export REV880_RECOVER_SETUP_MARGIN = 17
+export REV880_RECOVER_HOLD_MARGIN  = 3
+export REV880_RECOVER_SLEW_PS      = 250
+export REV880_RECOVER_THRESHOLDS   = 300 150 80 40 20 10
+export REV880_RECOVER_KINDS        = logic register

@@ -34,7 +34,10 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # of the stamp before it.
 flow_hash      = $(firstword $(shell { cat $(1); $(2); } | sha256sum))
 # A section runs from its ruled title to the next one.
-config_section = awk 'ruled && /^\# [A-Z]/ { on = /^\# ($(1))$$/ } { ruled = /^\# -+$$/ } on' flow/config.mk
+config_value   = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+ECO_ROUNDS    := $(call config_value,ECO_ROUNDS)
+REV880_ROUNDS := $(call config_value,REV880_ROUNDS)
+config_section = awk 'ruled && /^\# [A-Z0-9]/ { on = /^\# ($(1))$$/ } { ruled = /^\# -+$$/ } on' flow/config.mk
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -52,8 +55,9 @@ CTS_HASH       := $(call flow_hash,flow/clock.tcl flow/repair.tcl flow/balance.t
 ROUTE_HASH     := $(call flow_hash,flow/route_post.tcl,$(call config_section,Routing); echo $(CTS_HASH))
 ECO_HASH       := $(call flow_hash,flow/cut_resistance.tcl flow/net_names.tcl flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_vt.tcl,\
                     $(call config_section,Timing ECO); echo $(ROUTE_HASH) $(SKIP_ECO))
-REV880_HASH    := $(call flow_hash,flow/flow_880.sdc constraints/func_880.sdc,\
-                    $(call config_section,880 MHz revision); echo $(ECO_HASH))
+# REV880_ROUNDS=vt on the command line builds release 1.0's 880 MHz revision.
+REV880_HASH    := $(call flow_hash,flow/flow_880.sdc constraints/func_880.sdc flow/eco_recover.tcl flow/clock_cells.tcl,\
+                    $(call config_section,880 MHz revision); echo $(ECO_HASH) $(REV880_ROUNDS))
 
 # $(1) stage, $(2) hash, $(3) stage before, $(4) ORFS steps
 define flow_stage
@@ -106,15 +110,13 @@ $(eval $(call flow_stage,final,$(ECO_HASH),$(FLOW_STAMPS)/eco.$(ECO_HASH),\
 # Timing ECO rounds
 # ------------------------------------------------------------------------------
 
-config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
-ECO_ROUNDS    := $(call config_value,ECO_ROUNDS)
-REV880_ROUNDS := $(call config_value,REV880_ROUNDS)
 
 # $(1) kinds of the rounds in order, $(2) database and $(3) SDC to start
 # from, $(4) results folder, $(5) settings of the revision. A repair round
 # resizes and buffers and routes the nets it changed, a slew round does the
-# same for slew and capacitance alone, and a vt round only swaps threshold
-# flavors and keeps every wire. Round N writes 5_4_ecoN_*, and the
+# same for slew and capacitance alone, a vt round only swaps threshold
+# flavors and keeps every wire, and a recover round swaps cells with setup
+# slack back to slower flavors and keeps every wire too. Round N writes 5_4_ecoN_*, and the
 # last round's database becomes 5_route.odb. Where the router stops on a pin
 # without an access point (DRT-1231), the route session runs again with that
 # pin's net routed anew as well, up to three times.
@@ -124,10 +126,11 @@ define eco_rounds
 	  round=$$((round + 1)); \
 	  kind_settings=; \
 	  case $$kind in \
-	    vt)     steps="extract eco_vt" ;; \
-	    repair) steps="extract eco eco_route" ;; \
-	    slew)   steps="extract eco eco_route"; kind_settings="ECO_TIMING_REPAIR=0 ECO_CLOCK_REPAIR=0" ;; \
-	    *)      echo "eco: unknown round kind $$kind"; exit 1 ;; \
+	    vt)      steps="extract eco_vt" ;; \
+	    recover) steps="extract eco_recover" ;; \
+	    repair)  steps="extract eco eco_route" ;; \
+	    slew)    steps="extract eco eco_route"; kind_settings="ECO_TIMING_REPAIR=0 ECO_CLOCK_REPAIR=0" ;; \
+	    *)       echo "eco: unknown round kind $$kind"; exit 1 ;; \
 	  esac; \
 	  rm -f $(4)/5_4_eco$${round}_ripup_pins.txt; \
 	  for step in $$steps; do \
@@ -150,7 +153,12 @@ endef
 # finished in a flow variant of its own.
 REV880_RESULTS := $(FLOW_WORK)/results/asap7/clone_engine/880
 REV880_ORFS    := FLOW_VARIANT=880 ECO_SDC=$(CURDIR)/flow/flow_880.sdc ECO_CLOCK_REPAIR=0 \
-                  ECO_VT_SETUP_MARGIN=$(call config_value,REV880_SETUP_MARGIN)
+                  ECO_VT_SETUP_MARGIN=$(call config_value,REV880_SETUP_MARGIN) \
+                  ECO_RECOVER_SETUP_MARGIN=$(call config_value,REV880_RECOVER_SETUP_MARGIN) \
+                  ECO_RECOVER_HOLD_MARGIN=$(call config_value,REV880_RECOVER_HOLD_MARGIN) \
+                  ECO_RECOVER_SLEW_PS=$(call config_value,REV880_RECOVER_SLEW_PS) \
+                  ECO_RECOVER_THRESHOLDS='$(call config_value,REV880_RECOVER_THRESHOLDS)' \
+                  ECO_RECOVER_KINDS='$(call config_value,REV880_RECOVER_KINDS)'
 
 $(FLOW_STAMPS)/880.$(REV880_HASH): | $(FLOW_STAMPS)/final.$(ECO_HASH)
 	rm -f $(FLOW_STAMPS)/880.*

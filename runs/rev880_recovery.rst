@@ -103,3 +103,121 @@ changes the cell's footprint and pin shapes, so each change needs its nets
 routed again, and an ECO route on this block takes about 45 minutes and 49
 GB in its first pass alone (run I). That does not pay for 38 uW, so no
 drive-strength round is run.
+
+3 Margin and trial
+==================
+
+The round reads timing in the same kind of session as the threshold round:
+the routed database, the 880 MHz constraints with ``scan_en`` free, and the
+flow's own extraction at both corners. Its endpoints were set against the
+tables of run I's release sign-off run by ``scripts/estimate_error.py``, on
+release 1.0's database before any swap. The lines are below (slack in ps).
+
+::
+
+  check  corner  endpoints  worst session  worst sign-off  largest optimism  largest pessimism
+  setup  slow        10801           6.00            6.00             16.99             -16.99
+         most optimistic at g_bank[0].u_refcount_bank.operand[126]$_DFF_P_/SI (137.51 against 120.52)
+  hold   slow        16424          -1.91           12.84              0.00             -14.74
+  hold   fast        45481           3.56            4.64              8.04              -8.04
+         most optimistic at scan_out[10] (43.31 against 35.27)
+
+Register-to-register paths read exactly as sign-off reads them, since the
+flow's extraction and sign-off's give the same slack on every cell. Paths
+from input ports read 16.99 ps optimistic, and paths to output ports as much
+pessimistic, because the constraints count the port delays from the
+register nearest the mean clock arrival, and the session picks it before
+the parasitics are read (sign-off picks it with them). The round's setup
+margin is therefore 17 ps on every path (``REV880_RECOVER_SETUP_MARGIN``).
+The session's hold reading at the slow corner is the pessimistic one of
+``runs/run_h.rst``, section 5. A swap only slows cells down, so hold can only
+lose slack through a change of slew, and the round puts back every swap on a
+hold path under 3 ps that lost slack at either corner.
+
+A first trial with a 2 ps margin swapped 56,083 cells and then read -2,500 ps
+of setup in its own session, while a new session on the database it wrote
+read -14.07 ps, on ``u_axi_master.u_r_buffer.out_data[30]`` from
+``axi_rdata[30]``. The trial had swapped one of the two registers that the
+constraints chose as the port delays' reference, and OpenSTA then keeps
+those delays on a pin that no longer exists. The round now keeps both
+reference registers at their flavor and stops if the constraints chose
+none. A first version of the measurement took the clock network from the
+activity that a defined clock sets, which also marks 757 cells on paths
+from SRAM outputs, so the measurement and the round both trace it through
+the netlist instead (``flow/clock_cells.tcl``).
+
+4 Recovery round
+================
+
+The round is ``flow/eco_recover.tcl``, run by ``make final-880`` as the
+second round of the revision (``REV880_ROUNDS = vt recover``) on the
+threshold round's database (``5_4_eco1_route.odb``), after an extraction of
+its own. Each pass takes every candidate with at least the pass's threshold
+of setup slack over the 17 ps margin one flavor slower, and then puts back
+that pass's swaps on every path that ends under the setup margin, on every
+hold path under 3 ps that lost slack at either corner, and on every driver
+whose loads' slew passes 250 ps, until no such path is left. Candidates are
+the logic cells and registers at LVT or SLVT outside the clock network; the
+two registers that the constraints chose as the port delays' reference are
+kept. Its lines are below.
+
+::
+
+  eco_recover: before
+  worst slack max 6.00
+  worst slack min -1.91
+  eco_recover: 5077 clock network cells kept
+  eco_recover: 2 port reference registers kept
+  eco_recover: 59457 candidates (logic register at LVT or SLVT)
+  eco_recover: 1 hold endpoints under 3 ps before
+  eco_recover: threshold 300 ps, 41951 cells one step slower, 60 put back, 41891 kept
+  eco_recover: threshold 150 ps, 11650 cells one step slower, 142 put back, 11508 kept
+  eco_recover: threshold 80 ps, 6481 cells one step slower, 821 put back, 5660 kept
+  eco_recover: threshold 40 ps, 3629 cells one step slower, 1548 put back, 2081 kept
+  eco_recover: threshold 20 ps, 1639 cells one step slower, 1254 put back, 385 kept
+  eco_recover: threshold 10 ps, 746 cells one step slower, 661 put back, 85 kept
+  eco_recover: after
+  worst slack max -2477.59
+  worst slack min 3.56
+  eco_recover: 48027 cells L to R
+  eco_recover: 1585 cells SL to L
+  eco_recover: 5999 cells SL to R
+  eco_recover: 55611 cells swapped, 4486 held at their flavor, RVT 154898, LVT 16294, SLVT 2397 of 173606 cells (SLVT 1.38%)
+
+The round swapped 55,611 cells and changed no pin shape, so nothing was
+routed. Its extraction took 1 min 42 s and its session 12 min 11 s with
+eight threads, and the whole of ``make final-880``, with the threshold round
+and the GDS, took about 38 minutes.
+
+The round's own reading after its passes, -2,477.59 ps of setup, is wrong.
+It is not at the slow corner, where the round's endpoints read +7.26 ps at
+worst, and a new session on the database the round wrote reads +2.60 ps
+setup and +12.27 ps hold at worst, where sign-off reads +4.27 ps and
++12.01 ps (section 5). The trial met the same reading with the port
+reference registers swapped, and it stayed with them kept, so its cause is
+something else in the session's incremental timing after many swaps. It was
+not found. A later round should read its result in a new session before it
+writes the database.
+
+The round's endpoints after its passes were set against sign-off's tables of
+its result (``scripts/estimate_error.py``), for the endpoints that sign-off
+reads under 100 ps. The lines are below.
+
+::
+
+  check  corner  start     endpoints  worst session  worst sign-off  largest optimism  largest pessimism
+  hold   fast    port            292           3.56           12.01              0.01              -8.45
+  hold   fast    register      35655          12.27           12.27              5.69              -6.74
+  hold   slow    port             14          15.10           31.01              0.04             -15.90
+  hold   slow    register         38          31.02           31.02              0.00              -0.00
+  setup  slow    port             52          20.25            4.27             15.98              15.98
+  setup  slow    register       8315           7.26            7.26              0.00             -15.98
+
+The round's measured setup error on its own result is therefore 15.98 ps
+optimistic on paths from input ports and none on register paths (the
+pessimistic rows end at output ports), within its 17 ps margin, and the
+worst endpoint, ``u_axi_master.u_w_buffer.u_skid_gate.u_cell/ENA`` from
+``axi_wready``, keeps +4.27 ps at sign-off. A session that reads the
+parasitics before the constraints chooses its reference register from
+extracted arrivals and read +4.05 ps there, 0.22 ps from sign-off, so a
+later round can keep a margin of a few picoseconds instead of 17.
