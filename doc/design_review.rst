@@ -365,3 +365,78 @@ each names the run that shows it and whether it is fixed.
        cost of 8,751 hold buffers, and did not meet the stop.
      - Run G, ECO rounds (``runs/run_g.rst``, section 4); run H
        (``runs/run_h.rst``, section 3).
+
+6 Power recovery findings
+=========================
+
+The findings below came from the power recovery of the 880 MHz revision on
+release 1.0's database (*Run record: power recovery of the 880 MHz
+revision*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 25
+     - Release 1.0's 880 MHz revision keeps every register at LVT and a
+       fifth of the logic at LVT or SLVT, although most cells have over
+       27 ps of setup slack at the slow corner. A threshold round could
+       save up to 0.73 mW on the workload and 76% of the leakage at the
+       slow corner.
+     - Minor
+     - A recovery round after the threshold round takes cells with setup
+       slack one flavor slower per pass and puts back every swap on a path
+       that ends under its margin (``flow/eco_recover.tcl``). A smaller
+       drive could save at most 38 uW and would need its nets routed
+       again, so no drive-strength round is run.
+     - Measurement and round (``runs/rev880_recovery.rst``, sections 2
+       and 4).
+   * - 26
+     - The ECO sessions read setup on paths from input ports 17.0 ps
+       optimistic against sign-off, on release 1.0's database, because
+       the constraints choose the port delays' reference register before
+       the parasitics are read. Register paths read the same as sign-off.
+     - Serious
+     - The recovery round keeps a 17 ps setup margin on every path, the
+       measured error (``REV880_RECOVER_SETUP_MARGIN``). The session's
+       reading was not changed, since the threshold round of release 1.0
+       uses it too.
+     - ``scripts/estimate_error.py`` on the round's endpoints against
+       sign-off's tables (``runs/rev880_recovery.rst``, section 3).
+   * - 27
+     - A flavor swap of the register that the constraints chose as the
+       port delays' reference leaves those delays on a pin that no longer
+       exists. The first trial of the recovery round then read -2,500 ps
+       of setup in its own session, where a new session on the same
+       database read -14 ps.
+     - Serious
+     - The round keeps both reference registers at their flavor and stops
+       if the constraints chose none.
+     - Trial of the recovery round (``runs/rev880_recovery.rst``,
+       section 3).
+   * - 28
+     - The content stamps read a ``config.mk`` section up to the next
+       title that starts with a capital letter, so the section "880 MHz
+       revision" was hashed into the base revision's ECO stage and the
+       880 MHz stage hashed none of its own settings.
+     - Minor
+     - Titles that start with a digit end a section too. The base
+       revision's ECO section is unchanged in content, so the stamps of its
+       ECO and final stages were renamed to the new hash once by hand and
+       nothing of the base was built again.
+     - ``flow/flow.mk``; the base revision's sign-off on this record's
+       run (``runs/rev880_recovery.rst``, section 5).
+   * - 29
+     - The plan states that every port register lies within 30 ps of the
+       mean clock arrival at every corner. Sign-off reads 33.1 ps on run H
+       and the project's check a spread of 43.6 ps at the slow corner.
+     - Minor
+     - The plan now states the measured figures and lists the miss, which
+       stays open (``signoff/pending``, row ``port_skew``). The released
+       base's tree is frozen, so both revisions carry it.
+     - Run H, sign-off clocks and ``make check-targets``.

@@ -241,17 +241,23 @@ no alignment to it. The chip repeats the analysis with its own bump positions.
 The specification's limit is a static drop of 3% on each rail (21 mV at 0.7 V)
 from the M9 under the pads to every cell and macro pin. It is the block's part
 of the chip's supply budget. The drop in the package, at the bumps and in any
-chip wiring above M9 belongs to the chip's part. Run H's sign-off figures at
-the typical corner are listed below.
+chip wiring above M9 belongs to the chip's part. The sign-off figures at the
+typical corner are listed below, for the 850 MHz revision (run H) and for
+release 1.1's 880 MHz revision (run J).
 
-========================== ============ ====================================
-Figure                     Run H        Limit
-========================== ============ ====================================
-Static drop, VDD           2.15%        3%
-Static drop, VSS           2.87%        3%
-Power on the workload      123.2 mW     None, the grid is sized for 150 mW
-Power in the macros        94.3 mW      None
-========================== ============ ====================================
+========================== ============ ============ ====================================
+Figure                     850 MHz      880 MHz      Limit
+========================== ============ ============ ====================================
+Static drop, VDD           2.15%        2.20%        3%
+Static drop, VSS           2.87%        2.94%        3%
+Power on the workload      123.2 mW     125.0 mW     None, the grid is sized for 150 mW
+Power in the macros        94.3 mW      95.9 mW      None
+Leakage of the cells       not read     0.078 mW     None
+========================== ============ ============ ====================================
+
+The 880 MHz revision's power is that of its own workload run at 1.136 ns.
+The recovery round took 0.72 mW off release 1.0's 125.7 mW, 0.51 mW of it
+in the registers and 0.14 mW in the logic.
 
 In run E the worst drop lay near ``u_intake.u_queue.u_macro``, the intake
 queue at the west end of the north band, and run H's worst point was not
@@ -341,12 +347,15 @@ SLVT share of cells             Under 15%                 At most 25%
 =============================== ========================= =========================
 
 The ECO rounds may resize cells, swap their Vt within the SLVT cap and add
-buffers, and they add no flip-flop. The revision built from run H has one
-round, which swapped 16 cells to SLVT and added, moved and rerouted nothing
-(*Run record: run H*, section 5), so its LEF abstract, netlist connections
-and wires equal the base revision's, and only its Liberty, SPEF, GDS implant
-layers and netlist cell names differ. Sign-off reads its port skew at 33.1
-ps, within the 880 MHz bar of 56.8 ps. The RTL and the logic are frozen, and
+buffers, and they add no flip-flop. Release 1.1's revision has two rounds on
+run I's base database: a threshold round that swaps 16 cells to SLVT, and a
+recovery round that takes 55,611 cells with setup slack to slower flavors
+(*Run record: power recovery of the 880 MHz revision*). Neither adds, moves
+or reroutes anything, so its LEF abstract, netlist connections and wires
+equal the base revision's, and only its Liberty, SPEF, GDS implant layers
+and netlist cell names differ. Sign-off reads its port skew at 33.4
+ps, within the 880 MHz bar of 56.8 ps. Release 1.0's revision had the
+threshold round alone. The RTL and the logic are frozen, and
 every round is proved equivalent to the frozen RTL. The macros and their
 placement, the clock tree, the power grid, the pins and their order, and the
 outline are frozen too. The top therefore keeps the same LEF abstract, pin

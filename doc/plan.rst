@@ -429,8 +429,14 @@ Port group                   External delay    Outside   Inside    Outside   Ins
 All figures in the table are in picoseconds. Every port is driven by a
 ``BUFx4_ASAP7_75t_R``. The loads are 10 fF on ``axi_*`` and 5 fF elsewhere. The
 uncertainty is 35 ps for setup and 8 ps for hold in every mode, and the faster
-revision keeps 1 ps more than its required 34 ps. Every port register lies
-within 30 ps of the mean clock arrival at every corner.
+revision keeps 1 ps more than its required 34 ps. The plan's target is that
+every port register lies within 30 ps of the mean clock arrival at every
+corner, and the tree does not meet it. On run H sign-off reads the port
+registers at most 33.1 ps from the mean (its own bar is 58.8 ps at 850 MHz
+and 56.8 ps at 880 MHz), and the project's target check reads a spread of
+43.6 ps at the slow corner (23.4 ps at the fast one). The miss is listed as
+open. The tree is frozen with the released base revision, so both revisions
+carry it.
 
 6.3 Fixed paths and long routes
 -------------------------------

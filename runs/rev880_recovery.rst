@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run record: power recovery of the 880 MHz revision
-=================================================
+==================================================
 
 1 Start
 =======
@@ -221,3 +221,94 @@ worst endpoint, ``u_axi_master.u_w_buffer.u_skid_gate.u_cell/ENA`` from
 parasitics before the constraints chooses its reference register from
 extracted arrivals and read +4.05 ps there, 0.22 ps from sign-off, so a
 later round can keep a margin of a few picoseconds instead of 17.
+
+5 Sign-off
+==========
+
+Sign-off read the round's final database with ``signoff/clone_engine_880.toml``
+and the release bars, and ended in SIGNOFF PASS with 30 checks passed
+(``runs/signoff_release_880_run_j.txt``). Its ``record`` check compared the
+main figures with release 1.0's and found them within 2%, and a second run
+with ``--record`` wrote the new ones to ``runs/signoff.csv``. The lines of
+both verdicts are below.
+
+::
+
+  PASS  frozen       8 of 8 items passed, 491 s
+  PASS  slack        42 of 42 items passed, 1993 s
+  PASS  ir           2 of 2 items passed, 3795 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS clone_engine_880: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS clone_engine_880: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The revision before and after the round is listed below, from sign-off's
+release runs (run I before, run J after) and from ``make power-report`` on
+each final database with the activity of its own sign-off run.
+
+=======================================  ========================  =======================
+Figure                                   Release 1.0 (I)           Release 1.1 (J)
+=======================================  ========================  =======================
+Setup WNS, func, SS / TT / FF (ps)       +6.0 / +189.0 / +258.1    +4.3 / +152.6 / +237.3
+Setup WNS, shift, SS / TT / FF (ps)      +269.3 / +526.5 / +672.5  +66.0 / +413.0 / +606.9
+Hold WNS, SS / TT / FF, both modes (ps)  +12.8 / +16.8 / +4.6      +31.0 / +21.4 / +12.0
+TNS, every corner and mode               0                         0
+Power on the workload, TT                125.71 mW                 124.99 mW
+Clock network / registers / logic (mW)   16.64 / 11.88 / 1.31      16.58 / 11.38 / 1.17
+Leakage of the cells, TT / SS / FF (mW)  0.288 / 1.953 / 0.137     0.078 / 0.642 / 0.042
+Cells RVT / LVT / SLVT                   100,872 / 54,555 / 9,981  154,898 / 8,113 / 2,397
+Cells resized against the base           16                        55,604
+Cells added, moved; nets rerouted        0, 0; 0                   0, 0; 0
+Port skew at SS, sign-off                33.1 ps                   33.4 ps
+Static IR drop, VDD / VSS                2.21% / 2.95%             2.20% / 2.94%
+=======================================  ========================  =======================
+
+The power figures in mW of the groups are sign-off's (clock, sequential and
+combinational, the last with the hold buffers). The round took 0.72 mW off the
+workload and two thirds of the cells' leakage at every corner, and the static
+drop fell by less than 0.01 of a percentage point on each rail. Setup lost 1.7
+ps at the slow corner, on a path from an input port, and the shift mode's
+worst path, a register port crossing held to one core period, lost 203 ps and
+keeps 66.0 ps. Hold gained at every corner, since every swap slows a cell
+down. The port skew rose by 0.3 ps. A register's clock pin at RVT has about 3%
+less capacitance than at LVT, which moves the arrivals a little, and the cause
+of the 0.3 ps was not traced further. ``make check-frozen`` found the 17
+macros and 188,427 supply shapes unchanged, and every other project check read
+what run I read (``runs/project_checks_run_j.txt``).
+
+6 How the run was made, and what went unchecked
+===============================================
+
+Run J was made in the build folder of run I, whose base revision it reuses.
+``make final-880 NUM_CORES=8`` at commit 5fdf09d reran only the 880 MHz
+stage (the threshold round, the recovery round, the fill and the GDS), in
+about 38 minutes. Before it, the hash that names the stamps of the base
+revision's ECO and final stages was corrected (finding 28 of *Clone engine:
+design review*): it took in the text of the "880 MHz revision" section of
+``flow/config.mk`` and no longer does. The "Timing ECO" section itself is
+the same as release 1.0's, line for line, so the two stamps were renamed to
+the new hash by hand and nothing of the base revision was built again. Its
+database is run I's, which the ``[frozen]`` check reads as its start.
+
+The sign-off runs of the revision were made one after the other: first
+``--only slack,clocks,electrical,frozen`` on the round's result, which read
+setup and hold before the full runs started (stopped once its timing tables
+were written), then the release run (``runs/signoff_release_880_run_j.txt``)
+beside a run with ``--record``, which sign-off does not allow in one run
+with ``--release``. The project's checks (``make project-checks``) ran
+beside them on one core (``runs/project_checks_run_j.txt``).
+
+What was not run or not checked:
+
+- ``make signoff`` of release 1.1 from an empty build folder, and a new
+  sign-off run of the 850 MHz revision, whose database, configuration and
+  limits are release 1.0's.
+- A new session of the recovery round that reads the parasitics before the
+  constraints; the margin it would allow (section 4) is an estimate from
+  one such session.
+- The cause of the session's -2,477 ps reading after the passes (section
+  4).
+- The hand-off views of the revision were written again by ``make views
+  VIEWS_REVISION=880`` (19 minutes on one core), but were not compared with release
+  1.0's.
+- The typical corner is read by sign-off only: the round's session has the
+  slow and fast corners.

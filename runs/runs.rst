@@ -43,6 +43,7 @@ Run H (bc66e60)     GDS, sign-off (k)  +40.5 ps  0         +4.6 ps   0        0 
 Run H, 880 MHz      GDS, sign-off (j)  +6.0 ps   0         +4.6 ps   0        0   40,905     run_h.rst
 Run I (777cfbd)     GDS, sign-off (i)  +40.5 ps  0         +4.6 ps   0        0   40,905     run_i.rst
 Run I, 880 MHz      GDS, sign-off (i)  +6.0 ps   0         +4.6 ps   0        0   40,905     run_i.rst
+Run J, 880 MHz      GDS, sign-off (h)  +4.3 ps   0         +12.0 ps  0        0   40,905     rev880_recovery.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -136,6 +137,12 @@ made with ``--release``: the flow repeated run H exactly, and both revisions
 end in SIGNOFF PASS with run H's main figures (``runs/run_i.rst``). The area
 is that of run H's ``make check-targets``; run I's read the same
 utilization, 56.2%.
+
+(h) Release 1.1's 880 MHz revision: run I's base database, its threshold
+round (the same 16 swaps) and the recovery round of commit 5fdf09d (55,611
+swaps to slower flavors, nothing added, moved or routed), read by sign-off's
+release run (``runs/rev880_recovery.rst``). The area is run H's, since a
+flavor swap keeps the cell's area.
 
 (z) Run B's placement with the SRAM clock buffers at their pins and a second
 hold pass after the tree (21,452 hold buffers). The timing of runs A and B is that after the clock tree and its

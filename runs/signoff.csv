@@ -23,11 +23,11 @@ clone_engine_880,core_area_um2,72775.7
 clone_engine_880,die_area_um2,75173.1
 clone_engine_880,excepted_endpoints,1596
 clone_engine_880,exceptions,16
-clone_engine_880,hold_slack_ns,0.004645
+clone_engine_880,hold_slack_ns,0.012014
 clone_engine_880,max_delays_ns,16.136
 clone_engine_880,period_ns,1.136
-clone_engine_880,power_mw,125.706
-clone_engine_880,setup_slack_ns,0.006001
+clone_engine_880,power_mw,124.986
+clone_engine_880,setup_slack_ns,0.004271
 clone_engine_880,synth_cells,146275
 clone_engine_880,timed_endpoints,152826
 clone_engine_880,wire_length_um,1.42303e+06

@@ -27,8 +27,10 @@ Run I (`runs/run_i.rst`) is `make signoff` run as one command from an empty
 build folder at commit 777cfbd, with the release bars: its flow repeated run
 H exactly, and both revisions' release sign-off runs ended in SIGNOFF PASS
 with the same main figures, which sign-off's `record` check compared with
-run H's in `runs/signoff.csv`. Each figure below is therefore run H's and
-run I's alike.
+run H's in `runs/signoff.csv`. Each figure of the 850 MHz revision below is
+therefore run H's and run I's alike. The 880 MHz revision's rows are release
+1.1's, run J (`runs/rev880_recovery.rst`): run I's base database with the
+threshold round and the recovery round of commit 5fdf09d.
 Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 
 | Target | Specification | Measured | Run |
@@ -44,7 +46,7 @@ Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 | SRAM clock ahead of its driving flops | about 30 ps early | 17 of 17 ahead, worst 0.0 ps, mean 25.0 ps | run H, `make check-targets` |
 | Clock slew | 60 ps (typical) | 35.5 ps, none over | run H, sign-off clocks |
 | Signal slew and capacitance | 0.32 ns; Liberty limits | passes | run H, sign-off electrical |
-| SLVT share | at most 25% (15% in the base revision) | 6.0% (9,965 of 165,408 cells) | run H, `make check-targets` |
+| SLVT share | at most 25% (15% in the base revision) | 6.0% (9,965 of 165,408 cells); 880 MHz 1.45% (2,397) | run H, `make check-targets`; run J, `make power-report` |
 | Hold buffers | as few as hold needs; the closure aimed at half of run E's 10,920 | 13,419 (4,668 at the tree, 8,751 in the repair round's 12 ps margin), open; run F 5,274 | run H, `runs/run_h.rst` |
 | Global routing | no overflow | no overflow, M2 40.25% | run H (as run G) |
 | Detailed routing | clean | passes; the router's own check reads 0 after the repair round | run H, sign-off routing |
@@ -61,45 +63,101 @@ Runs E to G are earlier runs, kept in `runs/runs.rst` with their records.
 | Reserved M7 tracks | every third track over the block, no shape on them | 1,743 tracks blocked; no wire, via, strap or pin on them | run H, `make check-targets` |
 | Setup margin for the 880 MHz revision | goal 40 ps at 850 MHz | +40.5 ps | run H, sign-off slack |
 | Static IR drop | at most 3% per rail | 2.87% (20.1 mV) | run H, sign-off ir |
-| Power | report | 123.2 mW on the workload at the typical corner, 94.3 mW of it in the macros | run H, sign-off power |
+| Power | report | 123.2 mW on the workload at the typical corner, 94.3 mW of it in the macros; 880 MHz 125.0 mW (release 1.0: 125.7 mW) | run H, sign-off power; run J |
 | Sign-off verdict, 850 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | run H, `runs/signoff_run_h.txt` |
-| Sign-off verdict, 880 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | run H, 880 MHz round 1, `runs/signoff_rev880_run_h.txt` |
+| Sign-off verdict, 880 MHz | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, release | run J, `runs/signoff_release_880_run_j.txt` |
 | Release sign-off, 850 MHz | `signoff run --release` | **SIGNOFF PASS**, 29 checks passed, release | run I at 777cfbd, `runs/signoff_release_run_i.txt` |
-| Release sign-off, 880 MHz | `signoff run --release` | **SIGNOFF PASS**, 30 checks passed, release | run I at 777cfbd, `runs/signoff_release_880_run_i.txt` |
+| Release sign-off, 880 MHz | `signoff run --release` | **SIGNOFF PASS**, 30 checks passed, release 1.1 | run J at 5fdf09d, `runs/signoff_release_880_run_j.txt`; release 1.0: run I, `runs/signoff_release_880_run_i.txt` |
 
 ## The two revisions
 
-The 880 MHz revision is run H's final database after one threshold round
-(`make final-880`, `runs/run_h.rst`, section 5). The figures of both are
-sign-off's, from `signoff/clone_engine.toml` and
-`signoff/clone_engine_880.toml`, both at commit a88be19, and run I's release
-runs at commit 777cfbd read the same main figures.
+The 880 MHz revision of release 1.1 is run I's base database after the
+threshold round of release 1.0 and the recovery round of commit 5fdf09d
+(`make final-880`, `runs/rev880_recovery.rst`). The figures are sign-off's
+release runs, from `signoff/clone_engine.toml` and
+`signoff/clone_engine_880.toml`: run H and run I for the 850 MHz revision and
+release 1.0's 880 MHz revision, and run J for release 1.1's.
 
-| Figure | 850 MHz, run H | 880 MHz, round 1 on run H |
+| Figure | 850 MHz, run H | 880 MHz, release 1.0 (run H, run I) | 880 MHz, release 1.1 (run J) |
+|---|---|---|---|
+| clk_core period | 1.176 ns | 1.136 ns | 1.136 ns |
+| Setup WNS, func, slow / typical / fast | +40.5 / +208.0 / +277.1 ps | +6.0 / +189.0 / +258.1 ps | +4.3 / +152.6 / +237.3 ps |
+| Setup WNS, shift, slow | +309.3 ps | +269.3 ps | +66.0 ps |
+| Hold WNS, slow / typical / fast, both modes | +12.8 / +16.8 / +4.6 ps | +12.8 / +16.8 / +4.6 ps | +31.0 / +21.4 / +12.0 ps |
+| TNS, every corner and mode | 0 | 0 | 0 |
+| Rounds | | threshold | threshold, recovery |
+| Cells added, moved against run H | | 0, 0 (limit 3%) | 0, 0 (limit 3%) |
+| Cells resized against the base (flavor swaps) | | 16 | 55,604 (the rounds swapped 16 and 55,611) |
+| Nets rerouted | | 0 | 0 |
+| SLVT share | 6.0% | 6.0% | 1.45% |
+| Port skew, sign-off | 33.1 ps, bar 58.8 ps | 33.1 ps, bar 56.8 ps | 33.4 ps, bar 56.8 ps |
+| Static IR drop, VDD / VSS | 2.15% / 2.87% | 2.21% / 2.95% | 2.20% / 2.94% |
+| Power on the workload, typical | 123.2 mW | 125.7 mW | 125.0 mW |
+| `[frozen]`, `make check-frozen` | | pass; 17 macros, 188,427 supply shapes unchanged | pass; 17 macros, 188,427 supply shapes unchanged |
+| Verdict, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+## Release 1.1
+
+Release 1.1 recovers power in the 880 MHz revision. Its 850 MHz revision is
+release 1.0's, unchanged: the same flow, database and figures. The 880 MHz
+revision gets a recovery round after release 1.0's threshold round
+(`flow/eco_recover.tcl`, `REV880_ROUNDS = vt recover`), which takes 55,611
+logic cells and registers with setup slack to slower flavors and keeps a
+17 ps setup margin, the session's measured error against sign-off. It adds,
+moves and routes nothing and touches no clock tree cell, clock gate, macro,
+pin or supply shape. The measurement before the round, the round's lines
+and the sign-off run are in `runs/rev880_recovery.rst`. No drive-strength
+round was run, since a smaller drive could save at most 38 uW and needs its
+nets routed again.
+
+The figures of the 880 MHz revision in both releases are listed below, from
+sign-off's release runs (run I for 1.0, run J for 1.1) and from `make
+power-report` on each final database with the activity of that sign-off
+run.
+
+| Figure, 880 MHz revision | Release 1.0 (run I) | Release 1.1 (run J) |
 |---|---|---|
-| clk_core period | 1.176 ns | 1.136 ns |
-| Setup WNS, func, slow / typical / fast | +40.5 / +208.0 / +277.1 ps | +6.0 / +189.0 / +258.1 ps |
-| Setup WNS, shift, slow | +309.3 ps | +269.3 ps |
-| Hold WNS, slow / typical / fast, both modes | +12.8 / +16.8 / +4.6 ps | +12.8 / +16.8 / +4.6 ps |
-| TNS, every corner and mode | 0 | 0 |
-| Cells added, moved, resized against run H | | 0, 0, 16 (limit 3%) |
-| Nets rerouted | | 0 |
-| SLVT share | 6.0% | 5.75% (the round's count) |
-| Port skew, sign-off | 33.1 ps, bar 58.8 ps | 33.1 ps, bar 56.8 ps |
-| Static IR drop | 2.87% | 2.95% |
-| Power on the workload, typical | 123.2 mW | 125.7 mW |
-| `[frozen]`, `make check-frozen` | | pass; 17 macros, 188,427 supply shapes unchanged |
-| Verdict | SIGNOFF PASS | SIGNOFF PASS |
-| Release verdict (`--release`, run I) | SIGNOFF PASS | SIGNOFF PASS |
+| Power on the workload, typical corner | 125.7 mW | 125.0 mW |
+| Power without the macros (cells and clock network) | 29.8 mW | 29.1 mW |
+| Clock network / registers / logic / hold buffers | 16.64 / 11.88 / 1.30 / 0.01 mW | 16.58 / 11.38 / 1.16 / 0.01 mW |
+| Macros (Liberty views and stated figures) | 95.9 mW | 95.9 mW |
+| Leakage of the standard cells, typical / slow / fast | 0.288 / 1.953 / 0.137 mW | 0.078 / 0.642 / 0.042 mW |
+| Cells by flavor, RVT / LVT / SLVT (165,408 cells) | 100,872 / 54,555 / 9,981 | 154,898 / 8,113 / 2,397 |
+| Swaps by the rounds; cells resized, added, moved against the base | 16; 16, 0, 0 | 55,627; 55,604, 0, 0 |
+| Setup WNS, func, slow / typical / fast | +6.0 / +189.0 / +258.1 ps | +4.3 / +152.6 / +237.3 ps |
+| Setup WNS, shift, slow / typical / fast | +269.3 / +526.5 / +672.5 ps | +66.0 / +413.0 / +606.9 ps |
+| Hold WNS, slow / typical / fast, both modes | +12.8 / +16.8 / +4.6 ps | +31.0 / +21.4 / +12.0 ps |
+| Static IR drop, VDD / VSS | 2.21% / 2.95% | 2.20% / 2.94% |
+| Rounds' run time | threshold 6 min 39 s | threshold 6 min 39 s, recovery 13 min 53 s |
+
+Most of the saving is in the registers, whose clock pins draw internal power
+on every edge that their gate passes, and the leakage of the standard cells
+falls by two thirds at every corner. The integration notes' power figures
+(*Clone engine: integration*, sections 6.2 and 9) are release 1.1's.
+
+Both releases build from this commit. `make signoff NUM_CORES=12 CORES=14
+SIGNOFF_FLAGS=--release` builds release 1.1, and the same command with
+`REV880_ROUNDS=vt` added builds release 1.0's 880 MHz revision, with the
+threshold round alone; the 850 MHz revision is the same in both. The second
+build was not run from this commit: its threshold round's script and
+settings are release 1.0's, unchanged, and the recovery round's settings
+that the recipe also passes are read by no other round. The 1.1
+figures above come from the flow and sign-off at commit 5fdf09d on run I's
+base database, with `make final-880` and the two sign-off runs made in
+turn: the 880 MHz revision's release run (`runs/signoff_release_880_run_j.txt`)
+and a run with `--record` that wrote its figures to `runs/signoff.csv`. A
+`make signoff` of release 1.1 from an empty build folder was not run; its
+base revision is run I's, which the stage hashes of this commit reuse
+(`runs/rev880_recovery.rst`, section 6).
 
 ## Release 1.0
 
-This commit is **release 1.0** of the clone engine. Its figures come from
+Release 1.0 is commit c1034b3. Its figures come from
 run H (flow at commit bc66e60, sign-off runs at commit a88be19) and run I
 (`make signoff NUM_CORES=12 CORES=14 SIGNOFF_FLAGS=--release` as one command
 from an empty build folder at commit 777cfbd, whose RTL, constraints and
-flow are run H's). The commits after 777cfbd change only this README and
-the run records.
+flow are run H's). The commits from 777cfbd to c1034b3 change only the
+README and the run records.
 
 | Revision | Configuration | Verdict | Release run |
 |---|---|---|---|
@@ -108,27 +166,34 @@ the run records.
 
 To reproduce it: on a machine with the tools below and at least 64 GiB of
 memory and swap together, in a clean checkout with an empty `build/`, run
-`make signoff NUM_CORES=12 CORES=14 SIGNOFF_FLAGS=--release`. Run I took
-4 h 41 min on 15 cores: 3 h 28 min of flow, then the two sign-off runs
-(71 and 73 min) beside the project's checks. The command ends with an
-error because the project's own port-skew target is open (below); every
-sign-off check and every other project check passes. The hand-off views are
-built from the final databases by `make views` and `make views
-VIEWS_REVISION=880`, into `build/views/`.
+`make signoff NUM_CORES=12 CORES=14 SIGNOFF_FLAGS=--release REV880_ROUNDS=vt`
+from this commit, or the same command without `REV880_ROUNDS` in a checkout
+of c1034b3. The command has taken from 4 h 41 min (run I, on 15 cores: 3 h
+28 min of flow, then the two sign-off runs of 71 and 73 min beside the
+project's checks) to 5 h 44 min (a clean clone of c1034b3, whose ECO route's
+first pass took 43 min against run I's 30), and every figure of both runs
+was the same. It ends with an error for one reason alone: the project's own
+port-skew target is open (below). Every sign-off check and every other
+project check passes. The hand-off views are built from the final databases
+by `make views` and `make views VIEWS_REVISION=880`, into `build/views/`.
 
 ## Status
 
-Both revisions are **signed off**, and release 1.0 is made. The 850 MHz
-revision, run H, built by `make signoff`'s flow from synthesis on an empty
-build folder, ends in SIGNOFF PASS with 28 checks passed
-(`runs/signoff_run_h.txt`). The 880 MHz revision is run H after one
-threshold round of 16 swaps, with nothing added, moved or routed, and ends
-in SIGNOFF PASS with 29 checks passed (`runs/signoff_rev880_run_h.txt`).
-Both runs' figures are recorded in `runs/signoff.csv`. Run I repeated both
-from an empty build folder in one `make signoff` command with the release
-bars, and both release runs end in SIGNOFF PASS with the same figures. The
-project's own target check leaves the port-register skew on its 30 ps target
-open, and the hold buffers are above the closure's aim.
+Both revisions are **signed off**, and release 1.1 is made. The 850 MHz
+revision is release 1.0's: run H, built by `make signoff`'s flow from
+synthesis on an empty build folder, ends in SIGNOFF PASS with 28 checks
+passed (`runs/signoff_run_h.txt`), and run I repeated it from an empty build
+folder with the release bars. The 880 MHz revision of release 1.1 is run I's
+base database after the threshold round (16 swaps) and the recovery round
+(55,611 swaps), with nothing added, moved or routed, and its release run
+ends in SIGNOFF PASS with 30 checks passed
+(`runs/signoff_release_880_run_j.txt`). Release 1.0's 880 MHz revision, run
+H and run I, stays buildable with `REV880_ROUNDS=vt`. `make signoff` exits
+with an error for one reason alone: the project's own target check fails on
+the port-register skew, whose 30 ps target the frozen tree misses (43.6 ps
+at the slow corner). Its run time has been 4 h 41 min (run I) to 5 h 44 min
+(a clean clone of release 1.0). The hold buffers are above the closure's
+aim.
 
 Closed, in this repository:
 
@@ -140,8 +205,14 @@ Closed, in this repository:
   specification with its reference model.
 - Constraints for the functional and scan shift modes of both revisions, and
   the flow from synthesis to GDS at full size with the timing ECO in rounds by
-  kind: repair, threshold and slew rounds.
-- The sign-off of both revisions (run H): every check of
+  kind: repair, threshold, slew and recovery rounds.
+- The power recovery of the 880 MHz revision (release 1.1, run J): the
+  measurement by group, flavor and corner (`make power-report`), the
+  recovery round, and its sign-off: 0.72 mW less on the workload and two
+  thirds less leakage of the standard cells at every corner, setup and hold
+  met at every corner in both modes.
+- The sign-off of both revisions (run H, and run J for release 1.1's 880 MHz
+  revision): every check of
   `signoff/clone_engine.toml` and `signoff/clone_engine_880.toml` passes,
   among them slack and hold at every corner in both modes, clocks,
   electrical, routing, drc, lvs, rtl, ir, the die-area goal and, for the
@@ -165,7 +236,10 @@ Open:
 
 - Port-register skew on the project's 30 ps target: 43.6 ps at the slow
   corner on run H, extracted (23.4 ps fast); sign-off's own port skew check
-  reads 33.1 ps and passes (`signoff/pending`, row `port_skew`).
+  reads 33.1 ps and passes (`signoff/pending`, row `port_skew`). The plan's
+  port-budget section stated that every port register lies within 30 ps of
+  the mean clock arrival; it now gives the measured figures. The released
+  base's tree is frozen, so both revisions carry the miss.
 - Hold buffers: 13,419 in run H against the closure's aim of half of run E's
   10,920. The repair round's 12 ps margin buffers every path with 5 to 12 ps
   of hold slack (8,751 buffers), to cover the hold lost once its own new
@@ -177,7 +251,18 @@ Open:
   response.
 - `make signoff` ends with an error, since the project's target check fails
   on the port-register skew above; all else that it runs passes (run I,
-  `runs/project_checks_run_i.txt`).
+  `runs/project_checks_run_i.txt`; run J, `runs/project_checks_run_j.txt`).
+- A `make signoff` of release 1.1 from an empty build folder was not run.
+  Run J reused run I's base revision through the stage hashes, after the
+  hashes of its ECO and final stages were renamed by hand once, because the
+  hash of the base's ECO settings no longer takes in the 880 MHz section
+  (`runs/rev880_recovery.rst`, section 6).
+- The ECO sessions read setup on paths from input ports about 16 ps
+  optimistic against sign-off, because they choose the port delays'
+  reference register before reading the parasitics; the recovery round
+  keeps a 17 ps margin for it. The recovery round's session also read
+  -2,477 ps of setup after its passes, which a new session and sign-off do
+  not read; its cause was not found (`runs/rev880_recovery.rst`, section 4).
 - The flow's ECO sessions read input hold at the slow corner against an
   earlier reference register than sign-off's, since they load both corners
   at once (`runs/run_h.rst`, section 5): the 880 MHz round read -1.9 ps
@@ -195,7 +280,7 @@ Open:
 | `model/` | Murphi models of the refcount bank (`make model`) |
 | `constraints/` | SDC by mode and revision: `func.sdc`, `shift.sdc`, `func_880.sdc`, `shift_880.sdc` |
 | `flow/` | The Tcl flow over OpenROAD-flow-scripts, driven by `flow/flow.mk` |
-| `scripts/` | The project's own checks and the cell count |
+| `scripts/` | The project's own checks, the cell count and the power and timing comparisons |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | The specification (`doc/index.rst`) |
 | `runs/` | The table of runs, run records and layout pictures |
@@ -220,7 +305,10 @@ GDS with twelve threads, and its full sign-off run 69 min with eleven cores.
 Run I's whole `make signoff` took 4 h 41 min: the flow 3 h 28 min with
 twelve threads (detailed route 59 min, peak 48.9 GB for the process, with
 about 20 GiB of swap in use), and the two release sign-off runs side by side
-on seven cores each, 71 and 73 min.
+on seven cores each, 71 and 73 min. A clean clone of release 1.0 took 5 h 44
+min for the same command with the same figures. Release 1.1's 880 MHz
+stage (both rounds, fill and GDS) took about 38 min with eight threads, and
+its release sign-off run took 88 min on eight cores.
 
 ## Commands
 
@@ -233,7 +321,8 @@ on seven cores each, 71 and 73 min.
 | `make place` | Synthesis, floorplan and placement |
 | `make signoff` | The flow to GDS in both revisions, then the full sign-off run of each (side by side, `SIGNOFF_JOBS` cores each; `SIGNOFF_FLAGS=--release` for the release bars) beside the project's own checks |
 | `make project-checks` | The project's own checks in turn: frozen, targets, scan shift, four-state reset and their bad inputs |
-| `make final`, `make final-880` | The flow to GDS of the base revision, and the 880 MHz revision's ECO rounds to GDS |
+| `make final`, `make final-880` | The flow to GDS of the base revision, and the 880 MHz revision's ECO rounds to GDS (release 1.0's with `REV880_ROUNDS=vt`) |
+| `make power-report` | Power by group, flavor and corner of the 880 MHz revision's final database, or of the base with `POWER_REVISION=base`, with the workload's activity from that revision's sign-off run, into `build/power/` |
 | `make views` | The hand-off views of the final database of the base revision, or of the 880 MHz revision with `VIEWS_REVISION=880`, in `build/views/` |
 | `make check-frozen`, `make frozen-cases` | Macros and supply shapes of the 880 MHz revision against the base, and the check's bad inputs |
 | `make correlation` | Stage-by-stage slack of the worst endpoints against extraction |
