@@ -9,8 +9,8 @@ Release 1.0's 880 MHz revision is run I's base database after one threshold
 round of 16 swaps to SLVT (``runs/run_i.rst``). Its worst setup slack is
 +6.0 ps at the slow corner, but +189.0 ps at the typical corner and +258.1 ps
 at the fast one, and most endpoints at the slow corner are far from critical.
-Synthesis maps a third of the logic to LVT and SLVT, and every register is
-LVT, so cells off the critical cones can take a slower flavor.
+Synthesis maps over a third of the cells to LVT and SLVT, and every register
+is LVT, so cells off the critical cones can take a slower flavor.
 
 The base revision, its flow and its figures stay release 1.0's. The rounds of
 this record run on the 880 MHz revision only, after its threshold round, and
@@ -25,8 +25,9 @@ by ``scripts/power_groups.tcl`` at each corner and summarized by
 ``scripts/power_summary.py`` (``make power-report``). The typical corner
 uses the workload's pin activity, the parasitics, the port loads and the
 macro views that run I's release sign-off run of the revision wrote, so its
-total equals sign-off's 125.7 mW. The slow and fast corners read leakage
-only, on sign-off's parasitics of those corners.
+total equals sign-off's 125.7 mW. The slow and fast corners read leakage on
+sign-off's parasitics of those corners, and the slow one also reads each
+cell's setup slack under the 880 MHz functional constraints.
 
 Power on the workload at the typical corner is listed below by group, in mW.
 The clock network is every cell that the clock ports reach before a register
@@ -307,8 +308,10 @@ What was not run or not checked:
   one such session.
 - The cause of the session's -2,477 ps reading after the passes (section
   4).
+- The build of release 1.0's revision from this commit, ``make final-880
+  REV880_ROUNDS=vt``.
 - The hand-off views of the revision were written again by ``make views
-  VIEWS_REVISION=880`` (19 minutes on one core), but were not compared with release
-  1.0's.
+  VIEWS_REVISION=880`` (19 minutes on one core), but were not compared with
+  release 1.0's.
 - The typical corner is read by sign-off only: the round's session has the
   slow and fast corners.

@@ -219,12 +219,13 @@ Closed, in this repository:
   880 MHz revision, `[frozen]` and the touch count.
 - The designed clock tree of the plan's section 9.4 (run H: sign-off's port
   skew 33.1 ps against its bar of 58.8 ps, clock slew 35.5 ps).
-- The project's own checks with their bad inputs, all run on run H: scan
-  shift through every chain, the four-state reset check, the target check
-  (every target but the project's port skew), and the frozen check of the
-  880 MHz revision.
-- The hand-off views of both revisions, written on run H and its 880 MHz
-  round (`make views`, `make views VIEWS_REVISION=880`, in `build/views/`).
+- The project's own checks with their bad inputs, all run on run H and
+  again on run J: scan shift through every chain, the four-state reset
+  check, the target check (every target but the project's port skew), and
+  the frozen check of the 880 MHz revision.
+- The hand-off views of both revisions, written on run H and, for release
+  1.1's 880 MHz revision, on run J (`make views`, `make views
+  VIEWS_REVISION=880`, in `build/views/`).
 - Mutant 30 is killed by the bench phase `retried_miss_count`.
 - The four mutants that survive the bench (1, 27, 92 and 108) are proved
   equivalent (`make mutant-proofs`, and `make table-proofs` with 401 runs a
