@@ -296,7 +296,11 @@ setup and hold before the full runs started (stopped once its timing tables
 were written), then the release run (``runs/signoff_release_880_run_j.txt``)
 beside a run with ``--record``, which sign-off does not allow in one run
 with ``--release``. The project's checks (``make project-checks``) ran
-beside them on one core (``runs/project_checks_run_j.txt``).
+beside them on one core (``runs/project_checks_run_j.txt``). With the
+testbench among the locked files, ``signoff run --only lock`` passed on both
+configurations (3 of 3 items for the base, 2 of 2 for the 880 MHz
+revision), and ``signoff lock`` found none of the 31 locked files of
+``tb/`` missing or changed.
 
 What was not run or not checked:
 
