@@ -20,8 +20,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: every scan flop takes SI, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode at the shift clock. scan_en is not held by case analysis: it is
+# timed from its input delay below into every scan flop's SE pin and every
+# clock gate's test enable, so its change between shift and capture is
+# checked, and each flop is timed on both its SI and its D path.
 
 # ------------------------------------------------------------------------------
 # Electrical environment

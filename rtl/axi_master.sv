@@ -370,7 +370,6 @@ module axi_master
   logic          w_fire;
   logic          w_out_valid;
   logic          w_out_ready;
-  logic [5:0]    address_lead;
   write_beat_t   w_feed;
   write_beat_t   w_out;
 
@@ -444,18 +443,11 @@ module axi_master
     .out_data     (w_out)
   );
 
-  // Write data is held back until its address has been taken at the port,
-  // so no beat ever leads its address on the link.
-  assign axi_wvalid  = w_out_valid & (address_lead != '0);
-  assign w_out_ready = axi_wready & (address_lead != '0);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      address_lead <= '0;
-    end else begin
-      address_lead <= address_lead + {5'd0, axi_awvalid & axi_awready} - {5'd0, axi_wvalid & axi_wready & axi_wlast};
-    end
-  end
+  // Write data follows the addresses in their order and may lead them: a beat
+  // is offered whatever axi_awready does (AMBA AXI4, write transaction
+  // dependencies).
+  assign axi_wvalid  = w_out_valid;
+  assign w_out_ready = axi_wready;
 
   assign axi_wdata = w_out.data;
   assign axi_wlast = w_out.last;

@@ -129,6 +129,7 @@ module clone_engine
   register_port u_register_port (
     .clk         (clk_reg),
     .rst         (reg_rst),
+    .run         (reg_run),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),

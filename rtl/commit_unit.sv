@@ -539,6 +539,7 @@ module commit_unit
   logic [PHYS_BITS-1:0]     run_physical;
   logic [23:0]              tail_addend;
   logic                     start_suppress;
+  logic                     descriptors_withheld;
 
   logic                     item_valid;
   item_t                    item;
@@ -565,6 +566,12 @@ module commit_unit
   assign run_physical  = walk_piece.physical + PHYS_BITS'(walk_position);
   assign tail_addend   = current.request.length - 24'(current.tail_length);
   assign start_suppress = current.error | engine_error;
+  // A request whose head, tail or copy-all descriptor was held back in the
+  // error state completes with BUS, whatever ERROR is when it completes.
+  assign descriptors_withheld = walk_suppress &
+                                ((current.kind == KIND_COPY_ALL) |
+                                 ((current.kind == KIND_SPLIT) &
+                                  ((current.head_length != '0) | (current.tail_length != '0))));
   assign item_free     = ~item_valid | item_drain;
 
   always_comb begin
@@ -676,7 +683,7 @@ module commit_unit
         end else begin
           item_next.kind   = ITEM_FINAL;
           item_next.copies = copy_count;
-          if (current.error) begin
+          if (current.error | descriptors_withheld) begin
             item_next.status = STATUS_BUS;
           end else if (current.kind == KIND_ADDRESS) begin
             item_next.status = STATUS_ADDRESS;

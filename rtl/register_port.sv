@@ -5,6 +5,7 @@
 module register_port (
   input  logic          clk,
   input  logic          rst,
+  input  logic          run,
 
   // Register port
   input  logic          reg_req,
@@ -43,8 +44,11 @@ module register_port (
   // A new access waits until the core side has dropped its acknowledge, also
   // right after a reset of this side. The release state lasts at least two
   // cycles, so the registered request seen in idle was sampled after the
-  // cycle of reg_ack and never belongs to the access just ended.
-  assign start = (state == PORT_IDLE) & request_input & ~ack_sync;
+  // cycle of reg_ack and never belongs to the access just ended. run is the
+  // synchronized reset pin, low from the edge after the first one that
+  // samples the pin low; a request sampled at or after that edge starts only
+  // once the domain has left reset, with the fields sampled with it.
+  assign start = (state == PORT_IDLE) & request_input & ~ack_sync & run;
 
   // Handshake
   always_ff @(posedge clk) begin
@@ -79,10 +83,10 @@ module register_port (
     end
   end
 
-  // Access fields, held until the handshake ends. They are taken from the
-  // pins, which the requester holds stable for the whole access.
+  // Access fields, sampled from the pins at the same edge as the request and
+  // held from the start of the access until the core side acknowledges it.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if ((state != PORT_REQUEST) & ~start) begin
       xfer_write <= reg_write;
       xfer_addr  <= reg_addr;
       xfer_wdata <= reg_wdata;
