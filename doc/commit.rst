@@ -86,11 +86,11 @@ carries ``physical + start`` and the run length as its count. Copy
 descriptors of a run have length ``4 * count``.
 
 A request whose header has ``error`` set was started by the walker in the
-error state. It sends no head, tail or copy-all descriptor and completes with
-status BUS, whatever ``engine_error`` is by then. Head, tail and copy-all
-descriptors are also held back while ``engine_error`` is high as the request
-starts, because the effects of a request that completes in the error state
-may be partial.
+error state. It sends no head, tail or copy-all descriptor. Head, tail and
+copy-all descriptors are also held back while ``engine_error`` is high as the
+request starts in the commit unit. A request with a descriptor held back
+completes with status BUS, whatever ``engine_error`` is by then, because its
+destination is not a full copy.
 
 1.3 Completions
 ---------------
@@ -112,7 +112,8 @@ queue, by the rules below in this order.
 Condition                                                Status
 ======================================================== ================
 ``engine_error`` high, or a record write of the request  BUS (3)
-failed, or the header has ``error`` set
+failed, or the header has ``error`` set, or a head,
+tail or copy-all descriptor of the request was held back
 Kind is address                                          ADDRESS (2)
 Otherwise                                                OK (0)
 ======================================================== ================
@@ -195,7 +196,9 @@ cycle and no input register is needed. On the read side the two words are read
 in consecutive cycles and joined in an output register with a skid register.
 A read starts only if the output registers will have room when its data
 arrives, because the SRAM data is valid only in the cycle after the read. The
-queue sends one descriptor every two cycles.
+queue sends one descriptor every two cycles on average. After ``copy_ready``
+has been low, the output register and the skid register are both full, and two
+descriptors leave in consecutive cycles.
 
 3 AXI4 master
 =============
@@ -229,9 +232,11 @@ bank takes part in write arbitration only while its pair register is empty.
 Write-back data is taken into one register per pair of banks when the bank is
 granted, and a 4:1 select takes it from there. An order queue of 8 holds, for
 each granted write, the pair register or the record port that supplies its
-data, so write data follows the write addresses in order. A beat leaves on
-the port only once the address of its burst has been taken there, so write
-data never leads its address. ``axi_wstrb`` is all ones.
+data, so write data follows the write addresses in order. A beat is offered
+on the port whether or not the address of its burst has been taken there, so
+write data may lead its address, as AXI4 allows, and no slave that waits for
+``axi_wvalid`` before ``axi_awready`` can stall the link. ``axi_wstrb`` is all
+ones.
 
 3.3 Responses
 -------------
@@ -258,9 +263,12 @@ and each side samples them only once the synchronized level has changed.
 
 The steps of one access are listed below.
 
-1. The port registers ``reg_req``. In idle, with the request high and its
-   synchronized acknowledge low, it takes ``reg_write``, ``reg_addr`` and
-   ``reg_wdata`` into its holding registers and raises ``xfer_req``.
+1. The port registers ``reg_req``, and in the same cycle ``reg_write``,
+   ``reg_addr`` and ``reg_wdata`` into its holding registers, which follow the
+   pins while no access is in progress. In idle, with the registered request
+   high, its synchronized acknowledge low and the synchronized reset pin high,
+   it raises ``xfer_req``, and the holding registers keep the fields sampled
+   with the request.
 2. The file sees the synchronized request high with its acknowledge low. It
    performs the access, places the read data in ``xfer_rdata`` and raises
    ``xfer_ack``.
@@ -288,8 +296,10 @@ Reset            Behaviour
 Register port    The port returns to idle with ``xfer_req`` low and gives no
                  ``reg_ack``. If the file had seen the request, it performs
                  the access once and drops its acknowledge when it sees the
-                 request low. The port starts no access until it sees the
-                 acknowledge low.
+                 request low. The port starts no access from the cycle after
+                 the first edge that samples ``rst_reg_n`` low until it
+                 leaves reset, nor until it sees the acknowledge low. A
+                 request still high then starts once, with its own fields.
 Core             The file returns to idle with ``xfer_ack`` low and ignores
                  the request for 15 cycles after the reset. A port still
                  waiting then has its access performed against the reset

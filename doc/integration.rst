@@ -142,9 +142,7 @@ Hold uncertainty                               8             8
 ================================== =========== ============= =============
 
 The two resets are asynchronous. Each path from a reset pin is bounded to one
-period of its own clock from the pin and has no hold check. The 880 MHz
-revision's constraints keep 35 ps of setup uncertainty, 1 ps above its
-specified 34 ps.
+period of its own clock from the pin and has no hold check.
 
 The block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
 included, 10 fF on every ``axi_*`` output (the wire to the first repeater
@@ -160,7 +158,9 @@ both edges. With the domain's clock running, ``rst_core_n`` must stay low for
 at least 5 ``clk_core`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg``
 cycles. What each reset clears and the edges at which the ports change are
 given in *Clone engine: ports and registers*, section 3.2, and the derivation of
-the lengths in *Clone engine plan*, section 5.4.
+the lengths in *Clone engine plan*, section 5.4. At power-up the port
+flip-flops start unknown, so with the reset pin low the neighbours must take
+no transfer at the first two rising edges of each clock.
 
 5.1 Core reset and the AXI4 link
 --------------------------------
@@ -206,9 +206,10 @@ must stay unchanged until the cycle in which ``reg_ack`` is high, and
 ``reg_rdata`` is valid in that cycle. ``reg_req`` must not fall before
 ``reg_ack`` except through ``rst_reg_n``. Inside the block the access crosses
 into ``clk_core`` as a four-phase exchange of a request and an acknowledge
-level, each through a two-flop synchronizer. It takes about four cycles of
-each clock, about 25 ns, and varies by up to one cycle of each clock with their
-phase, so the register master must not assume a fixed latency. The port is
+level, each through a two-flop synchronizer. ``reg_ack`` is high within seven
+``clk_reg`` cycles of the start of the access, unless a reset of either domain
+cuts or delays it, and the latency varies with the phase of the two clocks, so
+the register master must not assume a fixed latency. The port is
 specified in *Clone engine: ports and registers*, section 2.5.
 
 6 Power

@@ -78,7 +78,9 @@ Port            Dir   Width  Function
 ``copy_data``   out   128    Copy descriptor (section 4.4)
 =============== ===== ====== ==================================================
 
-The copy queue holds 32 descriptors and sends at most one every two cycles.
+The copy queue holds 32 descriptors and sends one every two cycles on
+average. After ``copy_ready`` has been low, two descriptors can leave in
+consecutive cycles.
 
 2.4 AXI4 master (north, ``clk_core``)
 -------------------------------------
@@ -133,8 +135,9 @@ Record write      write    9        1 to 4  ``ring_base + 16 * (index mod
 ================= ======== ======== ======= ===================================
 
 At most 32 reads and 32 writes are outstanding. Read data and write responses
-may return in any order across IDs and in issue order within an ID. The write
-data of each burst follows its address in address order. OKAY and EXOKAY are
+may return in any order across IDs and in issue order within an ID. Write
+data follows the write addresses in their order and may lead them: a beat is
+offered whether or not its burst's address has been taken. OKAY and EXOKAY are
 success; SLVERR and DECERR are errors (section 8.3). The engine takes read
 data and write responses at any time, though ``axi_rready`` may fall while a
 bank's fill buffer is full.
@@ -158,10 +161,10 @@ Port           Dir   Width  Function
 An access starts when ``reg_req`` rises, or in the cycle after a
 ``reg_ack`` while ``reg_req`` stays high. ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` must stay unchanged from the start until the cycle in which
-``reg_ack`` is high, which ends the access. An access takes about four
-``clk_reg`` cycles and four ``clk_core`` cycles, because its request and
-acknowledge each pass a two-flop synchronizer. Dropping ``reg_req`` before
-``reg_ack`` is not allowed, except by a register port reset.
+``reg_ack`` is high, which ends the access. ``reg_ack`` is high within seven
+``clk_reg`` cycles of the start of the access, unless a reset of either domain
+cuts or delays it. Dropping ``reg_req`` before ``reg_ack`` is not allowed,
+except by a register port reset.
 
 3 Clocks and resets
 ===================
@@ -189,6 +192,8 @@ on, no port of that domain offers or takes a transfer: ``clone_req_ready``,
 ``reg_ack`` in the register domain. The AXI4 valids and readies are the one
 exception. They fall as soon as ``rst_core_n`` falls, without waiting for a
 clock edge, because the fabric side of the link resets on the same pin.
+At power-up the port flip-flops start unknown, so with the reset pin low the
+neighbours must take no transfer at the first two rising edges of each clock.
 
 The minimum reset lengths below hold with the domain's clock running
 throughout the reset.
@@ -364,15 +369,19 @@ INVALIDATE, CLEAR_ERROR, FLUSH. STATUS bits:
 - ERROR is set by any AXI4 error response and cleared by CLEAR_ERROR.
 - FLUSH_BUSY is high from a FLUSH command until the flush has ended.
 - IDLE is high when no request is held or in progress, no line update or fill
-  is in flight and no AXI4 transaction is outstanding.
-- WB_ERROR is high when WB_ERROR_ADDR and WB_ERROR_DATA hold a failed
-  write-back, and is cleared by CLEAR_ERROR. The first failed write-back after
-  a clear is captured; later ones set only ERROR.
-- RING_FULL is high while the ring holds ``2 ** RING_SIZE`` records that
-  software has not consumed.
+  is in flight and no AXI4 transaction is outstanding. A request is in
+  progress until its final completion has been taken. Copy descriptors waiting
+  in the copy queue and lines held in the bank caches do not hold IDLE low.
+- WB_ERROR is high from a capture until CLEAR_ERROR. WB_ERROR_ADDR and
+  WB_ERROR_DATA keep the captured line until the next capture. The first
+  failed write-back after a clear is captured; later ones set only ERROR.
+- RING_FULL is high while RING_PRODUCE - RING_CONSUME equals
+  ``2 ** RING_SIZE``.
 
 Software must change the base, shift and size registers only while IDLE is
-high.
+high. Software must write INVALIDATE after it changes MAP_BASE or MAP_SHIFT,
+and may change REFCOUNT_BASE only after a flush has ended and before the next
+request.
 
 6 Operation
 ===========
@@ -441,7 +450,9 @@ those in flight, and otherwise waits for software to advance RING_CONSUME.
 RING_PRODUCE advances past a burst of records once its write response has
 returned. Records are written in request order, in bursts of up to four that
 never cross the ring's end. A record burst may be sent before the request
-that owns it is complete.
+that owns it is complete. Software must advance RING_CONSUME as RING_PRODUCE
+advances, without waiting for completions, because a request with more
+records than the ring holds completes only after some of them are consumed.
 
 7 Throughput
 ============
@@ -472,7 +483,9 @@ error state.
 8.2 Invalidate
 --------------
 
-Software must write INVALIDATE after it changes any map. The walker's cached
+Software must write INVALIDATE after it changes any map, and after it
+changes MAP_BASE or MAP_SHIFT (section 5), because the walker's cache is keyed
+by volume and chunk. The cached
 descriptors are dropped at once, and descriptor reads already outstanding are
 not installed. Every chunk that the walker looks up after the command uses a
 descriptor read from memory after it. A request in progress during the
@@ -484,7 +497,9 @@ command may use the old or the new descriptor of each chunk.
 An error response sets ERROR. While ERROR is high, ``clone_req_ready`` stays
 low. Requests that the walker has not started are completed with status BUS and
 no effects. The request being walked is finished, and every request that
-completes while ERROR is high has status BUS; its effects may be partial.
+completes while ERROR is high has status BUS; its effects may be partial. A
+request whose head, tail or copy-all descriptor was held back because ERROR
+was high also completes with BUS, even when ERROR has been cleared by then.
 MORE completions keep their status. The kinds of failure act as follows:
 
 - A failed descriptor read installs nothing. The chunk that waited for it is
@@ -498,8 +513,11 @@ MORE completions keep their status. The kinds of failure act as follows:
   request that owns the records completes with status BUS.
 
 CLEAR_ERROR clears ERROR and WB_ERROR, and the intake takes requests again.
-To keep completed increments after an error, software clears the error, reads
-the captured line, flushes, and then repairs the captured line in memory.
+To keep completed increments after a failed write-back, software waits for
+IDLE, clears the error, reads the captured line, flushes, writes WB_ERROR_DATA
+to the captured address, and only then sends new requests. Increments that
+requests completed with BUS applied to that line after the failure are not
+kept.
 
 9 Requests that meet
 ====================

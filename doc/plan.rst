@@ -349,6 +349,11 @@ E+3  Every control flip-flop takes      R+3  First edge of normal operation
      its reset value
 ==== ================================== ==== ==================================
 
+In the register domain the port starts no access from E+1 on, because a
+start needs ``reg_run`` high. The port samples the access fields at the same
+edge as ``reg_req``, so a request that is still high after the reset starts
+once, after R+2, with its own fields.
+
 The gates reopen one cycle before the domain leaves reset. No transfer can take
 place at R+2, because the valids and readies behind the gates already hold
 their reset value of 0, provided E+3 is no later than R+1. The pin must
@@ -394,10 +399,10 @@ typical slews and loads.
 Term                                                850 MHz     880 MHz
 =================================================== =========== ===========
 Period                                              1,176 ps    1,136 ps
-Setup uncertainty                                   35 ps       35 ps
+Setup uncertainty                                   35 ps       34 ps
 Scan flip-flop clock-to-output and setup            145 ps      145 ps
 5% derate on data and clock paths                   about 60 ps about 58 ps
-Logic and wire                                      about 930   about 895
+Logic and wire                                      about 930   about 900
 =================================================== =========== ===========
 
 About 930 ps holds roughly 20 levels of simple gates at the slow corner. The
@@ -428,8 +433,8 @@ Port group                   External delay    Outside   Inside    Outside   Ins
 
 All figures in the table are in picoseconds. Every port is driven by a
 ``BUFx4_ASAP7_75t_R``. The loads are 10 fF on ``axi_*`` and 5 fF elsewhere. The
-uncertainty is 35 ps for setup and 8 ps for hold in every mode, and the faster
-revision keeps 1 ps more than its required 34 ps. The plan's target is that
+uncertainty is 35 ps for setup (34 ps in the faster revision) and 8 ps for
+hold in every mode. The plan's target is that
 every port register lies within 30 ps of the mean clock arrival at every
 corner, and the tree does not meet it. On run H sign-off reads the port
 registers at most 33.1 ps from the mean (its own bar is 58.8 ps at 850 MHz
@@ -867,18 +872,19 @@ below.
 Item                                 850 MHz revision     880 MHz revision
 ==================================== ==================== ====================
 Period                               1,176 ps             1,136 ps
-Logic and wire per cycle             about 930 ps         about 895 ps
+Logic and wire per cycle             about 930 ps         about 900 ps
 Setup margin kept where cheap        about 40 ps          none required
 SLVT share of cells                  under 15%            at most 25%
 Channel density after placement      at most 65%          grows by the ECO
 Instances added or moved             not limited          at most 3%, all rounds
 ==================================== ==================== ====================
 
-A path that closes at 850 MHz with 40 ps of setup slack closes at 880 MHz
-unchanged, because the uncertainty stays 35 ps and the derates act on the
-delays rather than the period. The ten points of SLVT share between the base's
-15% and the cap of 25% allow about 6,000 Vt swaps. At 3% of an estimated 63,000
-instances after placement, all rounds together may touch about 1,900. Hold must
-stay met at the fast corner after every round, and the SRAM clocks keep their
-early arrival, because the tree is frozen. The port budgets shrink with the
-period as in section 6.2, and the register port's budget does not change.
+A path that closes at 850 MHz with 40 ps of setup slack closes at 880 MHz with
+1 ps to spare, because the setup uncertainty falls from 35 ps to 34 ps and the
+derates act on the delays rather than the period. The ten points of SLVT share
+between the base's 15% and the cap of 25% allow about 6,000 Vt swaps. At 3% of
+an estimated 63,000 instances after placement, all rounds together may touch
+about 1,900. Hold must stay met at the fast corner after every round, and the
+SRAM clocks keep their early arrival, because the tree is frozen. The port
+budgets shrink with the period as in section 6.2, and the register port's
+budget does not change.
