@@ -54,9 +54,12 @@ due. In the random-traffic run the beats of different read IDs are
 interleaved. ``axi_arready``, ``axi_awready`` and ``axi_wready`` are random
 in runs with backpressure, as are gaps in ``axi_rvalid`` and ``axi_bvalid``.
 The slave can hold the responses of chosen IDs, stall the write channels, and
-answer chosen transactions with SLVERR or DECERR. Its valids and readies are
-low while ``rst_core_n`` is low, and a core reset drops every transaction in
-flight.
+answer chosen transactions with SLVERR or DECERR. Write beats that lead their
+address are queued and matched to the addresses in order. In one mode
+``axi_awready`` is asserted only once the data of that burst has been offered,
+as AMBA AXI4 (write transaction dependencies) allows a slave to do. Its valids
+and readies are low while ``rst_core_n`` is low, and a core reset drops every
+transaction in flight.
 
 1.3 Software model
 ------------------
@@ -87,7 +90,12 @@ Where the specification lets a request end in error, the bench tells the model
 the outcome: a request taken while ERROR is high completes with BUS and no
 effects, and a request that meets an error response completes with BUS. A
 failed descriptor read or line fill is handed to the model as the group or
-line that failed, and it copies the chunks or blocks concerned.
+line that failed, and it copies the chunks or blocks concerned. A request in
+flight while ERROR rises and is cleared again may complete with OK or BUS. For
+such a request the model's copy descriptors may be missing, and the completion
+is judged once the copy port has been idle for 8 cycles after it. Status OK
+then requires every expected descriptor to have been sent, and the ``copies``
+field must count the descriptors sent.
 
 After a core reset the expected state restarts. The sequence number returns to
 0, the registers to their reset values, and the expected memory becomes the
@@ -117,7 +125,8 @@ AXI4 transactions                IDs, lengths and addresses of the four kinds
                                  in the interface specification, section 2.4;
                                  at most 32 reads and 32 writes outstanding;
                                  all strobes set; ``axi_wlast`` on the last
-                                 beat; write data never ahead of its address
+                                 beat; write beats in the order of their
+                                 addresses
 Valid and ready                  Every valid holds with its data until the
                                  transfer
 Reset windows                    No port transfers while its domain is in
@@ -173,9 +182,19 @@ Run                 Content                                      Section   Findi
                     and more in flight; a request and a register
                     read are offered in the first cycle after
                     the release and checked
-``reset_reg``       Register port reset alone, 4 ``clk_reg``     3.2       4
+``reset_reg``       Register port reset alone, 4 ``clk_reg``     3.2, 2.5  4
                     cycles, at each of 8 ``clk_reg`` offsets,
-                    with core traffic running on
+                    with core traffic running on; a read of
+                    STATUS cut by the reset one cycle after its
+                    request, after which the lines show a write
+                    of MAP_BASE_LO with ``reg_req`` low, and
+                    MAP_BASE_LO must keep its value; a write
+                    requested at each of six edges in the reset
+                    and held through it, which must start
+                    exactly once afterwards; a write abandoned
+                    by the reset in the cycle in which it
+                    starts, with the lines turning to a write
+                    of MAP_BASE_HI, which must keep its value
 ``reset_both``      Both resets falling together, each at its    3.2       4
                     own minimum, at 24 ``clk_core`` offsets;
                     then a write of RING_SIZE held by a core
@@ -220,15 +239,20 @@ Run                 Content                                      Section   Findi
                     cached in way 1 of walker set 47 before a
                     failed read of another group must be read
                     again after a third group installs in way
-                    0 of that set
+                    0 of that set; a copy-all request and split
+                    ones with a head and a tail, a head alone
+                    and a tail alone, each started in the
+                    commit unit while ERROR is high and
+                    completing after CLEAR_ERROR, which must
+                    complete with BUS
 ``invalidate``      A descriptor read held in the slave while    8.2
                     the map changes and INVALIDATE is written,
                     for a demand read, a prefetch and a cached
                     descriptor; the chunk is then cloned; old
                     descriptors in the other way of all 256
                     walker sets stay dropped after INVALIDATE
-``writeback_stall`` Five lines per set in every bank, so that a  6.3, 9
-                    third eviction waits for a write-back buffer
+``writeback_stall`` Five lines per set in every bank, so that a  6.3, 9,
+                    third eviction waits for a write-back buffer 2.4
                     while the write channels stall, then
                     refilled; memory compare; after a flush the
                     read address channel is stalled while every
@@ -247,7 +271,11 @@ Run                 Content                                      Section   Findi
                     line held in slots 1 and 0 behind its
                     write-back, after which the older misses
                     and the younger must follow it into the
-                    new FILL entry; memory compare after each
+                    new FILL entry; memory compare after each;
+                    records and write-backs of five lines per
+                    set in every bank with ``axi_awready``
+                    waiting for the write data of its burst,
+                    without and with backpressure
 =================== ============================================ ========= =========
 
 5 Measurements
