@@ -8,10 +8,11 @@ CONFIG       := signoff/clone_engine.toml
 SIGNOFF      := signoff
 CORES        ?= 8
 
-.PHONY: help lint bench mutants coverage function ci ci-function
+.PHONY: help lint bench bench-figures mutants coverage function ci ci-function
 
 help:
 	@echo "make bench       testbench on the RTL (sign-off groups lock, design, bench)"
+	@echo "make bench-figures  measurement runs miss_dirty and single_extent_stream, after make bench"
 	@echo "make mutants     bench, then mutants"
 	@echo "make coverage    bench, then line and branch coverage"
 	@echo "make function    bench, mutants and coverage, as CI runs them"
@@ -41,6 +42,30 @@ lint:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench --out build/signoff/bench
+
+# Measurement runs outside sign-off, on the binary that bench builds. A run
+# fails the target when it does not end in BENCH PASS or prints no figure.
+BENCH_BINARY := build/signoff/bench/bench/obj/bench
+FIGURE_RUNS  := miss_dirty single_extent_stream
+FIGURE_LOGS  := build/bench_figures
+
+bench-figures:
+	@test -x $(BENCH_BINARY) || { echo "$(BENCH_BINARY) not found: run make bench first"; exit 1; }
+	@mkdir -p $(FIGURE_LOGS)
+	@status=0; \
+	for run in $(FIGURE_RUNS); do \
+	  log=$(FIGURE_LOGS)/$$run.log; \
+	  if ! $(BENCH_BINARY) +verilator+seed+1 +test=$$run +period_ns=1.176 > $$log 2>&1; then \
+	    echo "$$run: the bench stopped with an error, see $$log"; status=1; \
+	  elif grep -q 'BENCH FAIL' $$log || ! grep -qx 'BENCH PASS' $$log; then \
+	    echo "$$run: failed, see $$log"; status=1; \
+	  elif ! grep -q '^FIGURE ' $$log; then \
+	    echo "$$run: no figure printed, see $$log"; status=1; \
+	  else \
+	    grep '^FIGURE ' $$log | sed "s/^/$$run: /"; \
+	  fi; \
+	done; \
+	exit $$status
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/mutants

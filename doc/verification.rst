@@ -299,6 +299,35 @@ Figure                          Pass
                                 and lines are not cached
 =============================== ==============================================
 
+5.1 Measurement runs
+--------------------
+
+Two more runs are selected by ``+test=NAME`` and are not part of sign-off.
+``make bench-figures`` runs both with the binary that ``make bench`` builds, at
+a ``clk_core`` period of 1.176 ns, and fails when a run fails or prints no
+figure. Both run with six banks, no backpressure and a fixed latency of 64
+cycles, and take the figure over the middle three quarters of the measured
+pass. The figures below were measured on the RTL of commit 125ef01.
+
+======================== =============================== ======== ==============================================
+Run                      Figure                          Measured Conditions
+======================== =============================== ======== ==============================================
+``miss_dirty``           ``miss_dirty_cycles``           49.57    One request of 256 aligned 1 MiB extents over
+                                                                  fresh lines and uncached descriptors, timed by
+                                                                  the record beats. A first request over 192
+                                                                  extents of consecutive lines leaves both ways
+                                                                  of every set dirty, and the run checks that
+                                                                  each of the 2,048 fills evicts a dirty line
+``single_extent_stream`` ``single_extent_stream_cycles`` 8.28     512 requests of one aligned extent each, back
+                                                                  to back, over 64 extents whose lines and
+                                                                  descriptors a first request has cached, timed
+                                                                  by the final completions
+======================== =============================== ======== ==============================================
+
+The stream rate is bounded by the completion queue of 8, because every final
+completion waits for the write response of its record. Its completions leave
+in groups of eight, about 66 cycles apart.
+
 6 Limits of the bench
 =====================
 
