@@ -185,10 +185,12 @@ Run                 Content                                      Section   Findi
 ``reset_reg``       Register port reset alone, 4 ``clk_reg``     3.2, 2.5  4
                     cycles, at each of 8 ``clk_reg`` offsets,
                     with core traffic running on; a read of
-                    STATUS cut by the reset one cycle after its
-                    request, after which the lines show a write
-                    of MAP_BASE_LO with ``reg_req`` low, and
-                    MAP_BASE_LO must keep its value; a write
+                    STATUS requested in the reset and cut by it
+                    one cycle later, after which the lines show
+                    a write of MAP_BASE_LO with ``reg_req`` low,
+                    then a write of MAP_BASE_LO cut the same
+                    way, and MAP_BASE_LO must keep its value
+                    both times; a write
                     requested at each of six edges in the reset
                     and held through it, which must start
                     exactly once afterwards; a write abandoned
