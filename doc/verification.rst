@@ -344,6 +344,15 @@ The workload run picks its resident extents with the set taken as
 lines are not placed to avoid set conflicts; its figures were unchanged by the
 new split.
 
+The phase of ``errors`` that clears ERROR under a request depends on timing.
+The clear must land after that request has started in the commit unit and
+before its completion leaves, and on a correct design the phase fails when
+it misses that window. A second register access with the same fields leaves
+no trace in the registers, so the register port's start after a reset is
+checked by the count of ``reg_ack`` and by writes that must not take place.
+The slave mode in which ``axi_awready`` waits for write data is used in one
+phase of ``writeback_stall`` only.
+
 6.1 Surviving mutants
 ---------------------
 
