@@ -460,12 +460,18 @@ records than the ring holds completes only after some of them are consumed.
 The figures below hold with the AXI4 read and write latency at 64
 ``clk_core`` cycles.
 
-- One aligned 1 MiB extent every 4 cycles, while its refcount lines are
-  resident and its descriptors hit in the walker cache or are prefetched.
+- Within a request, one aligned 1 MiB extent every 4 cycles, while its
+  refcount lines are resident and its descriptors hit in the walker cache or
+  are prefetched. The workload's figure is ``bench_extent_cycles``.
+- A stream of requests of one aligned extent each, about one request every
+  8.3 cycles, because each final completion waits for its record's write
+  response and the completion queue holds 8.
 - Back-to-back updates of one line, one per cycle.
-- With every line missing, about one extent per 17 cycles is the aim. The
-  write-back buffers of each bank bound it, and the workload's all-miss run
-  prints the figure reached.
+- With every line missing and every victim dirty, about one extent per 50
+  cycles with six banks, bound by the two write-back buffers of each bank,
+  which hold a line until its write response. The workload's all-miss figure
+  (``bench_miss_extent_cycles``) is taken while part of the bank caches hold
+  no valid line, so that many fills evict nothing, and is lower.
 
 8 Commands and errors
 =====================

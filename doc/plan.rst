@@ -808,9 +808,11 @@ Hold queue, per bank       8          The updates that arrive at one every four
                                       cycles during about half a fill round
                                       trip. Beyond that, input stops and the
                                       bank runs on.
-Request headers            8          Requests in the commit unit. Eight cover
-                                      16 cycles of requests at the intake's
-                                      rate, about the hit latency of a piece.
+Request headers            4          Requests in the commit unit. A final
+                                      completion then waits in the completion
+                                      queue of 8 for its records' write
+                                      responses, so requests of one extent
+                                      each run at about one every 8.3 cycles.
 Descriptor prefetch        4 bursts   Section 10.5
 ========================== ========== ============================================
 

@@ -399,10 +399,14 @@ one cycle that the mutant needs, so the kill depends on the bench's timing,
 and the mutants check must be run again after any change ahead of this phase.
 
 Sign-off's mutants check with the runs of section 4, on the RTL of commit
-9e585bb, catches 28 of 30 mutants and 18 of 20 in control logic. The draw is that of
-run E, with mutants 19 and 20 set aside by sign-off's RAM rule. The survivors
-are mutants 1, 27, 92 and 108, which sign-off counts as survivors whatever
-the proofs below give.
+125ef01 and the testbench of commit b9620d5, catches 28 of 30 mutants and 18
+of 20 in control logic, with mutants 19 and 20 set aside by sign-off's RAM
+rule. The survivors are mutants 1, 27, 92 and 107, which sign-off counts as
+survivors whatever the proofs below give. Mutant 107 of that draw is the
+change that run E's draw numbered 108 (``!b2.way`` stuck at 1 in bank 3's
+``b1_lru``), and the proofs keep run E's numbers. The intake, the refcount
+bank and the in-flight table are unchanged since commit 9e585bb, on which the
+proofs were run.
 
 6.2 Proofs of equivalence
 -------------------------
