@@ -440,3 +440,61 @@ revision*).
        stays open (``signoff/pending``, row ``port_skew``). The released
        base's tree is frozen, so both revisions carry it.
      - Run H, sign-off clocks and ``make check-targets``.
+
+7 Port verification findings
+============================
+
+The findings below came from verification of release 1.1 at the ports,
+against the specification. The run record of the layout that carries the
+fixes is *Run record: run K*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - A fabric that asserts ``axi_awready`` only once it has seen
+       ``axi_wvalid`` for the burst, as AXI4 allows, hangs the link: the
+       AXI4 master held every beat until its burst's address had been
+       taken, so ``axi_awvalid`` stayed high and ``axi_wvalid`` low.
+     - Serious
+     - Write data is offered whatever ``axi_awready`` does, and the order
+       queue keeps the beats in address order.
+     - ``writeback_stall``, phase with the address-after-data slave.
+   * - 31
+     - A request that starts in the commit unit while ERROR is high has its
+       head, tail or copy-all descriptor held back. When software clears
+       ERROR before the request's completion leaves, the completion says OK
+       although the destination was never copied.
+     - Serious
+     - A request with a descriptor held back completes with BUS, whatever
+       ERROR is by then. A failed line fill withholds nothing, since its
+       blocks are copied.
+     - ``errors``, cleared-error phase: copy-all, head and tail, head only
+       and tail only.
+   * - 32
+     - A register port reset sampled just before a read is requested lets
+       the access start one edge later with the fields that the master
+       drives in the next cycle, so a cut read becomes a write of another
+       register.
+     - Serious
+     - The port samples the fields at the same edge as ``reg_req`` and
+       starts no access while the synchronized reset pin is low. A request
+       still high after the reset starts once.
+     - ``reset_reg``, cut read, cut write, held write and abandoned-start
+       phases.
+   * - 33
+     - Sign-off held ``scan_en`` constant by case analysis in both modes, so
+       its change between shift and capture into every SE pin and clock
+       gate was timed by the implementation constraints alone, and the
+       hand-off constraints did not time it either.
+     - Minor
+     - The shift mode has no case analysis on ``scan_en``, which is timed
+       from its 5,000 ps input delay in sign-off and in the hand-off views
+       of both revisions.
+     - Sign-off slack, shift mode, run K.
