@@ -158,9 +158,7 @@ both edges. With the domain's clock running, ``rst_core_n`` must stay low for
 at least 5 ``clk_core`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg``
 cycles. What each reset clears and the edges at which the ports change are
 given in *Clone engine: ports and registers*, section 3.2, and the derivation of
-the lengths in *Clone engine plan*, section 5.4. At power-up the port
-flip-flops start unknown, so with the reset pin low the neighbours must take
-no transfer at the first two rising edges of each clock.
+the lengths in *Clone engine plan*, section 5.4.
 
 5.1 Core reset and the AXI4 link
 --------------------------------
@@ -174,6 +172,9 @@ the reset synchronizer and one gate, and the constraints bound that path to one
 rising edge after the pin rises, and no AXI4 valid rises before the fourth. The
 fabric must have left reset by then, or keep its readies low until it has.
 Transactions outstanding at the reset are abandoned on both ends.
+
+At power-up the port flip-flops start unknown, so with the reset pin low the
+neighbours must take no transfer at the first two rising edges of each clock.
 
 ``clone_req_ready``, ``clone_cpl_valid`` and ``copy_valid`` change only on a
 rising edge of ``clk_core``. They fall at the second edge after the pin falls,
