@@ -121,3 +121,9 @@ set_max_delay $shift_period -from [get_ports rst_core_n]
 set_max_delay $shift_period -from [get_ports rst_reg_n]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# scan_en reaches the scan flops of both clocks, the register chain's among
+# them. Its own bound of one shift period from the pin, as for the resets,
+# replaces the crossing bound on its paths into clk_reg, which would otherwise
+# hold a pin that changes once per shift and capture to one core period.
+set_max_delay $shift_period -from [get_ports scan_en]

@@ -496,5 +496,10 @@ fixes is *Run record: run K*.
      - Minor
      - The shift mode has no case analysis on ``scan_en``, which is timed
        from its 5,000 ps input delay in sign-off and in the hand-off views
-       of both revisions.
-     - Sign-off slack, shift mode, run K.
+       of both revisions. Once timed, its paths into the register chain's
+       ``clk_reg`` flops fell under the one-period crossing bound, so
+       ``scan_en`` is bounded to one shift period from the pin, as the
+       resets are.
+     - Sign-off slack, shift mode, on run K before the bound
+       (``runs/run_k.rst``, section 3), and ``make scan-enable-timing``
+       after it. Sign-off has not read the bound yet.

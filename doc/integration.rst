@@ -84,9 +84,8 @@ block. In scan shift both clocks run at 100 MHz.
 3.1 Clock latency at the port registers
 ---------------------------------------
 
-The clock arrival at the port registers was measured on run H, the signed-off
-850 MHz revision, with its extraction (``make check-targets``, *Run record:
-run H*). The 880 MHz revision keeps the same tree and wires. Each corner was
+The clock arrival at the port registers was measured on run K's 850 MHz
+revision, with its extraction (``make check-targets``, *Run record: run K*). The 880 MHz revision keeps the same tree and wires. Each corner was
 read in a session of its own, with only that corner's libraries loaded, the
 SPEF read back, the functional constraints and every clock propagated. The
 port registers are those that a port of the group reaches through logic
@@ -98,16 +97,16 @@ late at the slow corner and early at the fast corner.
 Port registers                     Count Slow   Slow   Slow   Fast   Fast   Fast
                                          min    mean   max    min    mean   max
 ================================== ===== ====== ====== ====== ====== ====== ======
-``clone_req_*``, ``clone_cpl_*``   171   576.9  584.0  609.4  310.0  314.9  332.7
-``axi_*``                          518   579.3  591.8  620.5  309.4  318.9  332.1
-``copy_*``                         131   590.7  599.4  605.7  312.8  316.1  322.6
-``clk_reg``, ``reg_*``             74    71.5   71.9   72.6   35.3   35.7   36.1
+``clone_req_*``, ``clone_cpl_*``   171   534.9  550.3  565.0  283.5  290.8  300.0
+``axi_*``                          512   530.0  550.1  567.6  277.0  292.6  302.5
+``copy_*``                         131   538.1  546.0  557.4  285.0  288.3  297.6
+``clk_reg``, ``reg_*``             74    84.8   88.1   91.7   41.8   44.2   46.9
 ================================== ===== ====== ====== ====== ====== ====== ======
 
-The spread over the 819 ``clk_core`` port registers is 43.6 ps at the slow
-corner and 23.4 ps at the fast corner, against the plan's target of 30 ps,
-and 1.1 ps and 0.8 ps on ``clk_reg``. Sign-off's own port skew, read against
-the mean arrival, is 33.1 ps. The figures include the constraints' 5%
+The spread over the 813 ``clk_core`` port registers is 37.6 ps at the slow
+corner and 25.5 ps at the fast corner, against the plan's target of 30 ps,
+and 6.9 ps and 5.1 ps on ``clk_reg``. Sign-off's own port skew, read against
+the mean arrival, was not read on run K (33.1 ps on run H). The figures include the constraints' 5%
 derates.
 
 The external delays of section 4 count from the mean clock arrival over all
@@ -142,7 +141,14 @@ Hold uncertainty                               8             8
 ================================== =========== ============= =============
 
 The two resets are asynchronous. Each path from a reset pin is bounded to one
-period of its own clock from the pin and has no hold check.
+period of its own clock from the pin and has no hold check. In shift mode
+``scan_en`` is timed from its external delay into every scan flip-flop's SE
+pin and every clock gate, bounded to one shift period from the pin. On run
+K's 850 MHz revision, with the target check's extraction, its worst setup
+slack is +3,483.6 ps and its worst hold slack on ``clk_core`` is
++72.1 ps (``make scan-enable-timing``). Its paths into the ``clk_reg``
+flops of the register chain have no hold check, as every path between the
+two clocks.
 
 The block is timed with a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
 included, 10 fF on every ``axi_*`` output (the wire to the first repeater
@@ -349,7 +355,10 @@ SLVT share of cells             Under 15%                 At most 25%
 =============================== ========================= =========================
 
 The ECO rounds may resize cells, swap their Vt within the SLVT cap and add
-buffers, and they add no flip-flop. Release 1.1's revision has two rounds on
+buffers, and they add no flip-flop. On the mended RTL, run K's revision has
+the same two rounds on run K's base database: 25 cells to SLVT, then 54,522
+cells to slower flavors. It has not yet been read by sign-off, and the
+figures below are release 1.1's. Release 1.1's revision has two rounds on
 run I's base database: a threshold round that swaps 16 cells to SLVT, and a
 recovery round that takes 55,611 cells with setup slack to slower flavors
 (*Run record: power recovery of the 880 MHz revision*). Neither adds, moves

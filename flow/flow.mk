@@ -22,7 +22,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 .PHONY: synth floorplan place cts route eco final final-880 cell-count flow-clean timing-report \
-        route-memory ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture \
+        route-memory ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture scan-enable-timing \
         check-targets target-cases power-sources
 
 # ------------------------------------------------------------------------------
@@ -309,3 +309,10 @@ ci-early:
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-cases
+
+# scan_en in shift mode, on the final database with the target check's
+# extraction (make check-targets first)
+scan-enable-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/scan_enable_timing.tcl RUN_LOG_NAME_STEM=scan_enable_timing \
+	  CHECK_ODB=$(abspath $(FINAL_ODB)) CHECK_SDC=$(CURDIR)/constraints/shift.sdc \
+	  CHECK_SPEF=$(FLOW_REPORTS)/targets_6_final.spef
