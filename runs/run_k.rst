@@ -97,7 +97,7 @@ router's peak was 47.6 GB and the process's 48.7 GB.
 A sign-off run of the base revision with every check but ``routing`` and
 ``record`` started at 20:37, at commit 9348df7, on eight cores beside the
 880 MHz rounds. It was stopped at 21:27, after 18 of its 27 checks had
-ended, so that the session's work could land. Its console lines up to then
+ended, before this record was committed. Its console lines up to then
 are in ``runs/signoff_partial_run_k.txt`` (build paths shortened). Passed:
 lock, size, structure, design, equiv, crossings, coverage, bench (15 of
 15), rtl, placement, grid, gatesim (22 of 22), lvs, parasitics, electrical,
