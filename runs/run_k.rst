@@ -123,8 +123,12 @@ bound ``scan_en`` to one shift period from the pin, as they bound the
 resets. ``make scan-enable-timing`` on the same database, with the
 extraction of ``make check-targets``, then reads a worst setup slack of
 +3,483.6 ps and a worst hold slack of +72.1 ps from ``scan_en``, where it
-read -5,080.9 ps before the change. Sign-off has not read the new
-constraints.
+read -5,080.9 ps before the change. An early sign-off run on run K's placed
+database with the new constraints passed its sdc, constrained and
+exceptions checks (16 exceptions, 38,167 excepted endpoints), and notes
+``scan_en`` among the inputs timed by ``set_max_delay`` alone; the input
+delay of 5,000 ps still counts in that bound. A full sign-off run has not
+read the new constraints.
 
 Every other item of the slack check passed. The functional mode's worst
 slack is listed below in picoseconds, from the check's reports
