@@ -106,6 +106,11 @@ include tb/proofs.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(shell expr $(CORES) / 2)
 PROJECT_CHECKS := check-frozen frozen-cases check-targets target-cases scan-shift x-check netlist-cases
+
+# A recipe line that names $(MAKE) runs even under make -n. The sign-off line
+# calls it by another name, so that make -n signoff prints the runs instead of
+# starting them.
+CHECKS_MAKE     = $(MAKE)
 .PHONY: signoff project-checks
 signoff: final final-880 power-sources
 	status=0; \
@@ -113,7 +118,7 @@ signoff: final final-880 power-sources
 	  > build/signoff_full.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run signoff/clone_engine_880.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full_880 \
 	  > build/signoff_full_880.log 2>&1 & rev880=$$!; \
-	$(MAKE) --no-print-directory project-checks > build/project_checks.log 2>&1 & checks=$$!; \
+	$(CHECKS_MAKE) --no-print-directory project-checks > build/project_checks.log 2>&1 & checks=$$!; \
 	wait $$base || status=1; wait $$rev880 || status=1; wait $$checks || status=1; \
 	tail -n 40 build/signoff_full.log build/signoff_full_880.log; \
 	grep -E '^(project check|tests/cases)' build/project_checks.log || true; \

@@ -186,8 +186,10 @@ export ECO_VT_SLEW_PS       = 250
 # ------------------------------------------------------------------------------
 
 # Rounds under the 880 MHz constraints, on the base revision's routed
-# database. The clock tree is frozen, so no tree buffer is added.
-export REV880_ROUNDS        = vt recover
+# database. The clock tree is frozen, so no tree buffer is added. The last
+# threshold round reads the recovered database in a session of its own and
+# mends any path that the recovery round's own reading left under the margin.
+export REV880_ROUNDS        = vt recover vt
 export REV880_SETUP_MARGIN  = 5
 
 # Power recovery after the threshold round. Cells with setup slack go one

@@ -107,11 +107,14 @@ dict for {name cell} $candidates {
 # Helpers
 # ------------------------------------------------------------------------------
 
+# Worst setup slack over every pin of a cell. A register's data pins count,
+# since a slower flavor also lengthens its setup time.
 proc cell_slack {cell} {
   set worst ""
-  foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+  foreach pin [get_pins -quiet -of_objects $cell] {
     set slack [get_property $pin slack_max]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
   }
@@ -132,12 +135,17 @@ proc load_slew {cell} {
   return $worst
 }
 
+# Cells that drive a path, and the register that ends it
 proc path_names {path} {
   set names {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
     lappend names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+  }
+  set endpoint [get_property $path endpoint]
+  if {![get_property $endpoint is_port]} {
+    lappend names [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getName]
   }
   return $names
 }
