@@ -404,16 +404,19 @@ Its rounds (``REV880_ROUNDS``) run under ``flow/flow_880.sdc`` and add, move
 and reroute nothing. The threshold round (``vt``) swaps cells of paths under
 ``REV880_SETUP_MARGIN`` to SLVT. The recovery round (``recover``,
 ``flow/eco_recover.tcl``) then takes logic cells and registers with setup
-slack one flavor slower per pass, from the first of
-``REV880_RECOVER_THRESHOLDS`` down to the last, and puts back the swaps on
-every path that ends under its setup margin, on hold paths that lost slack
-under the hold margin, and on drivers whose loads pass the slew limit. The
-clock network (``flow/clock_cells.tcl``) and the registers that the
-constraints chose as the port delays' reference are never swapped. Its
-setup margin, 17 ps, is the measured error of the session against sign-off
-on paths from input ports (*Run record: power recovery of the 880 MHz
-revision*, section 3). ``make final-880 REV880_ROUNDS=vt`` builds release
-1.0's revision, with the threshold round alone.
+slack at every pin one flavor slower per pass, from the first of
+``REV880_RECOVER_THRESHOLDS`` down to the last. It puts back the swaps on
+every path that ends under its setup margin, the register that ends the path
+included, on hold paths that lost slack under the hold margin, and on
+drivers whose loads pass the slew limit. The clock network
+(``flow/clock_cells.tcl``) and the registers that the constraints chose as
+the port delays' reference are never swapped. Its setup margin, 17 ps, is
+the measured error of the session against sign-off on paths from input
+ports (*Run record: power recovery of the 880 MHz revision*, section 3). A
+second threshold round follows in a session of its own and swaps to SLVT
+whatever the recovery left under ``REV880_SETUP_MARGIN``. ``make final-880
+REV880_ROUNDS=vt`` builds the revision with the first threshold round alone,
+as release 1.0's was built.
 ``scripts/check_frozen.tcl`` (``make check-frozen``) covers what no
 ``[frozen]`` item names, and fails on any macro whose location, orientation or
 placement status differs and on any VDD or VSS shape, on any layer, that is

@@ -6,9 +6,9 @@ Clone engine: integration
 =======
 
 ``clone_engine`` is delivered as one flat hardened block on ASAP7, with 17
-SRAM macros and 165,408 placed cells. Its die is 334.638 x 224.640 um, and
+SRAM macros and 164,433 placed cells. Its die is 334.638 x 224.640 um, and
 the core stands 2.16 um inside it on every side (330.318 x 220.320 um), as
-read from run H's final database. The outline, the pins and the power grid are
+read from run K's final database. The outline, the pins and the power grid are
 the same in both revisions. Signals route on M2 to M7, and M8 and M9 carry only
 the power grid. The top must place the block unrotated (R0), and it routes
 nothing over the block except on the reserved M7 tracks of section 7.
@@ -36,7 +36,7 @@ and the floorplan in *Clone engine plan*, section 7.
 
 The pins lie on the west and east edges beside the north band and near the
 middle of the north edge. The south edge, along the bank columns, has none. The
-groups are listed below, read from run H's final database. A span runs from the first to the last pin centre, measured along the
+groups are listed below, read from run K's final database. A span runs from the first to the last pin centre, measured along the
 edge from the block's south-west corner (y on the west and east edges, x on the
 north edge).
 
@@ -44,21 +44,21 @@ north edge).
 Edge      Group                       Pins  Layer  Span (um)
 ========= =========================== ===== ====== =====================
 West      ``reg_*``                   73    M4     114.156 to 125.388
-West      ``clone_cpl_*``             34    M4     115.212 to 122.124
-West      ``clk_reg``                 1     M4     120.492
+West      ``clone_cpl_*``             34    M4     114.252 to 122.124
+West      ``clk_reg``                 1     M4     116.076
 West      ``rst_core_n``              1     M4     124.428
 West      ``rst_reg_n``               1     M4     124.524
-West      ``scan_in[15:0]``           16    M4     124.620 to 217.836
-West      ``clone_req_*``             130   M4     151.308 to 169.932
+West      ``scan_in[15:0]``           16    M4     124.620 to 199.884
+West      ``clone_req_*``             130   M4     157.164 to 169.740
 West      ``clk_core``                1     M4     167.052
 West      ``scan_en``                 1     M4     218.124
-North     ``axi_ar*``                 62    M5     127.404 to 178.188
-North     ``axi_w*``                  147   M5     127.500 to 190.956
-North     ``axi_aw*``                 62    M5     127.692 to 202.956
-North     ``axi_b*``                  8     M5     178.476 to 192.396
-North     ``axi_r*``                  137   M5     192.300 to 207.180
-East      ``scan_out[15:0]``          16    M4     114.156 to 200.364
-East      ``copy_*``                  130   M4     145.356 to 159.180
+North     ``axi_aw*``                 62    M5     127.404 to 202.572
+North     ``axi_w*``                  147   M5     127.500 to 189.132
+North     ``axi_ar*``                 62    M5     127.596 to 168.684
+North     ``axi_b*``                  8     M5     166.572 to 192.588
+North     ``axi_r*``                  137   M5     168.972 to 207.180
+East      ``scan_out[15:0]``          16    M4     114.156 to 195.852
+East      ``copy_*``                  130   M4     151.980 to 166.668
 ========= =========================== ===== ====== =====================
 
 The west edge holds 258 pins, the north edge 416 and the east edge 146. The
@@ -105,14 +105,15 @@ Port registers                     Count Slow   Slow   Slow   Fast   Fast   Fast
 
 The spread over the 813 ``clk_core`` port registers is 37.6 ps at the slow
 corner and 25.5 ps at the fast corner, against the plan's target of 30 ps,
-and 6.9 ps and 5.1 ps on ``clk_reg``. Sign-off's own port skew, read against
-the mean arrival, was not read on run K (33.1 ps on run H). The figures include the constraints' 5%
-derates.
+and 6.9 ps and 5.1 ps on ``clk_reg``. Sign-off's own port skew, the latest
+port register against the mean arrival over 841 port registers, is 18.8 ps,
+15.3 ps and 14.8 ps at the slow, typical and fast corners on run K. The
+figures include the constraints' 5% derates.
 
 The external delays of section 4 count from the mean clock arrival over all
-registers of the clock. Sign-off reads it on run H at 552.2 ps (slow),
-415.7 ps (typical) and 338.5 ps (fast) on ``clk_core``, and 66.6 ps, 48.6 ps
-and 38.6 ps on ``clk_reg``. The top aligns the neighbours' clocks with this
+registers of the clock. Sign-off reads it on run K at 514.6 ps (slow),
+383.9 ps (typical) and 309.9 ps (fast) on ``clk_core``, and 81.9 ps, 60.0 ps
+and 47.9 ps on ``clk_reg``. The top aligns the neighbours' clocks with this
 mean. The spread of the port registers around it counts against the block's
 own share of each port path, not against the neighbour's.
 
@@ -144,9 +145,10 @@ The two resets are asynchronous. Each path from a reset pin is bounded to one
 period of its own clock from the pin and has no hold check. In shift mode
 ``scan_en`` is timed from its external delay into every scan flip-flop's SE
 pin and every clock gate, bounded to one shift period from the pin. On run
-K's 850 MHz revision, with the target check's extraction, its worst setup
-slack is +3,483.6 ps and its worst hold slack on ``clk_core`` is
-+72.1 ps (``make scan-enable-timing``). Its paths into the ``clk_reg``
+K's 850 MHz revision sign-off reads its worst setup slack as +3,483.3 ps at
+the slow corner. With the target check's extraction, ``make
+scan-enable-timing`` reads +3,483.6 ps setup and +72.1 ps hold on
+``clk_core``. Its paths into the ``clk_reg``
 flops of the register chain have no hold check, as every path between the
 two clocks.
 
@@ -238,7 +240,7 @@ its own net.
   that lies wholly inside the outline, at the pad's centre and 6 um to either
   side along the strap where the strap runs.
 
-On run H's outline that gives 35 VDD and 24 VSS pads, with 98 VDD and 72 VSS
+On the block's outline that gives 35 VDD and 24 VSS pads, with 98 VDD and 72 VSS
 supply points. With a strap of each net every 10 um, a 16 um pad covers at
 least one strap of its own net wherever the bump grid falls, so the block needs
 no alignment to it. The chip repeats the analysis with its own bump positions.
@@ -249,28 +251,27 @@ no alignment to it. The chip repeats the analysis with its own bump positions.
 The specification's limit is a static drop of 3% on each rail (21 mV at 0.7 V)
 from the M9 under the pads to every cell and macro pin. It is the block's part
 of the chip's supply budget. The drop in the package, at the bumps and in any
-chip wiring above M9 belongs to the chip's part. The sign-off figures at the
-typical corner are listed below, for the 850 MHz revision (run H) and for
-release 1.1's 880 MHz revision (run J).
+chip wiring above M9 belongs to the chip's part. The sign-off figures of run
+K at the typical corner are listed below for both revisions.
 
 ========================== ============ ============ ====================================
 Figure                     850 MHz      880 MHz      Limit
 ========================== ============ ============ ====================================
-Static drop, VDD           2.15%        2.20%        3%
-Static drop, VSS           2.87%        2.94%        3%
-Power on the workload      123.2 mW     125.0 mW     None, the grid is sized for 150 mW
+Static drop, VDD           2.13%        2.18%        3%
+Static drop, VSS           2.82%        2.89%        3%
+Power on the workload      122.8 mW     124.7 mW     None, the grid is sized for 150 mW
 Power in the macros        94.3 mW      95.9 mW      None
-Leakage of the cells       not read     0.078 mW     None
 ========================== ============ ============ ====================================
 
 The 880 MHz revision's power is that of its own workload run at 1.136 ns.
-The recovery round took 0.72 mW off release 1.0's 125.7 mW, 0.51 mW of it
-in the registers and 0.14 mW in the logic.
+The figures rest on the macro powers below and on SRAM models with typical
+views only, so they are estimates.
 
-In run E the worst drop lay near ``u_intake.u_queue.u_macro``, the intake
-queue at the west end of the north band, and run H's worst point was not
-read. The VSS drop is 0.13 points (0.9 mV) below the limit, so a bump pattern that puts fewer VSS pads over the block than the
-assumed one, or puts them farther from that macro, can exceed it.
+The worst drop of both rails lies at ``u_intake.u_queue.u_macro``, the
+intake queue at the west end of the north band. The VSS drop of the 880 MHz
+revision is 0.11 points (0.7 mV) below the limit, so a bump pattern that
+puts fewer VSS pads over the block than the assumed one, or puts them
+farther from that macro, can exceed it.
 
 The analysis counts each macro at the figures below, added to what its Liberty
 states.
@@ -294,7 +295,7 @@ Total                 17               48.5
 M7 is vertical, with a pitch of 0.064 um and its first track 0.016 um from the
 block's west edge, which gives 5,229 tracks over the die. Every third track is
 reserved for the top, starting with the first, at x = 0.016 + 0.192k um for k
-= 0 to 1,742. Run H's target check counts 1,743 reserved tracks, each with a
+= 0 to 1,742. Run K's target check counts 1,743 reserved tracks, each with a
 routing blockage 0.032 um wide over the full die height, and no wire, via,
 supply strap or pin of the block within 0.048 um of a track's centre. The
 block's own M7 wires, signal and power, may lie on the tracks on either side at
@@ -355,18 +356,15 @@ SLVT share of cells             Under 15%                 At most 25%
 =============================== ========================= =========================
 
 The ECO rounds may resize cells, swap their Vt within the SLVT cap and add
-buffers, and they add no flip-flop. On the mended RTL, run K's revision has
-the same two rounds on run K's base database: 25 cells to SLVT, then 54,522
-cells to slower flavors. It has not yet been read by sign-off, and the
-figures below are release 1.1's. Release 1.1's revision has two rounds on
-run I's base database: a threshold round that swaps 16 cells to SLVT, and a
-recovery round that takes 55,611 cells with setup slack to slower flavors
-(*Run record: power recovery of the 880 MHz revision*). Neither adds, moves
-or reroutes anything, so its LEF abstract, netlist connections and wires
-equal the base revision's, and only its Liberty, SPEF, GDS implant layers
-and netlist cell names differ. Sign-off reads its port skew at 33.4
-ps, within the 880 MHz bar of 56.8 ps. Release 1.0's revision had the
-threshold round alone. The RTL and the logic are frozen, and
+buffers, and they add no flip-flop. Run K's revision has three rounds on
+run K's base database: a threshold round that swaps 25 cells to SLVT, a
+recovery round that takes 53,134 cells with setup slack to slower flavors
+(*Run record: power recovery of the 880 MHz revision*), and a last threshold
+round that found no path to mend (*Run record: run K*, section 4). None
+adds, moves or reroutes anything, so its LEF abstract, netlist connections
+and wires equal the base revision's, and only its Liberty, SPEF, GDS implant
+layers and netlist cell names differ. Sign-off reads its port skew at 18.8
+ps, within the 880 MHz bar of 56.8 ps. The RTL and the logic are frozen, and
 every round is proved equivalent to the frozen RTL. The macros and their
 placement, the clock tree, the power grid, the pins and their order, and the
 outline are frozen too. The top therefore keeps the same LEF abstract, pin

@@ -436,12 +436,12 @@ All figures in the table are in picoseconds. Every port is driven by a
 uncertainty is 35 ps for setup (34 ps in the faster revision) and 8 ps for
 hold in every mode. The plan's target is that
 every port register lies within 30 ps of the mean clock arrival at every
-corner, and the tree does not meet it. On run H sign-off reads the port
-registers at most 33.1 ps from the mean (its own bar is 58.8 ps at 850 MHz
+corner, and the tree does not meet it. On run K sign-off reads the port
+registers at most 18.8 ps from the mean (its own bar is 58.8 ps at 850 MHz
 and 56.8 ps at 880 MHz), and the project's target check reads a spread of
-43.6 ps at the slow corner (23.4 ps at the fast one). The miss is listed as
-open. The tree is frozen with the released base revision, so both revisions
-carry it.
+37.6 ps at the slow corner (25.5 ps at the fast one). The miss is listed as
+open. The 880 MHz revision keeps the base revision's tree, so both
+revisions carry it.
 
 6.3 Fixed paths and long routes
 -------------------------------

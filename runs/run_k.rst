@@ -62,11 +62,17 @@ Threshold round                                 171 cells to SLVT, setup
                                                 5.74% of 173,606)
 880 MHz threshold round                         25 cells to SLVT; after +7.4 ps
                                                 (16 cells, +6.0 ps)
-880 MHz recovery round                          54,522 cells to slower
+880 MHz recovery round, first                   54,522 cells to slower
                                                 flavors: 47,478 LVT to RVT,
                                                 1,291 SLVT to LVT, 5,753
                                                 SLVT to RVT; SLVT 1.12% of
                                                 172,631 cells (run J 55,611)
+880 MHz recovery round, second (section 4)      53,134 cells to slower
+                                                flavors: 45,965 LVT to RVT,
+                                                1,386 SLVT to LVT, 5,783
+                                                SLVT to RVT; SLVT 1.05%
+880 MHz last threshold round (section 4)        no endpoint under 5 ps, no
+                                                swap
 =============================================== =============================
 
 =============================== ======== ===================================
@@ -79,6 +85,7 @@ Detailed route                  18:14    1 h 24 min; process 48.7 GB,
 Repair round, with extractions  20:15    2 h 1 min
 Threshold round, final stage    20:36    21 min
 880 MHz rounds, final stage    21:18    42 min
+880 MHz rounds again, final     00:29    58 min, from 23:31 (section 4)
 =============================== ======== ===================================
 
 The command started at 16:01 (UTC, 26 December 2026). The detailed route
@@ -91,63 +98,190 @@ The machine had 47 GiB of memory and a 40 GiB swap file. During the first
 detailed route the memory was full and up to 22 GiB of swap was in use; the
 router's peak was 47.6 GB and the process's 48.7 GB.
 
-3 Sign-off
-==========
+3 Sign-off of the base revision
+===============================
 
-A sign-off run of the base revision with every check but ``routing`` and
-``record`` started at 20:37, at commit 9348df7, on eight cores beside the
-880 MHz rounds. It was stopped at 21:27, after 18 of its 27 checks had
-ended, before this record was committed. Its console lines up to then
-are in ``runs/signoff_partial_run_k.txt`` (build paths shortened). Passed:
-lock, size, structure, design, equiv, crossings, coverage, bench (15 of
-15), rtl, placement, grid, gatesim (22 of 22), lvs, parasitics, electrical,
-corners and power. Not finished: drc, mutants, exceptions, constrained,
-clocks, sdc, ir and goals. The routing and record checks were left out.
-
-The slack check failed 3 of its 42 items, all in shift mode:
+The first sign-off run, partial, started at 20:37 at commit 9348df7, once the
+base revision's final database was written. Its slack check failed 3 of
+its 42 items, all in shift mode (``runs/signoff_partial_run_k.txt``):
 
 .. code-block:: text
 
    fail setup/shift/SS: -5.0812 ns (at least 0), scan_en to u_register_port.reg_rdata[22]$_DFFE_PP_/SE; 81 of 114227 endpoints miss, by 404.4 ns in all
-   fail setup/shift/TT: -4.7411 ns (at least 0), scan_en to u_register_port.reg_rdata[22]$_DFFE_PP_/SE; 81 of 114227 endpoints miss, by 378.5 ns in all
-   fail setup/shift/FF: -4.5491 ns (at least 0), scan_en to u_register_port.reg_rdata[22]$_DFFE_PP_/SE; 81 of 114227 endpoints miss, by 363.9 ns in all
 
 With the case analysis removed, ``scan_en`` is timed, and its input delay
 counts against ``clk_core``. Its paths into the scan flip-flops of the
-register chain, on ``clk_reg``, then fall under the crossing bound of one
+register chain, on ``clk_reg``, then fell under the crossing bound of one
 core period from ``clk_core`` to ``clk_reg``, while the pin arrives 5,000 ps
-after the edge. The functional constraints hold ``scan_en`` at 0 and never
-time it, and the implementation constraints bound it to 10 ns from the pin,
-so this was not seen before. The shift constraints of both revisions now
-bound ``scan_en`` to one shift period from the pin, as they bound the
-resets. ``make scan-enable-timing`` on the same database, with the
-extraction of ``make check-targets``, then reads a worst setup slack of
-+3,483.6 ps and a worst hold slack of +72.1 ps from ``scan_en``, where it
-read -5,080.9 ps before the change. An early sign-off run on run K's placed
-database with the new constraints passed its sdc, constrained and
-exceptions checks (16 exceptions, 38,167 excepted endpoints), and notes
-``scan_en`` among the inputs timed by ``set_max_delay`` alone; the input
-delay of 5,000 ps still counts in that bound. A full sign-off run has not
-read the new constraints.
+after the edge. The shift constraints of both revisions now bound
+``scan_en`` to one shift period from the pin, as they bound the resets.
+That run left out routing and record, and was stopped at 21:27, after 18
+of its 27 checks had ended, before drc, mutants, exceptions, constrained,
+clocks, sdc, ir and goals.
 
-Every other item of the slack check passed. The functional mode's worst
-slack is listed below in picoseconds, from the check's reports
-(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+The full run with ``--record`` started at 22:14 at commit 557e4df and ended
+in ``SIGNOFF PASS`` after 1 h 54 min on seven jobs, beside the 880 MHz
+revision's runs (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable). It wrote the base revision's figures to
+``runs/signoff.csv``. The release run followed (section 5).
 
-========== ======== ======== ========
-Slack      Slow     Typical  Fast
-========== ======== ======== ========
-Setup      +40.3    +223.7   +287.0
-Hold       +16.7    +15.2    +8.3
-========== ======== ======== ========
+.. code-block:: text
 
-The shift mode's hold is the same at every corner.
+   PASS  slack        42 of 42 items passed, 2977 s
+   PASS  routing      6 of 6 items passed, 6873 s
+   SIGNOFF PASS clone_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-4 The project's checks
+The worst slack of each mode and corner is listed below in picoseconds, from
+the slack check's items.
+
+============ ======== ======== ========
+Slack        Slow     Typical  Fast
+============ ======== ======== ========
+Setup, func  +40.3    +223.7   +287.0
+Hold, func   +16.7    +15.2    +8.3
+Setup, shift +276.0   +524.4   +665.2
+Hold, shift  +16.7    +15.2    +8.3
+============ ======== ======== ========
+
+From ``scan_en`` the worst setup slack in the shift reports is +3,483.3 ps at
+the slow corner and +4,094.5 ps at the fast corner, where ``make
+scan-enable-timing`` read +3,483.6 ps with the target check's extraction.
+The constrained check lists ``scan_en`` with the two resets as timed by
+``set_max_delay`` alone. The other figures of the run are listed below.
+
+=============================== ===========================================
+Check                           Run K, 850 MHz
+=============================== ===========================================
+Port skew against the mean      18.8 ps slow (bar 58.8 ps), 15.3 ps typical,
+                                14.8 ps fast; 841 port registers
+Mean clock arrival, clk_core    514.6, 383.9, 309.9 ps
+Mean clock arrival, clk_reg     81.9, 60.0, 47.9 ps
+Clock slew                      37.7 ps (typical, at most 60)
+Static IR drop                  VDD 2.13% (14.9 mV), VSS 2.82% (19.8 mV),
+                                both at ``u_intake.u_queue.u_macro``
+Power, workload, typical        122.8 mW, 94.3 mW of it in the macros
+Routing                         0 rule violations, 0 shorts, 0 opens;
+                                1,385,878 um of wire, 2,033,839 vias
+DRC                             0 violations; 80,332 markers in 18 rules
+                                that stock blocks break too, on 157 of the
+                                die's 782 windows
+Coverage                        98.97% of lines, 98.26% of branches
+Mutants                         28 of 30, 18 of 20 in control logic
+Bench, gatesim                  15 of 15, 22 of 22
+=============================== ===========================================
+
+4 The 880 MHz revision
 ======================
 
-``make check-targets`` read the base revision's final database with its own
-extraction. Every target passed or reported but the port skew:
+The first full run of the 880 MHz revision, with ``--record``, started at
+22:18 on the database of the flow's first rounds. Its slack check failed on
+one endpoint:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.001409 ns (at least 0), g_bank[3].u_refcount_bank.b2[54]$_DFF_P_/QN to g_bank[3].u_refcount_bank.u_inflight_table.g_entry[6].key[25]$_DFF_P_/D; 1 of 75797 endpoints miss, by 0.001409 ns in all
+
+The recovery round's own list of endpoints after its passes read the same
+endpoint at -1.41 ps, against +7.42 ps before the round. No cell that drives
+the path had changed flavor between the two databases; the capture register
+itself had gone from LVT to RVT (``SDFHx1_ASAP7_75t_L`` to ``_R``), and so
+had that register in the other five banks. The round judged a candidate by
+the slack at its outputs only, which for a register is the slack of the
+paths that it launches, and its put-back listed only the cells that drive a
+failing path, never the register at its end. A register whose data input
+lay under the margin could therefore be taken slower, with the setup time of
+the slower flavor, and never be put back. The run was stopped at 23:31,
+after 21 of its checks had ended, all passed but slack.
+
+Commit 27caa4f makes the round read a candidate's slack over every pin and
+puts back the register that ends a path with the cells that drive it. It
+also adds a second threshold round after the recovery, in a session of its
+own, for any path that the recovery's reading leaves under the 5 ps margin.
+The rounds were made again from the base database with the same thread
+count (``make final-880 NUM_CORES=12``), from 23:31 to 00:29.
+
+=============================== ======================= =======================
+Figure                          First rounds            Second rounds
+=============================== ======================= =======================
+Threshold round                 25 cells to SLVT,       the same
+                                +7.42 ps
+Recovery, cells swapped         54,522                  53,134
+Recovery, cells put back        3,581                   5,059
+Worst setup after recovery,     -1.41 ps                +5.77 ps
+round's endpoint list
+Worst hold after recovery       +12.36 ps               +11.07 ps
+Last threshold round            none                    0 endpoints under
+                                                        5 ps, no swap
+SLVT share                      1.12%                   1.05%
+=============================== ======================= =======================
+
+The recovery session's own worst slack after its passes still reads
+-2,548.9 ps, the artifact that run J's round showed; its list of endpoints,
+taken from path searches, reads +5.77 ps. The second rounds' sign-off runs
+are in section 5.
+
+5 Sign-off runs
+===============
+
+The sign-off runs of run K are listed below. Each ran with seven or eight
+jobs beside another run, and the console lines of each are in the file
+named.
+
+======================= ========== ============ =================== ===============================
+Run                     Started    Ended        Verdict             Console lines
+======================= ========== ============ =================== ===============================
+850 MHz, partial        20:37      stopped      slack failed        ``signoff_partial_run_k.txt``
+                                   21:27        (``scan_en``)
+850 MHz, ``--record``   22:14      00:08        SIGNOFF PASS, 28    ``signoff_run_k.txt``
+                                                passed
+880 MHz (1), record     22:18      stopped      slack failed        ``signoff_880_first_run_k.txt``
+                                   23:31        (-1.4 ps)
+850 MHz, ``--release``  00:10      02:20        SIGNOFF PASS, 29    ``signoff_release_run_k.txt``
+                                                passed
+880 MHz (2), record     00:29      02:49        SIGNOFF PASS, 29    ``signoff_880_run_k.txt``
+                                                passed
+880 MHz (2), release    02:24      not ended    none                none
+======================= ========== ============ =================== ===============================
+
+The release run of the base revision read the same figures as its record
+run, and its record check passed (18 of 18 items).
+
+The 880 MHz revision of the second rounds ended in ``SIGNOFF PASS`` with
+``--record`` (29 checks passed, among them frozen with 8 of 8 items: logic,
+clock tree, pins, pin order, outline, M8, V8 and M9 unchanged). Its figures
+are listed below beside the base revision's, in picoseconds where no unit is
+given.
+
+=============================== ======================= =======================
+Figure                          850 MHz                 880 MHz (2)
+=============================== ======================= =======================
+Setup, func, slow/typ/fast      +40.3, +223.7, +287.0   +5.8, +165.3, +240.4
+Hold, func and shift            +16.7, +15.2, +8.3      +27.5, +19.9, +11.1
+Setup, shift                    +276.0, +524.4, +665.2  +79.8, +402.6, +577.4
+Setup from ``scan_en``, slow    +3,483.3                +3,110.6
+Port skew, slow (bar)           18.8 (58.8)             18.8 (56.8)
+Clock slew, typical             37.7                    37.2
+Static IR drop, VDD and VSS     2.13%, 2.82%            2.18%, 2.89%
+Power on the workload, typical  122.8 mW                124.7 mW
+Power in the macros             94.3 mW                 95.9 mW
+=============================== ======================= =======================
+
+The worst setup endpoint of the 880 MHz revision is the one that failed in
+the first rounds, now at +5.8 ps, which the recovery round's list read as
++5.77 ps.
+
+6 The project's checks
+======================
+
+``make project-checks NUM_CORES=2`` ran beside the first sign-off runs
+(``runs/project_checks_run_k.txt``). Every check passed but ``make
+check-targets``, which fails on the port skew alone, and every bad input
+failed as it must. ``make check-frozen`` ran again on the 880 MHz revision
+of the second rounds and passed: 17 macros and 188,427 supply shapes
+unchanged. The scan shift simulation of the final netlist shifted 16 chains
+of 35,726 flops with no mismatch and no unknown bit, and the four-state
+reset check found no control output unknown after reset. The target check
+read the base revision's final database with its own extraction:
 
 =============================== ============ ============ ==============
 Target                          Run K        Run H        Limit
@@ -168,19 +302,25 @@ Setup margin, slow, func        +40.3 ps     +40.5 ps     goal 40 ps
 =============================== ============ ============ ==============
 
 ``make scan-enable-timing`` read ``scan_en`` in shift mode on the same
-database and extraction (section 3).
+database and extraction (section 3). ``make views`` wrote the hand-off
+views of both revisions, the 880 MHz revision's from the second rounds.
 
-5 What was not run
+7 What was not run
 ==================
 
-- No full sign-off run of either revision was made, so neither revision of
-  run K is signed off, ``runs/signoff.csv`` still holds run H's and run J's
-  figures, and the hand-off views were not written. The flow ended too late
-  in the session for the two runs of about 75 minutes each.
-- The 880 MHz revision's setup after the recovery round was not read: the
-  round's own session reads -2,548.7 ps after its passes, the artifact that
-  run J's round also showed (a new session and sign-off read +2.6 ps and
-  +4.3 ps there), and no new session or sign-off read run K's.
-- The project's checks other than ``make check-targets`` (scan shift,
-  four-state reset, the frozen check of the 880 MHz revision and the bad
-  inputs) were not run on run K.
+- The release run of the 880 MHz revision, started at 02:24 beside the end
+  of its record run, had not ended when this record was committed, so the
+  880 MHz revision is signed off by its record run alone, not with the
+  release bars.
+- ``make check-targets``, ``make scan-shift`` and ``make x-check`` read the
+  base revision only. The 880 MHz revision's SLVT share is the rounds' own
+  count, and its netlist differs from the base's in cell flavors alone.
+- ``make power-report`` was not run on run K, so the power by group and
+  flavor of the 880 MHz revision and the saving of its recovery round
+  against the threshold round alone were not measured.
+- The hand-off views were written but not compared with release 1.1's or
+  read by a top-level flow.
+- The recovery session's own worst setup slack of -2,548.9 ps after its
+  passes, against +5.77 ps from its path searches and +5.8 ps from sign-off,
+  was not explained.
+- Sign-off's DRC deck ran on 157 of the die's 782 windows, as it draws them.

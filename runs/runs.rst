@@ -44,8 +44,9 @@ Run H, 880 MHz      GDS, sign-off (j)  +6.0 ps   0         +4.6 ps   0        0 
 Run I (777cfbd)     GDS, sign-off (i)  +40.5 ps  0         +4.6 ps   0        0   40,905     run_i.rst
 Run I, 880 MHz      GDS, sign-off (i)  +6.0 ps   0         +4.6 ps   0        0   40,905     run_i.rst
 Run J, 880 MHz      GDS, sign-off (h)  +4.3 ps   0         +12.0 ps  0        0   40,905     rev880_recovery.rst
-Run K (125ef01)     GDS (g)            +40.3 ps  0         +8.3 ps   0            40,788     run_k.rst
-Run K, 880 MHz      GDS (g)            not read            +12.4 ps  0            40,788     run_k.rst
+Run K (125ef01)     GDS, sign-off (g)  +40.3 ps  0         +8.3 ps   0        0   40,788     run_k.rst
+Run K, 880 MHz (1)  GDS, sign-off (f)  -1.4 ps   -1.4 ps   +12.4 ps  0        0   40,788     run_k.rst
+Run K, 880 MHz (2)  GDS, sign-off (e)  +5.8 ps   0         +11.1 ps  0        0   40,788     run_k.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -141,12 +142,22 @@ is that of run H's ``make check-targets``; run I's read the same
 utilization, 56.2%.
 
 (g) The mended RTL of commit 125ef01, laid out from synthesis on an empty
-build folder (``runs/run_k.rst``). Timing is the flow's own with extracted
-parasitics, at the slow corner for setup: ``make check-targets`` for the
-base revision. The 880 MHz revision's setup was not read after its recovery
-round, whose own session reads -2,548.7 ps after its passes, the artifact
-that run J's round also showed; its hold is that session's. No full sign-off
-run was made, so the DRC column is empty. The area is that of ``make check-targets``.
+build folder (``runs/run_k.rst``). Slack, hold and DRC are sign-off's, from
+its full runs with ``--record`` and ``--release`` (SIGNOFF PASS). The area
+is that of ``make check-targets``.
+
+(f) Run K's 880 MHz revision from the rounds of commit 125ef01: the threshold
+round and a recovery round of 54,522 swaps. Sign-off's record run failed
+setup at one endpoint, whose capture register the recovery had swapped to
+RVT, and was stopped after 21 of its checks, its routing check unfinished;
+the DRC column is its drc check. Hold is the recovery session's.
+
+(e) Run K's 880 MHz revision made again from run K's base database with the
+rounds of commit 27caa4f: the threshold round, a recovery round that also
+judges and puts back the register at a path's end (53,134 swaps), and a
+last threshold round that found nothing to swap (``runs/run_k.rst``,
+section 4). Slack, hold and DRC are sign-off's. A flavor swap keeps a cell's
+area, so the area is the base revision's.
 
 (h) Release 1.1's 880 MHz revision: run I's base database, its threshold
 round (the same 16 swaps) and the recovery round of commit 5fdf09d (55,611
