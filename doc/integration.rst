@@ -261,11 +261,13 @@ Static drop, VDD           2.13%        2.18%        3%
 Static drop, VSS           2.82%        2.89%        3%
 Power on the workload      122.8 mW     124.7 mW     None, the grid is sized for 150 mW
 Power in the macros        94.3 mW      95.9 mW      None
+Leakage of the cells       not read     0.072 mW     None
 ========================== ============ ============ ====================================
 
 The 880 MHz revision's power is that of its own workload run at 1.136 ns.
 The figures rest on the macro powers below and on SRAM models with typical
-views only, so they are estimates.
+views only, so they are estimates. The cells' leakage was read by ``make
+power-report`` on the 880 MHz revision alone.
 
 The worst drop of both rails lies at ``u_intake.u_queue.u_macro``, the
 intake queue at the west end of the north band. The VSS drop of the 880 MHz

@@ -305,6 +305,26 @@ Setup margin, slow, func        +40.3 ps     +40.5 ps     goal 40 ps
 database and extraction (section 3). ``make views`` wrote the hand-off
 views of both revisions, the 880 MHz revision's from the second rounds.
 
+``make power-report`` read the 880 MHz revision with the activity and
+parasitics of its record run. Its standard cells leak 0.072 mW at the
+typical corner, 0.626 mW at the slow and 0.039 mW at the fast corner
+(release 1.1's revision 0.078 mW typical), and of its 35,728 registers
+33,880 are RVT and 1,844 LVT. The groups at the typical corner on the
+workload are listed below in milliwatts.
+
+=============== ======= ======== ========= ======= =======
+Group           Cells   Internal Switching Leakage Total
+=============== ======= ======== ========= ======= =======
+Clock network   4,968   7.857    8.379     0.016   16.252
+Registers       35,728  11.335   0.066     0.015   11.416
+Logic           110,083 0.328    0.756     0.040   1.123
+Hold buffers    13,654  0.005    0.005     0.000   0.010
+Macros          17      45.019   0.157     2.191   47.367
+=============== ======= ======== ========= ======= =======
+
+The 48.5 mW stated for the macros comes on top, for 124.7 mW in all, the
+figure of sign-off's power check.
+
 7 What was not run
 ==================
 
@@ -315,9 +335,8 @@ views of both revisions, the 880 MHz revision's from the second rounds.
 - ``make check-targets``, ``make scan-shift`` and ``make x-check`` read the
   base revision only. The 880 MHz revision's SLVT share is the rounds' own
   count, and its netlist differs from the base's in cell flavors alone.
-- ``make power-report`` was not run on run K, so the power by group and
-  flavor of the 880 MHz revision and the saving of its recovery round
-  against the threshold round alone were not measured.
+- The saving of the 880 MHz recovery round against the threshold round
+  alone was not measured on run K.
 - The hand-off views were written but not compared with release 1.1's or
   read by a top-level flow.
 - The recovery session's own worst setup slack of -2,548.9 ps after its

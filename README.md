@@ -189,8 +189,6 @@ Open:
   phases are listed in `doc/verification.rst`.
 - The 880 MHz revision's release run: started at 02:24 beside the end of
   its record run, not ended at this commit (`runs/run_k.rst`, section 7).
-- The power of run K's 880 MHz revision by group and flavor (`make
-  power-report`) was not measured.
 
 ## Layout of the repository
 
