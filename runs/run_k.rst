@@ -240,7 +240,8 @@ Run                     Started    Ended        Verdict             Console line
                                                 passed
 880 MHz (2), record     00:29      02:49        SIGNOFF PASS, 29    ``signoff_880_run_k.txt``
                                                 passed
-880 MHz (2), release    02:24      not ended    none                none
+880 MHz (2), release    02:24      stopped      12 checks passed,   none
+                                   03:06        none failed
 ======================= ========== ============ =================== ===============================
 
 The release run of the base revision read the same figures as its record
@@ -329,9 +330,10 @@ figure of sign-off's power check.
 ==================
 
 - The release run of the 880 MHz revision, started at 02:24 beside the end
-  of its record run, had not ended when this record was committed, so the
-  880 MHz revision is signed off by its record run alone, not with the
-  release bars.
+  of its record run, was stopped at 03:06 with 12 checks passed and none
+  failed, because at its pace it would have ended too late for this
+  record. The 880 MHz revision is therefore signed off by its record run,
+  not with the release bars.
 - ``make check-targets``, ``make scan-shift`` and ``make x-check`` read the
   base revision only. The 880 MHz revision's SLVT share is the rounds' own
   count, and its netlist differs from the base's in cell flavors alone.

@@ -63,7 +63,7 @@ the 880 MHz revision's full run with `--record` on the second rounds (`runs/sign
 | Static IR drop | at most 3% per rail | VDD 2.13%, VSS 2.82% (19.8 mV) | run K, sign-off ir |
 | Power | report | 122.8 mW on the workload at the typical corner, 94.3 mW of it in the macros | run K, sign-off power |
 | Sign-off verdict, 850 MHz | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 checks passed, `runs/signoff_release_run_k.txt`), and with `--record` (28 passed) | run K |
-| Sign-off verdict, 880 MHz | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks passed, frozen among them, `runs/signoff_880_run_k.txt`); its release run had not ended at this commit | run K, 880 MHz rounds of commit 27caa4f |
+| Sign-off verdict, 880 MHz | SIGNOFF PASS | SIGNOFF PASS with `--record` (29 checks passed, frozen among them, `runs/signoff_880_run_k.txt`); its release run was stopped unfinished | run K, 880 MHz rounds of commit 27caa4f |
 
 ## The two revisions
 
@@ -81,7 +81,7 @@ sign-off's, except where the rounds are named.
 | SLVT share | 5.4% (`make check-targets`) | 1.05% (1,814 of 172,631 cells, the rounds' count) |
 | Power on the workload, typical | 122.8 mW | 124.7 mW |
 | Static IR drop, VDD and VSS | 2.13%, 2.82% | 2.18%, 2.89% |
-| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, `--record`; release run not ended |
+| Sign-off | SIGNOFF PASS, release bars | SIGNOFF PASS, `--record`; release run stopped unfinished |
 
 ## Releases
 
@@ -93,7 +93,7 @@ with held-back descriptors completing OK after the error was cleared, and a
 register port reset turning a cut read into a write), and their shift-mode
 sign-off did not time `scan_en`. Their records stay in `runs/` (`run_h.rst`,
 `run_i.rst`, `rev880_recovery.rst`) and their figures in the tables of
-`runs/runs.rst`. The base revision of run K passes the release bars; no release is named from run K, because the 880 MHz revision's release run has not ended.
+`runs/runs.rst`. The base revision of run K passes the release bars; no release is named from run K, because the 880 MHz revision's release run was stopped before its end.
 
 To rebuild run K: on a machine with the tools below and at least 64 GiB of
 memory and swap together, in a clean checkout with an empty `build/`, run
@@ -108,7 +108,8 @@ sign-off runs and project checks by hand, each as the target runs it.
 **Not signed off as a whole: sign-off passes in both revisions, and one
 project target is missed.** Run K's base revision ends in SIGNOFF PASS with
 the release bars, and its 880 MHz revision in SIGNOFF PASS with `--record`;
-the latter's run with the release bars had not ended at this commit. Run K
+the latter's run with the release bars was stopped after 12 of its checks,
+all passed, because it could not end in the time left. Run K
 carries the RTL of commit 125ef01, which mends the three design bugs of
 review findings 30 to 32, and the shift constraints that time `scan_en`
 (finding 33). Every project check passes but the target check, which fails
@@ -188,7 +189,8 @@ Open:
   rather than passes when it misses its window, and the limits of the new
   phases are listed in `doc/verification.rst`.
 - The 880 MHz revision's release run: started at 02:24 beside the end of
-  its record run, not ended at this commit (`runs/run_k.rst`, section 7).
+  its record run and stopped at 03:06 with 12 checks passed, so no release
+  is named from run K (`runs/run_k.rst`, section 7).
 
 ## Layout of the repository
 
