@@ -297,7 +297,7 @@ Register port    The port returns to idle with ``xfer_req`` low and gives no
                  ``reg_ack``. If the file had seen the request, it performs
                  the access once and drops its acknowledge when it sees the
                  request low. The port starts no access from the cycle after
-                 the first edge that samples ``rst_reg_n`` low until it
+                 the second edge that samples ``rst_reg_n`` low until it
                  leaves reset, nor until it sees the acknowledge low. A
                  request still high then starts once, with its own fields.
 Core             The file returns to idle with ``xfer_ack`` low and ignores

@@ -349,10 +349,12 @@ E+3  Every control flip-flop takes      R+3  First edge of normal operation
      its reset value
 ==== ================================== ==== ==================================
 
-In the register domain the port starts no access from E+1 on, because a
-start needs ``reg_run`` high. The port samples the access fields at the same
-edge as ``reg_req``, so a request that is still high after the reset starts
-once, after R+2, with its own fields.
+In the register domain the port starts no access after E+1, because a start
+needs ``reg_run`` high in the cycle before the edge at which it starts, and
+``reg_run`` falls at E+1. A request first sampled at E starts at E+1 and is
+cut by the reset, and the register file may still perform it. The port
+samples the access fields at the same edge as ``reg_req``, so a request that
+is still high after the reset starts once, after R+2, with its own fields.
 
 The gates reopen one cycle before the domain leaves reset. No transfer can take
 place at R+2, because the valids and readies behind the gates already hold
