@@ -22,7 +22,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        $(if $(CI_FAST),GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0)
 
 .PHONY: synth floorplan place cts route eco final final-880 cell-count flow-clean timing-report \
-        route-memory ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture scan-enable-timing \
+        route-memory swap-off ci-place ci-early ci-floorplan check-placed check-floorplan check-cases picture gds-picture scan-enable-timing \
         check-targets target-cases power-sources
 
 # ------------------------------------------------------------------------------
@@ -172,14 +172,23 @@ $(FLOW_STAMPS)/880.$(REV880_HASH): | $(FLOW_STAMPS)/final.$(ECO_HASH)
 final-880: $(FLOW_STAMPS)/880.$(REV880_HASH)
 
 # The router's first pass holds a whole batch of workers at once and needs
-# more than 47 GiB at this size, so the step stops early where memory and
-# swap together fall short.
+# more than 47 GiB at this size, so the route stage first makes sure that
+# memory and swap together hold ROUTE_MEMORY_GIB. Where they fall short, it
+# adds the shortfall as a swap file on the build disk (as root), unless
+# ROUTE_SWAP=no, and stops early where it can't. make swap-off removes the file.
 ROUTE_MEMORY_GIB ?= 64
+ROUTE_SWAP       ?= yes
+ROUTE_SWAP_FILE  ?= $(CURDIR)/build/swap/route.swap
 
 route-memory:
-	@awk -v need=$(ROUTE_MEMORY_GIB) '/^(MemTotal|SwapTotal):/ { kib += $$2 } \
-	  END { have = kib / 1048576; printf "route: %.1f GiB of memory and swap, %d GiB needed\n", have, need; \
-	        exit (have < need) }' /proc/meminfo
+	@flow/route_memory.sh $(ROUTE_MEMORY_GIB) $(ROUTE_SWAP_FILE) $(ROUTE_SWAP)
+
+swap-off:
+	@if [ -f $(ROUTE_SWAP_FILE) ]; then \
+	  if awk 'NR > 1 { print $$1 }' /proc/swaps | grep -qx "$$(realpath $(ROUTE_SWAP_FILE))"; then \
+	    swapoff $(ROUTE_SWAP_FILE); fi; \
+	  rm -f $(ROUTE_SWAP_FILE); echo "removed $(ROUTE_SWAP_FILE)"; \
+	fi
 
 $(FLOW_STAMPS)/route.$(ROUTE_HASH): | route-memory
 
