@@ -300,10 +300,17 @@ extracted. Detailed routing and filler cells follow.
 
 The router keeps each batch of workers of a pass in memory and releases it at
 the batch's end. At this size the last batch of the first pass needs about 53
-GiB, more than the machine's 47.2 GiB, so the route stage first checks that
-memory and swap together hold at least 64 GiB (``make route-memory``, set by
-``ROUTE_MEMORY_GIB``). With a 40 GiB swap file on the build disk, run C's
-first pass ran to its end in 1 h 44 min (``runs/route_trial.rst``). The
+GiB, more than the machine's 47.2 GiB. In run K the router's process peaked
+at 48.7 GB resident while the memory was full and up to 22 GiB of swap was in
+use (24 GiB in run F). The route stage therefore first makes sure that memory
+and swap together hold 80 GiB (``make route-memory``,
+``flow/route_memory.sh``, set by ``ROUTE_MEMORY_GIB``). It switches on swap
+files left in ``build/swap/`` by an earlier run and, where memory and swap
+still fall short, adds the shortfall there as a new swap file and switches it
+on, which needs root. With ``ROUTE_SWAP=no``, or where a file can't be made or
+switched on, it stops with what is short. ``make swap-off`` removes the files.
+With a 40 GiB swap file on the build disk, run C's first pass ran to its end
+in 1 h 44 min (``runs/route_trial.rst``). The
 router's stock schedule routes every net again in its second pass too, so it
 ends after the pass numbered 1 (``DETAILED_ROUTE_END_ITERATION = 1``), which
 left 12,505 violations in run E after 2 h 37 min and 10,663 in run F after

@@ -171,24 +171,25 @@ $(FLOW_STAMPS)/880.$(REV880_HASH): | $(FLOW_STAMPS)/final.$(ECO_HASH)
 
 final-880: $(FLOW_STAMPS)/880.$(REV880_HASH)
 
-# The router's first pass holds a whole batch of workers at once and needs
-# more than 47 GiB at this size, so the route stage first makes sure that
-# memory and swap together hold ROUTE_MEMORY_GIB. Where they fall short, it
-# adds the shortfall as a swap file on the build disk (as root), unless
-# ROUTE_SWAP=no, and stops early where it can't. make swap-off removes the file.
-ROUTE_MEMORY_GIB ?= 64
+# The router's first pass holds a whole batch of workers at once. Its process
+# peaked at 48.7 GB resident in run K, with the machine's 47 GiB full and up
+# to 22 GiB of swap in use (24 GiB in run F), so the route stage first makes
+# sure that memory and swap together hold ROUTE_MEMORY_GIB. Where they fall
+# short, it adds the shortfall as a swap file in build/swap (as root), unless
+# ROUTE_SWAP=no, and stops early where it can't. make swap-off removes the files.
+ROUTE_MEMORY_GIB ?= 80
 ROUTE_SWAP       ?= yes
-ROUTE_SWAP_FILE  ?= $(CURDIR)/build/swap/route.swap
+ROUTE_SWAP_DIR   ?= $(CURDIR)/build/swap
 
 route-memory:
-	@flow/route_memory.sh $(ROUTE_MEMORY_GIB) $(ROUTE_SWAP_FILE) $(ROUTE_SWAP)
+	@flow/route_memory.sh $(ROUTE_MEMORY_GIB) $(ROUTE_SWAP_DIR) $(ROUTE_SWAP)
 
 swap-off:
-	@if [ -f $(ROUTE_SWAP_FILE) ]; then \
-	  if awk 'NR > 1 { print $$1 }' /proc/swaps | grep -qx "$$(realpath $(ROUTE_SWAP_FILE))"; then \
-	    swapoff $(ROUTE_SWAP_FILE); fi; \
-	  rm -f $(ROUTE_SWAP_FILE); echo "removed $(ROUTE_SWAP_FILE)"; \
-	fi
+	@for file in $(ROUTE_SWAP_DIR)/route.*.swap; do \
+	  [ -f "$$file" ] || continue; \
+	  if awk 'NR > 1 { print $$1 }' /proc/swaps | grep -qx "$$(realpath $$file)"; then swapoff "$$file"; fi; \
+	  rm -f "$$file"; echo "removed $$file"; \
+	done
 
 $(FLOW_STAMPS)/route.$(ROUTE_HASH): | route-memory
 

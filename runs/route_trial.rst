@@ -192,8 +192,9 @@ slowed, and the run of up to 64 passes was stopped, since it could not end
 within the working session. A restart limited to the first pass was lost when
 the machine was restarted, so run C left no routed database.
 
-The route stage now checks for at least 64 GiB of memory and swap before it
-starts (``make route-memory``) and stops after the first pass
+After this run the route stage was given a check of memory and swap before it
+starts (``make route-memory``; what it asks for and adds now is in *Clone
+engine: implementation flow*, section 7.1) and stops after the first pass
 (``DETAILED_ROUTE_END_ITERATION = 1``), so that a routed database, with the
 violations of that pass, is written within a session. Later passes are left
 to the next runs.

@@ -95,9 +95,9 @@ sign-off did not time `scan_en`. Their records stay in `runs/` (`run_h.rst`,
 `run_i.rst`, `rev880_recovery.rst`) and their figures in the tables of
 `runs/runs.rst`. The base revision of run K passes the release bars; no release is named from run K, because the 880 MHz revision's release run was stopped before its end.
 
-To rebuild run K: on a machine with the tools below and at least 64 GiB of
-memory and swap together, in a clean checkout with an empty `build/`, run
-`make signoff NUM_CORES=12 CORES=14`. Run K ran the flow part of this
+To rebuild run K: on a machine with the tools below, in a clean checkout
+with an empty `build/`, run `make signoff NUM_CORES=12 CORES=14` as root, or
+as a user who has at least 80 GiB of memory and swap together (see Tools). Run K ran the flow part of this
 command from an empty build folder (`make final final-880 power-sources
 NUM_CORES=12 CORES=14`), then made the 880 MHz rounds again with the same
 thread count after commit 27caa4f (`make final-880 NUM_CORES=12`), and the
@@ -216,11 +216,21 @@ The project needs these installed tools, which it does not install itself:
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog.
 - rumur, for `make model` (Debian package `rumur`; not used in CI).
 
-The detailed router needs about 48 GB at this size (run K's peak was 47.6
-GB with twelve threads, 48.7 GB for the process), so the route stage and the
-ECO rounds need at least 64 GiB of memory and swap together (`make
-route-memory`); run K ran with 47 GiB of memory and a 40 GiB swap file, of
-which up to 22 GiB was used. Run K's flow took 4 h 35 min from an empty
+The detailed router's process peaked at 48.7 GB resident in run K, with
+twelve threads, while the machine's 47 GiB of memory was full and up to 22
+GiB of swap was in use (24 GiB in run F). So the route stage and the ECO
+rounds need memory and swap together of about 71 GiB, and the flow asks for
+80 GiB (`ROUTE_MEMORY_GIB`). Before the route stage, `make route-memory` (run
+by every target that reaches it) switches on swap files left in
+`build/swap/` and, where memory and swap still fall short, adds the
+shortfall, rounded up to whole GiB, as a new swap file there and switches it
+on: 33 GiB on a machine of 47.2 GiB with no swap. That needs root, a file
+system that takes swap files and the free space on the build disk; where one
+is missing, or with `ROUTE_SWAP=no`, the target stops with what is short. The
+files stay switched on after the flow, and `make swap-off` switches them off
+and deletes them (an active swap file can't be deleted, so run it before
+removing `build/`). Run K ran with 47 GiB of memory and a 40 GiB swap file,
+made by hand. Run K's flow took 4 h 35 min from an empty
 build folder to the 850 MHz revision's GDS and 5 h 17 min to the 880 MHz
 revision's, with twelve threads (`runs/run_k.rst`, section 2); run I's took
 3 h 28 min to both. A full sign-off run took 71 to 88 min in runs I and J,
@@ -240,6 +250,7 @@ the routing check ending last.
 | `make signoff` | The flow to GDS in both revisions, then the full sign-off run of each (side by side, `SIGNOFF_JOBS` cores each; `SIGNOFF_FLAGS=--release` for the release bars) beside the project's own checks |
 | `make project-checks` | The project's own checks in turn: frozen, targets, scan shift, four-state reset and their bad inputs |
 | `make final`, `make final-880` | The flow to GDS of the base revision, and the 880 MHz revision's ECO rounds to GDS (the threshold round alone, as in release 1.0, with `REV880_ROUNDS=vt`) |
+| `make route-memory`, `make swap-off` | Memory and swap for the router, with a swap file added where they fall short of 80 GiB (run before the route stage), and those files switched off and deleted |
 | `make power-report` | Power by group, flavor and corner of the 880 MHz revision's final database, or of the base with `POWER_REVISION=base`, with the workload's activity from that revision's sign-off run, into `build/power/` |
 | `make views` | The hand-off views of the final database of the base revision, or of the 880 MHz revision with `VIEWS_REVISION=880`, in `build/views/` |
 | `make check-frozen`, `make frozen-cases` | Macros and supply shapes of the 880 MHz revision against the base, and the check's bad inputs |
