@@ -246,7 +246,12 @@ Run                 Content                                      Section   Findi
                     and a tail alone, each started in the
                     commit unit while ERROR is high and
                     completing after CLEAR_ERROR, which must
-                    complete with BUS
+                    complete with BUS; last, a core reset,
+                    after which every register must read its
+                    reset value (section 5), with the
+                    captured line, RING_PRODUCE and each
+                    read-write register holding other values
+                    before it
 ``invalidate``      A descriptor read held in the slave while    8.2
                     the map changes and INVALIDATE is written,
                     for a demand read, a prefetch and a cached
