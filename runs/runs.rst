@@ -47,6 +47,7 @@ Run J, 880 MHz      GDS, sign-off (h)  +4.3 ps   0         +12.0 ps  0        0 
 Run K (125ef01)     GDS, sign-off (g)  +40.3 ps  0         +8.3 ps   0        0   40,788     run_k.rst
 Run K, 880 MHz (1)  GDS, sign-off (f)  -1.4 ps   -1.4 ps   +12.4 ps  0        0   40,788     run_k.rst
 Run K, 880 MHz (2)  GDS, sign-off (e)  +5.8 ps   0         +11.1 ps  0        0   40,788     run_k.rst
+Run L (e12cf9b)     GDS (d)                                                                  run_l.rst
 =================== ================== ========= ========= ========= ======== === ========== ====================
 
 (x) Stopped at 20% of the first pass of detailed routing, at 40.8 GB of
@@ -158,6 +159,11 @@ judges and puts back the register at a path's end (53,134 swaps), and a
 last threshold round that found nothing to swap (``runs/run_k.rst``,
 section 4). Slack, hold and DRC are sign-off's. A flavor swap keeps a cell's
 area, so the area is the base revision's.
+
+(d) Run K's flow again, by ``make signoff`` from an empty build folder on a
+machine of 47.2 GiB with no swap, with the swap files that the route stage
+added; stopped by the end of its working session before its sign-off runs,
+so it has no sign-off figures (``runs/run_l.rst``).
 
 (h) Release 1.1's 880 MHz revision: run I's base database, its threshold
 round (the same 16 swaps) and the recovery round of commit 5fdf09d (55,611

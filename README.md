@@ -156,6 +156,18 @@ Closed, in this repository:
   (`doc/verification.rst`, section 6.2). One weakness of those bad inputs
   stays listed there.
 - `make -n signoff` prints the sign-off runs instead of starting them.
+- The flow on a machine with less than 80 GiB of memory and swap: the route
+  stage adds the swap it lacks as files in `build/swap/` (`make
+  route-memory`, as root). In run L, `make signoff` from an empty build
+  folder on a machine of 47.2 GiB with no swap, the detailed route and the
+  repair round's route used up to 64.4 and 65.4 GiB of memory and swap
+  together, and the flow went on to both revisions' GDS in 5 h 8 min
+  (`runs/run_l.rst`).
+- The bench's `errors` run ends with a core reset after which every
+  register must read its reset value, with the captured line, RING_PRODUCE
+  and each read-write register holding other values before it; run by hand
+  on copies of the RTL, it fails where the reset of the captured address,
+  the captured data, the map base or the ring base is removed.
 
 Open:
 
@@ -188,6 +200,12 @@ Open:
 - The bench phase for held-back descriptors depends on timing; it fails
   rather than passes when it misses its window, and the limits of the new
   phases are listed in `doc/verification.rst`.
+- `make signoff` from an empty build folder on a machine with no swap has
+  not been seen to end: run L's sign-off runs, started at 17:31 after both
+  revisions' GDS, were stopped unfinished by the end of its working session
+  (they took about 2 h in run K). Its repair
+  round's route took five passes where run K's took three, for a reason not
+  looked into, and none of its databases was read by sign-off.
 - The 880 MHz revision's release run: started at 02:24 beside the end of
   its record run and stopped at 03:06 with 12 checks passed, so no release
   is named from run K (`runs/run_k.rst`, section 7).
